@@ -181,7 +181,7 @@ $(PART)/final.png: $(PART)/final.gds flow/part/layout_image.py
 	klayout -b -r flow/part/layout_image.py -rd gds_file=$< -rd out_file=$@ 2>&1 | tee $(PART)/logs/final_image.log
 
 $(PART)/views.stamp: $(PART)/final.odb FORCE
-	@$(STAMP) $@ $< $(foreach corner,slow typ fast,$(PART)/final_$(corner).spef) flow/part/views.tcl $(KIT_SCRIPTS) $(PART_SDC) \
+	@$(STAMP) $@ $< $(foreach corner,slow typ fast,$(PART)/final_$(corner).spef) flow/part/views.tcl flow/common/abstract_lef.tcl $(KIT_SCRIPTS) $(PART_SDC) \
 	  --value "$(FILL_CELLS)"
 
 $(PART)/cbg_part.lef: $(PART)/views.stamp
@@ -220,12 +220,12 @@ signoff-part: $(PART_VIEWS)
 check-floorplan: $(PART)/4_place.odb $(PART)/1_synth.v
 	$(RUN_PYTHON) scripts/check_floorplan.py $(PART)/1_synth.v $(PART)/4_place.odb
 
-# Each level's function run includes the mutants once the bench passes; each gets its own folder.
+# Each level's function run includes the mutants and, from the RTL freeze on, coverage; each gets its own folder.
 bench-part:
-	signoff run signoff/cbg_part.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/cbg_part.function
+	signoff run signoff/cbg_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/cbg_part.function
 
 bench-chip:
-	signoff run signoff/cbg_chip.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/cbg_chip.function
+	signoff run signoff/cbg_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/cbg_chip.function
 
 bench: bench-part bench-chip
 
@@ -242,7 +242,14 @@ ci: bench part-place check-floorplan early
 clean-part:
 	rm -rf $(PART)
 
-# Chip level
-ifneq ($(wildcard flow/chip.mk),)
+# Chip level and the project's own checks
 include flow/chip.mk
-endif
+include flow/checks.mk
+include flow/timing_checks.mk
+
+# ---------------------------------------------------------------- full sign-off
+
+# Rebuild both levels to GDS, run the sign-off command at each, then the own checks; -k shows every failure in one run.
+.PHONY: signoff
+signoff:
+	$(MAKE) -k signoff-part chip-signoff check-floorplan check-fourstate check-scan own-checks

@@ -19,7 +19,7 @@ $(CHIP)/part/cbg_part_standin.odb: rtl/cbg_part.sv flow/chip/part_standin.tcl fl
 	  $(RUN_TCL) flow/chip/part_standin.tcl 2>&1 | tee $(CHIP)/logs/part_standin.log
 
 $(CHIP)/part/views.stamp: $(CHIP_PART_ODB) FORCE
-	@$(STAMP) $@ $< flow/chip/abstract.tcl $(CHIP_SCRIPTS) $(PART_SDC)
+	@$(STAMP) $@ $< flow/chip/abstract.tcl flow/common/abstract_lef.tcl $(CHIP_SCRIPTS) $(PART_SDC)
 
 $(CHIP)/part/cbg_part.lef: $(CHIP)/part/views.stamp
 	@mkdir -p $(CHIP)/logs
@@ -82,7 +82,7 @@ chip-pdn: $(CHIP)/3_pdn.odb
 CHIP_PLACE_DENSITY ?= 0.65
 
 $(CHIP)/global.stamp: $(CHIP)/3_pdn.odb $(CHIP_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/global_place.tcl flow/chip/views.tcl flow/chip/scan.py $(CHIP_SCRIPTS) $(CHIP_SDC) \
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/global_place.tcl flow/chip/regions.py flow/chip/views.tcl flow/chip/scan.py $(CHIP_SCRIPTS) $(CHIP_SDC) \
 	  --value "$(CHIP_PLACE_DENSITY)"
 
 $(CHIP)/4_1_global.odb: $(CHIP)/global.stamp
@@ -90,8 +90,11 @@ $(CHIP)/4_1_global.odb: $(CHIP)/global.stamp
 	@echo "global placement: cbg_chip"
 	$(CHIP_RUN) ODB_IN=$(CHIP)/3_pdn.odb ODB_OUT=$(CHIP)/4_1_global_unstitched.odb SDC_FILE=$(CHIP_SDC) \
 	  PLACE_DENSITY=$(CHIP_PLACE_DENSITY) $(RUN_TCL) flow/chip/global_place.tcl 2>&1 | tee $(CHIP)/logs/4_1_global.log
+	@echo "regions: wake and crossing groups"
+	$(CHIP_RUN) ODB_IN=$(CHIP)/4_1_global_unstitched.odb ODB_OUT=$(CHIP)/4_1_global_regions.odb \
+	  $(RUN_PYTHON) flow/chip/regions.py 2>&1 | tee $(CHIP)/logs/4_1_regions.log
 	@echo "scan: stitch chains by location"
-	$(CHIP_RUN) $(RUN_PYTHON) flow/chip/scan.py stitch $(CHIP)/4_1_global_unstitched.odb $@ 2>&1 | tee $(CHIP)/logs/4_1_stitch.log
+	$(CHIP_RUN) $(RUN_PYTHON) flow/chip/scan.py stitch $(CHIP)/4_1_global_regions.odb $@ 2>&1 | tee $(CHIP)/logs/4_1_stitch.log
 
 $(CHIP)/place.stamp: $(CHIP)/4_1_global.odb FORCE
 	@$(STAMP) $@ $< flow/chip/place.tcl flow/chip/views.tcl flow/chip/timing.tcl $(CHIP_SCRIPTS) $(CHIP_SDC)
@@ -126,13 +129,16 @@ chip-early: $(CHIP)/4_place.odb
 
 # ---------------------------------------------------------------- clock trees
 
+# Useful skew on the merge registers, in ns at the slow corner
+CHIP_MERGE_CLOCK_DELAY ?= 1.2
+
 $(CHIP)/cts.stamp: $(CHIP)/4_place.odb FORCE
-	@$(STAMP) $@ $< flow/chip/cts.tcl flow/chip/views.tcl $(CHIP_VIEWS) $(CHIP_SCRIPTS) $(CHIP_SDC)
+	@$(STAMP) $@ $< flow/chip/cts.tcl flow/chip/views.tcl $(CHIP_VIEWS) $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_MERGE_CLOCK_DELAY)"
 
 $(CHIP)/5_1_cts.odb: $(CHIP)/cts.stamp
 	@echo "clock trees: cbg_chip"
 	$(CHIP_RUN) ODB_IN=$(CHIP)/4_place.odb ODB_OUT=$@ SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports \
-	  $(RUN_TCL) flow/chip/cts.tcl 2>&1 | tee $(CHIP)/logs/5_1_cts.log
+	  MERGE_CLOCK_DELAY_NS=$(CHIP_MERGE_CLOCK_DELAY) $(RUN_TCL) flow/chip/cts.tcl 2>&1 | tee $(CHIP)/logs/5_1_cts.log
 
 # ---------------------------------------------------------------- global route
 
@@ -147,13 +153,15 @@ $(CHIP)/5_2_grt.odb: $(CHIP)/grt.stamp
 # ---------------------------------------------------------------- detailed route
 
 CHIP_ROUTE_CORES ?= 8
+CHIP_ROUTE_END_ITERATION ?= 30
+CHIP_ANTENNA_ROUNDS ?= 0
 
 $(CHIP)/route.stamp: $(CHIP)/5_2_grt.odb FORCE
-	@$(STAMP) $@ $< flow/chip/route.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC)
+	@$(STAMP) $@ $< flow/chip/route.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_ROUTE_END_ITERATION) $(CHIP_ANTENNA_ROUNDS)"
 
 $(CHIP)/5_3_route.odb: $(CHIP)/route.stamp
 	@echo "detailed route: cbg_chip on $(CHIP_ROUTE_CORES) threads"
-	CHIP_BUILD=$(CHIP) THREADS=$(CHIP_ROUTE_CORES) ODB_IN=$(CHIP)/5_2_grt.odb ODB_OUT=$@ SDC_FILE=$(CHIP_SDC) \
+	CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) THREADS=$(CHIP_ROUTE_CORES) ROUTE_END_ITERATION=$(CHIP_ROUTE_END_ITERATION) ANTENNA_ROUNDS=$(CHIP_ANTENNA_ROUNDS) ODB_IN=$(CHIP)/5_2_grt.odb ODB_OUT=$@ SDC_FILE=$(CHIP_SDC) \
 	  REPORT_DIR=$(CHIP)/reports $(OPENROAD) -no_init -no_splash -threads $(CHIP_ROUTE_CORES) -exit flow/chip/route.tcl \
 	  2>&1 | tee $(CHIP)/logs/5_3_route.log
 
@@ -174,9 +182,9 @@ CHIP_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 $(CHIP)/6_final.odb $(CHIP)/6_final.def: $(CHIP)/5_3_route.odb ;
 
 $(CHIP)/gds.stamp: $(CHIP)/6_final.def FORCE
-	@$(STAMP) $@ $< $(CHIP_PART_GDS) flow/chip/gds.py --value "$(CHIP_GDS_LIBRARIES) $(GDS_ALLOW_EMPTY)"
+	@$(STAMP) $@ $< $(CHIP_PART_GDS) flow/chip/gds.py flow/chip/fill.py --value "$(CHIP_GDS_LIBRARIES) $(GDS_ALLOW_EMPTY)"
 
-# Stream the routed chip, then add the kit's seal ring around the whole die in the same top cell.
+# Stream the routed chip, then add the kit's seal ring around the whole die and the density fill, both in the same top cell.
 # The kit's seal ring script hands its width to the cell's Y extent, so the die height is given as the width.
 $(CHIP)/6_final.gds: $(CHIP)/gds.stamp
 	@echo "gds: cbg_chip with $(CHIP_PART_GDS)"
@@ -186,7 +194,11 @@ $(CHIP)/6_final.gds: $(CHIP)/gds.stamp
 	@echo "gds: seal ring"
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(CHIP_KLAYOUT_TECH)/tech/scripts/sealring.py \
 	  $$(awk '/^DIEAREA/ {print "-rd width=" $$8 / 1000 " -rd height=" $$7 / 1000; exit}' $(CHIP)/6_final.def) \
-	  -rd input=$(CHIP)/6_final_unsealed.gds -rd output=$@ 2>&1 | tee $(CHIP)/logs/6_sealring.log
+	  -rd input=$(CHIP)/6_final_unsealed.gds -rd output=$(CHIP)/6_final_sealed.gds 2>&1 | tee $(CHIP)/logs/6_sealring.log
+	@test -s $(CHIP)/6_final_sealed.gds
+	@echo "gds: fill"
+	PDK=ihp-sg13g2 klayout -zz -r flow/chip/fill.py -rd input=$(CHIP)/6_final_sealed.gds -rd output=$@ 2>&1 \
+	  | tee $(CHIP)/logs/6_fill.log
 	@test -s $@
 
 $(CHIP)/final.png: $(CHIP)/6_final.def flow/chip/image.py

@@ -9,7 +9,8 @@ puts "abstract: [$block getName] from $::env(PART_ODB), [llength [$block getInst
 
 # Write the LEF once
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $part_lef
+  source flow/common/abstract_lef.tcl
+  write_partition_lef $part_lef
   puts "abstract: wrote $part_lef"
   exit
 }

@@ -24,6 +24,251 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# Find the branches of CLK_CORE that reach no partition
+# The builder balances the partition clk pins as sinks, but each partition's own tree adds its internal latency
+# behind the pin, so the top's registers and SRAMs would be clocked about that much earlier than the partitions'.
+set block [ord::get_db_block]
+set clock_cell_pattern {^sg13g2_(buf|inv|slgcp|lgcp|mux2)}
+proc subtree_reaches_partition {iterm} {
+  global clock_cell_pattern
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "cbg_part"} {
+    return 1
+  }
+  if {![regexp $clock_cell_pattern $master]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [subtree_reaches_partition $load]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc subtree_sinks {iterm} {
+  global clock_cell_pattern
+  set inst [$iterm getInst]
+  if {![regexp $clock_cell_pattern [[$inst getMaster] getName]]} {
+    return [list "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  set sinks {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend sinks {*}[subtree_sinks $load]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Collect, for each net on the way to the partitions, the load pins whose branches hold only top sinks
+proc top_branches {net} {
+  global clock_cell_pattern
+  set branches {}
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {[subtree_reaches_partition $load]} {
+      set inst [$load getInst]
+      if {[[$inst getMaster] getName] eq "cbg_part"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend branches {*}[top_branches [$output getNet]]
+        }
+      }
+    } else {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] > 0} {
+    lappend branches [list $net $loads]
+  }
+  return $branches
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc location_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Add one buffer in front of the given load pins
+# With a single load pin the buffer goes straight before it, so repeated calls build a chain towards the load.
+set chain 0
+proc add_delay {load_pins location} {
+  global chain
+  incr chain
+  set options [list -buffer_cell sg13g2_buf_4 -load_pins $load_pins -location $location -buffer_name clock_delay_$chain]
+  if {[llength $load_pins] > 1} {
+    lappend options -net [get_nets -of_objects [lindex $load_pins 0]] -net_name clock_delay_net_$chain
+  }
+  insert_buffer {*}$options
+}
+
+# Detach every top branch from the nets that reach the partitions
+# A branch that shares a net with partition pins loads it, so the partitions' arrival is only known once each
+# branch sits behind a buffer of its own. Each pin is looked up alone, since a list of names would have its
+# escaped brackets quoted twice.
+set free_clock [[[$block findInst u_clkrst.u_core_clock_mux.u_cell] findITerm X] getNet]
+set chains {}
+foreach branch [top_branches $free_clock] {
+  lassign $branch net loads
+  set sinks {}
+  set load_pins {}
+  foreach load $loads {
+    lappend sinks {*}[subtree_sinks $load]
+    lappend load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+  }
+  set location [location_of [[$net getFirstOutput] getInst]]
+  add_delay $load_pins $location
+  lappend chains [list $load_pins $location $sinks]
+}
+estimate_parasitics -placement
+
+# Aim every top sink at the partition registers' latency at the slow corner
+sta::redirect_string_begin
+report_clock_latency -clocks CLK_CORE -include_internal_latency -scenes slow -digits 3
+set latency_report [sta::redirect_string_end]
+if {![regexp {rise -> rise.*?([0-9.]+)\s+internal clock latency} $latency_report -> part_internal]} {
+  error "cts: no internal clock latency of the partitions in the CLK_CORE report"
+}
+set part_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cbg_part"} {
+    lappend part_pins "[$inst getName]/clk"
+  }
+}
+set target [expr {[mean_arrival $part_pins] + $part_internal}]
+puts [format "cts: partition registers at %.3f ns (pins plus %.3f ns inside)" $target $part_internal]
+
+# Lengthen each branch's chain until its sinks reach the target on average
+set chain_step 0.1
+foreach entry $chains {
+  lassign $entry load_pins location sinks
+  set before [mean_arrival $sinks]
+  set count 1
+  set arrival $before
+  while {$target - $arrival > $chain_step / 2 && $count < 40} {
+    add_delay $load_pins $location
+    incr count
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [mean_arrival $sinks]
+    set chain_step [expr {max($arrival - $previous, 0.05)}]
+  }
+  puts [format "cts: %d sinks from %.3f to %.3f ns with %d buffers" [llength $sinks] $before $arrival $count]
+}
+
+# Delay the early leaves of those branches
+# The band spans the core, so the register tree's leaves spread by almost a nanosecond. Two rounds measure every
+# leaf once and add whole buffers at its driver's input, rounding down so that no leaf passes the target.
+proc top_leaves {net} {
+  global clock_cell_pattern
+  set leaves {}
+  set sinks {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "cbg_part"} {
+      continue
+    }
+    if {[regexp $clock_cell_pattern $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[top_leaves [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$load getMTerm] getName]"
+    }
+  }
+  if {[llength $sinks] > 0} {
+    lappend leaves [list $net $sinks]
+  }
+  return $leaves
+}
+
+set leaf_step $chain_step
+foreach round {1 2} {
+  set plan {}
+  set early_before 0.0
+  foreach leaf [top_leaves $free_clock] {
+    lassign $leaf net sinks
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match "sg13g2_buf*" [[$driver getMaster] getName]]} {
+      continue
+    }
+    set arrival [mean_arrival $sinks]
+    set count [expr {int(floor(($target - $arrival) / $leaf_step))}]
+    if {$count > 0} {
+      lappend plan [list $driver $count $arrival $sinks]
+    }
+  }
+  set added 0
+  foreach entry $plan {
+    lassign $entry driver count arrival sinks
+    set load_pin [get_pins "[$driver getName]/A"]
+    for {set index 0} {$index < $count} {incr index} {
+      add_delay $load_pin [location_of $driver]
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  set gained 0.0
+  foreach entry $plan {
+    lassign $entry driver count arrival sinks
+    set gained [expr {$gained + ([mean_arrival $sinks] - $arrival) / $count}]
+  }
+  if {[llength $plan] > 0} {
+    set leaf_step [expr {max($gained / [llength $plan], 0.05)}]
+  }
+  puts [format "cts: round %d delayed %d leaves with %d buffers, %.3f ns a buffer" $round [llength $plan] $added $leaf_step]
+}
+
+# Clock the merge registers later
+# The one-cycle merge starts at a partition register behind the partition's tree and its rly_ok output path, and
+# about twenty levels of owner selection follow. The merge registers feed the partitions' TxD registers, which
+# have most of the cycle to spare, so each one takes its clock through extra buffers (MERGE_CLOCK_DELAY_NS).
+set merge_delay $::env(MERGE_CLOCK_DELAY_NS)
+set merge_buffers [expr {int(round($merge_delay / $leaf_step))}]
+set merge_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^rly_in_(data|en|src)} [$inst getName]] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [get_pins "[$inst getName]/CLK"]
+  for {set index 0} {$index < $merge_buffers} {incr index} {
+    add_delay $clock_pin [location_of $inst]
+  }
+  incr merge_count
+}
+estimate_parasitics -placement
+puts [format "cts: %d merge registers clocked %d buffers later (%.2f ns planned)" $merge_count $merge_buffers $merge_delay]
+
 # Legalize the tree buffers
 detailed_placement
 

@@ -48,28 +48,23 @@ puts "grt: $diode_count antenna cells beside the partitions' pins"
 detailed_placement
 global_connect
 
-# Route
+# Open TopMetal1 fully to the global router
+# A gcell holds three TopMetal1 tracks, and the 10% adjustment of the other layers rounds that down to two, which
+# leaves the vertical routes between the band and the crossing a third less room over the north partitions.
+set_global_routing_layer_adjustment TopMetal1 0.0
+
+# Route with the three-dimensional router
+# The vertical channel at the crossing holds the partitions' pins and more nets than it has tracks, and the
+# two-dimensional router spent over an hour of rip-up rounds there without clearing it. The three-dimensional router
+# takes seconds, uses Metal4 and TopMetal1 more and leaves less overflow.
 set report_dir $::env(REPORT_DIR)
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_2_congestion.rpt -allow_congestion -verbose
-estimate_parasitics -global_routing
-puts "grt: before repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+global_route -use_cugr -congestion_report_file $report_dir/5_2_congestion.rpt -allow_congestion -verbose
 
-# Repair setup, then hold with the scan enable free
-repair_timing -setup -setup_margin 0.0
-unset_case_analysis [get_ports SCAN_EN]
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports SCAN_EN]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_repair.rpt
-
-# Repair antennas
-repair_antennas sg13g2_antennanp -iterations 5
-check_placement -verbose
+# Leave timing to the clock-tree stage's repair
+# A second run of this router in the same session lost routes (GRT-0076), so nets that repair would change could
+# not be rerouted here. The long nets between the crossing group and the band therefore stay unrepaired, and
+# antennas are repaired after the detailed route.
 check_antennas -report_file $report_dir/5_2_antennas.rpt
-global_connect
 
 # Report
 estimate_parasitics -global_routing

@@ -23,5 +23,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(out_file, 1600, 1400)
+size = [int(value) for value in globals().get("size", "1600x1400").split("x")]
+view.save_image(out_file, size[0], size[1])
 print(f"image: wrote {out_file}")

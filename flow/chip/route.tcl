@@ -13,13 +13,14 @@ read_constraints $::env(SDC_FILE)
 set report_dir $::env(REPORT_DIR)
 
 # Route
-set route_options [list -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter 64 \
-  -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1]
+set route_options [list -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_options
 
 # Repair antennas left by the router
+# Each round reroutes the whole chip from its guides, which took longer than the first route, so the number of
+# rounds is a setting (ANTENNA_ROUNDS).
 set round 0
-while {[check_antennas] && $round < 2} {
+while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
   incr round
   puts "route: antenna repair round $round"
   repair_antennas sg13g2_antennanp

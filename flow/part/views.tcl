@@ -8,7 +8,8 @@ set view $::env(VIEW)
 
 # Write the abstract
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/cbg_part.lef
+  source flow/common/abstract_lef.tcl
+  write_partition_lef $build_dir/cbg_part.lef
   puts "views: wrote cbg_part.lef"
   exit
 }
