@@ -7,6 +7,13 @@ synth = "build/cbg_chip/1_synth.v"
 odb = "build/cbg_chip/6_final.odb"
 gds = "build/cbg_chip/6_final.gds"
 
+# Supply feed points
+# The chip has no supply ports: the core supply enters at its eight supply pads, so each rail is fed on the strap
+# that leaves each pad's core-side pin (flow/chip/pdn.tcl), one point a pad.
+[power]
+sources.VDD = [["TopMetal2", 314.19, 1319.0], ["TopMetal2", 1321.0, 2218.11], ["TopMetal2", 2613.81, 1319.0], ["TopMetal2", 1464.0, 314.19]]
+sources.VSS = [["TopMetal2", 329.44, 1205.19], ["TopMetal1", 1526.67, 2202.86], ["TopMetal2", 2598.56, 1205.19], ["TopMetal1", 1375.38, 329.44]]
+
 # Modes, the functional one first
 [[mode]]
 name = "func"
@@ -109,7 +116,31 @@ name = [
 ]
 reason = "the kit's output pad Liberty limits its outside pin to 2.6 pF at the slow corner and 9.7 pF at the fast one, below the 10 pF board load, while its delay tables are characterised to 30 pF (design review, finding 9)"
 
+# Lockup latch between the SCK and CLK_WAKE parts of the always-on chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_always_on_clk_wake"]
+reason = "the scan flow puts a lockup latch where the always-on chain passes from the SCK tree to the CLK_WAKE tree"
+
+# Scan chains of the top
+# The flow swaps the top's registers for scan twins and stitches its two chains by location. Their data use the
+# functional pads MOSI, MISO, CS_N and OSC_EN, which select the chains only in test mode, so the comparison holds
+# the scan enable and the test mode low and compares every port.
+[[inserted]]
+hold = { SCAN_EN = 0, TEST_MODE = 0 }
+ports = []
+stage = "layout"
+reason = "registers are swapped for scan twins before the power grid and stitched by location after global placement"
+
 # Asynchronous inputs
+# The partitions synchronize their own RxD behind their rxd pins, and their own runs check that crossing.
+[[crossing]]
+scheme = "other"
+from = ["RxD"]
+to = ["u_part*.rxd", "u_part*.scan_in"]
+modes = ["func", "standby"]
+reason = "each partition synchronizes its branches' RxD in its receive front end, which the partition's own crossing check covers; the scan_in pins only shift in test mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["RxD"]
@@ -129,9 +160,56 @@ from = ["frame_toggle"]
 modes = ["func", "standby"]
 reason = "the SPI unit flips frame_toggle at the first SCK rise of every frame, and the wake domain synchronizes it in u_wake.u_frame_sync to detect a host frame after a standby request"
 
+# Host status bit on MISO
+[[crossing]]
+scheme = "other"
+from = ["core_ready"]
+to = ["MISO"]
+reason = "bit 7 of the SPI status byte drives MISO from the core's ready register before the first SCK fall; that register changes only when the core enters or leaves reset, and a host that polls across such a change reads either value, which the status protocol allows"
+
+# Handshakes between the core, SPI and wake domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "core_quiet", "gate_open", "spi_ack", "spi_request", "standby_request", "u_spi.g_part_open[*].u_part_open_sync.d"]
+reason = "single-bit handshake and status signals between the core, SPI and wake domains, each into a two-stage synchronizer wrapper"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_run"]
+reason = "the wake sequencer's run request asserts the core reset and is released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spi_ack_refused", "spi_ack_refused_late", "spi_ack_refused_stopped", "spi_ack_data"]
+reason = "the bridge holds its answer and refusal flags from before it toggles spi_ack until the next request, and the SPI unit loads them when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spi_request_write", "spi_request_data", "spi_request_address"]
+reason = "the SPI unit holds the request fields from before it toggles spi_request until the acknowledge, and the bridge loads them when the synchronized request arrives"
+
 # Scan shift
 [[crossing]]
 scheme = "other"
-from = ["RxD", "MOSI", "CS_N", "RST_N"]
+from = ["RxD", "MOSI", "CS_N"]
 modes = ["shift"]
-reason = "scan data and reset from the tester in shift mode, where resets bypass their synchronizers and data shifts through plain muxes"
+reason = "scan data from the tester in shift mode, where data shifts through plain muxes; RST_N is held at 1 by case analysis there"
+
+# Coverage exclusions
+# up-bus dispatch of an unknown type
+[[coverage.exclude]]
+module = "cbg_relay"
+text = ["default: begin"]
+reason = "a message reaches its last beat only while receiving is set, and receiving is set in the same assignment as the header only for the READ_RESP, FAULT and SYNC types, so the dispatch case never sees another type"
+
+# host write to a partition QUARANTINE register
+[[coverage.exclude]]
+module = "cbg_spi_bridge"
+text = ["is_partition && access_write && is_quarantine"]
+reason = "the SPI unit never issues such a write (write_forbidden decodes the same address bits), and the bridge takes requests from the SPI unit alone, so this refusal is never reached; the host sees the refusal that the SPI unit makes"
+
+# stopped partition after the decode
+[[coverage.exclude]]
+module = "cbg_spi_bridge"
+text = ["!host_started && !part_open[access_part]", "else if (!part_active[access_part])"]
+reason = "part_active and part_open fall only after a CONTROL write that this bridge itself performs, and both have settled at least four CLK_CORE cycles before the bridge can decode its next access, so a partition access that passed BRIDGE_DECODE never meets a stopped partition in BRIDGE_SEND or BRIDGE_RESPONSE"
