@@ -102,8 +102,9 @@ First review
      - High
      - Outside pad pins held to the characterized table range with a written
        reason. The load stays 10 pF.
-     - signoff electrical at the chip, not yet run because the chip is not
-       routed. The output-window script is not yet written.
+     - signoff electrical at the chip (run chip-22): the 34 pad pins that
+       face the board are held to their tables' range. The check still fails
+       on internal nets, listed in signoff/pending.
    * - 10
      - A partition of 1,080 x 730 um is at 50.7%, not 56%, and a 340 um band
        is at 71%.
@@ -117,29 +118,32 @@ First review
      - Medium
      - Shared ``req_data``, up-bus concentrator at the centre, quarantine
        applied in the partitions, owner-only merge inputs. About 70 wires.
-     - ``make chip-channels``: run chip-5 counted 60 wires against 139 raw
-       tracks in the segment between ``u_part0`` and ``u_part1``
+     - Channel counts after global route: 73 nets against 137 raw tracks
+       between ``u_part0`` and ``u_part1`` in run chip-22, with Metal4 over
+       its 62 tracks, so the segment still overflows (runs chip-17 to
+       chip-22)
    * - 12
      - With 5% OCV the TxD outputs spread 2.14 ns against 2 ns.
      - Medium
      - OCV counted in the spread, 0.35 ns skew target on the 32 output
        registers, north pad nets buffered across the band.
-     - Not yet covered. The output-window script waits for the clock tree.
+     - ``check_output_window`` on the routed chip (run chip-22): 3.713 ns at
+       slow and 2.292 ns at fast, not met
    * - 13
      - TopMetal2 straps run horizontally like the rails, so rows in the band
        and channels have no vertical supply path.
      - Medium
      - Vertical TopMetal1 stripes in the band and every channel, counted in
        the track budget.
-     - ``check_power_grid`` in ``make chip-pdn`` (clean since chip-5, but
-       without the pads as sources, see finding P9). signoff grid is not yet
-       run.
+     - ``check_power_grid`` in ``make chip-pdn``, and signoff ir at the chip
+       with the eight supply pads as feed points: 0.70% (run chip-22)
    * - 14
      - An IR split of 1.0% and 2.0% meets the 3% limit exactly when both
        levels just meet their share.
      - Medium
      - 1.0% in the partition and 1.8% at the chip.
-     - signoff ir at both levels and the sum per rail, not yet run
+     - signoff ir: partition 0.044% (run part-10), chip 0.70% (run
+       chip-22); ``check_ir_sum`` 0.40% per rail over both levels
 
 Second review
 -------------
@@ -168,9 +172,14 @@ Second review
      - High
      - The guardian writes QUARANTINE after every ``part_ready``, and the
        partition stays disarmed until that write has arrived.
-     - ``faults`` checks the partition's QUARANTINE register after a
-       quarantine, and ``spi`` reads STATUS[1] after power-up. A restart with
-       a quarantined branch is not yet covered.
+     - ``restart``: branch 5 is quarantined, and its partition is stopped
+       and restarted twice under traffic. After each restart the partition's
+       QUARANTINE register holds the branch again, and no branch is driven
+       while its node sends its own frame (the first after arming) or
+       babbles in the symbol window. The healthy branches of the partition
+       receive from the next relay start and are relayed from the first
+       frame after arming. ``faults`` and ``spi`` check the register and
+       STATUS[1] without a restart.
    * - R2-3
      - Several partitions send up messages in the same cycle and the top
        loses some of them.
@@ -186,8 +195,10 @@ Second review
        branch becomes the owner.
      - Medium
      - A relay starts only on a rise of the owner's ``rly_ok``.
-     - Model tests (a frame started before its slot is not relayed). No
-       testbench run covers it yet.
+     - ``faults``: branch 1 starts its frame 3 us early in the empty slot
+       before its own. No branch is driven until its next frame, which is
+       relayed in full, and one original babbling fault is logged with the
+       earlier slot and counted. The model tests cover the same case.
    * - R2-5
      - The relay end rule cuts the FES or the dynamic trailing sequence, so
        receivers see a broken frame end.
@@ -201,8 +212,13 @@ Second review
        its reset, leaves the core quiesced and never released.
      - Medium
      - An aborted entry always asserts and then releases the core reset.
-     - ``standby``: wakeup during the wait for the core to quiesce. Wakeups
-       in HALT and CLOSE are not yet covered.
+     - ``standby``: wakeups while the core quiesces, and in HALT and CLOSE
+       by a wakeup pattern and by a host frame. OSC_EN stays high, and a
+       register written before the request reads its reset value. Status
+       bit 7 shows the core reset and the release within 4 CLK_WAKE cycles
+       of detection. Behind the host write that wakes the chip in CLOSE the
+       bit is first read 21 cycles after detection, and the write must be
+       performed or refused as the next status byte reports.
 
 Findings from the implementation
 --------------------------------

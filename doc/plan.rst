@@ -409,6 +409,42 @@ logic. The vertical channel meets the band between the pairs. The clock trunk
 runs from OSC_IN at the centre of the north edge through the chip gate in the
 band and down the vertical channel to the four ``clk`` pins.
 
+Three kinds of top logic are held in place after global placement, because
+the placer left them where their wires cross the narrow channels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Group
+     - Registers and the logic that only they feed or drive
+     - Region
+   * - crossing
+     - merge (``ok_previous``, ``rly_in_*``) and the up-bus front end (arbiter,
+       beat register, message counters)
+     - horizontal channel, centred on the crossing, which leaves the
+       vertical channel beside the partitions' pins to the wires
+   * - wake_west, wake_east
+     - wake detectors of branches 0 to 3 and 8 to 11, and of branches 4 to 7
+       and 12 to 15
+     - west and east ends of the band, where the edge channels bring the RxD
+       nets up from their pads
+   * - wake
+     - wake sequencer, its synchronizers and the wake reset synchronizer
+     - between the SRAM pairs, below the CLK_WAKE pad
+
+Only the concentrated up-bus beats (eight data bits and their valid) and the
+merge's owner inputs then climb the vertical channel between the band and the
+crossing. The CLK_WAKE tree spans three compact groups instead of sixteen pad
+sites. The groups are formed by ``flow/chip/regions.py``, which spreads each
+group over its region in the order the global placer gave it, and the
+detailed placer keeps them inside.
+
+The partition uses TopMetal1 only for its supply stripes, so its abstract
+leaves that layer unobstructed between the supply pins, and the top may route
+over a partition on TopMetal1. The global routers of the flow make little use
+of it, and the top's vertical traffic runs mostly in the channels.
+
 Partitions route Metal1 to Metal5 and carry their grid on TopMetal1. The top
 routes signals up to TopMetal1 and carries power on TopMetal2, joined to the
 partitions' TopMetal1 pins. TopMetal2 runs horizontally like the Metal1
@@ -468,6 +504,17 @@ wrapper and is bounded with ``set_max_delay -ignore_clock_latency`` of at most
    * - SCK, CLK_WAKE
      - under 3.5 ns
      - under 0.5 ns
+
+The tree builder balances the four partition ``clk`` pins as sinks, but each
+partition's own tree adds about 1.7 ns (slow corner) behind its pin, which the
+builder does not count. After the tree is built, ``flow/chip/cts.tcl``
+therefore puts every branch of the top's CLK_CORE tree that reaches no
+partition (the top's registers, the four band SRAMs and the free-running
+registers ahead of the chip gate) behind a chain of buffers, sized so that
+its sinks arrive on average with the partition registers. Leaf buffers that
+remain early by more than one chain step get buffers of their own. The merge
+register then captures ``rly_ok`` on the same edge time as the partition
+registers launch it, which the one-cycle merge needs.
 
 Resets
 ------

@@ -9,17 +9,20 @@ run that decided something. Partition runs are named ``part-N`` and chip runs
 Setup is taken at the slow corner (1.08 V, 125 C) and hold at the fast corner,
 both with 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty. Runs part-1
 to part-6 and chip-1 to chip-12 have no clock tree, so their clocks are ideal
-and their parasitics are placement estimates. Part-7 to part-9 are routed and
+and their parasitics are placement estimates. Part-7 to part-10 are routed and
 extracted, and their timing and DRC figures are the sign-off command's or the
-router's. Chip runs see each partition through an abstract, and chip-13 to
-chip-16 through the routed partition's own views, so every chip figure is an
-estimate.
+router's. Chip runs see each partition through an abstract, chip-13 to
+chip-16 and chip-19 to chip-22 through the routed partition's own views, so
+every chip figure before chip-22's sign-off run is an estimate.
 
 Overflow is the global placement overflow for part-1 to part-6, the global
-route overflow for part-7 to part-9, and the number of overflowing gcells
-after global route for chip runs. Area is the design area of cells and SRAMs
-for a partition and the top's own cell area for the chip. No chip run has
-been detail-routed. Every run below was made on an uncommitted working tree;
+route overflow for part-7 to part-10, the number of overflowing gcells
+after global route for chip-3 to chip-16, and the wire overflow of the
+three-dimensional router (3D) for chip-21 and chip-22. Area is the design
+area of cells and SRAMs for a partition and the top's own cell area for the
+chip. Chip-21 and chip-22 are detail-routed; the WNS, TNS and hold of chip-21
+are global-route estimates, those of chip-22 the sign-off run's. Every run
+below was made on an uncommitted working tree;
 the commits that followed hold the scripts of each run. Part-1 to part-7 used
 FAULT_LOG_DEPTH 4, and part-8 onwards 8.
 
@@ -51,6 +54,13 @@ chip-13  chip   placement, partition views     +0.095     0.000      -0.280     
 chip-14  chip   clock trees, fenced wake regs  +0.031     0.000      +0.052     29,836          --   not recorded   uncommitted working tree
 chip-15  chip   clock trees, global route      -0.842     -0.842     +0.059     930             --   not recorded   uncommitted working tree
 chip-16  chip   clock trees, global route      +0.115     0.000      +0.043     1,191           --   273,238        uncommitted working tree
+part-10  part   sign-off run (OPEN)            +0.335     0.000      +0.082     route 0         0    443,985        uncommitted working tree
+chip-17  chip   clock trees, trial route       -1.183     -1.183     +0.053     5-pass trial    --   not recorded   uncommitted working tree
+chip-18  chip   clock trees, trial route       -0.147     -0.147     +0.042     5-pass trial    --   not recorded   uncommitted working tree
+chip-19  chip   clock trees                    -0.920     -0.920     +0.051     stopped         --   not recorded   uncommitted working tree
+chip-20  chip   clock trees                    +0.114     0.000      +0.051     stopped         --   not recorded   uncommitted working tree
+chip-21  chip   detailed route, stopped        -29.662    -291.902   -1.765     4,668 (3D)      2    not recorded   uncommitted working tree
+chip-22  chip   GDS, sign-off run (FAIL)       -19.453    -1,481     -0.399     2,436 (3D)      0    273,000        uncommitted working tree
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -105,3 +115,11 @@ Records
      - The chip reads the routed partition views and builds its clock trees;
        the vertical channel still overflows at global route, so no chip
        detailed route was started.
+   * - `part-10 <part-10.rst>`_
+     - The partition rebuilds from an empty folder with the same figures, and
+       its abstract leaves TopMetal1 open between the supply pins.
+   * - `chip-17 to chip-22 <chip-17-22.rst>`_
+     - Placement groups for the crossing and the wake domain, a balanced
+       CLK_CORE tree with useful skew on the merge registers, the
+       three-dimensional global router, and the first routed chip with GDS
+       and a full sign-off run.
