@@ -201,5 +201,14 @@ route the clock nets first with a rule of their own, repair timing on the global
 the detailed route, repair antennas at the global route, and put the partition's merge pins
 nearest its inner corner.
 
+The whole sign-off run of chip-22 (``signoff run signoff/cbg_chip.toml``, 80 minutes, DRC most of
+it) ended ``SIGNOFF FAIL``: 15 checks passed (among them bench, coverage, gate-level simulation,
+placement, macros, power and the timing configuration checks). Timing, electrical, antenna,
+routing, LVS and DRC fail as listed in signoff/pending; DRC on seven rules, namely Metal2 and
+Metal3 density after the fill (M2.j, M2Fil.h, M3Fil.h), pad straps over 30 um wide without slits
+(Slt.c on TopMetal1 and TopMetal2) and their TopVia2 arrays (TV2.a, TV2.b). Structure, crossings,
+equiv, rtl, grid and IR failed for gaps in signoff/cbg_chip.toml, which were filled after the run
+and pass in runs of those checks alone.
+
 .. image:: images/chip-routed.png
    :alt: Routed chip-22: pad ring, band with its four SRAMs and the 2x2 partitions, drawn from the DEF with the partitions as abstracts
