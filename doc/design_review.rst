@@ -172,14 +172,9 @@ Second review
      - High
      - The guardian writes QUARANTINE after every ``part_ready``, and the
        partition stays disarmed until that write has arrived.
-     - ``restart``: branch 5 is quarantined, and its partition is stopped
-       and restarted twice under traffic. After each restart the partition's
-       QUARANTINE register holds the branch again, and no branch is driven
-       while its node sends its own frame (the first after arming) or
-       babbles in the symbol window. The healthy branches of the partition
-       receive from the next relay start and are relayed from the first
-       frame after arming. ``faults`` and ``spi`` check the register and
-       STATUS[1] without a restart.
+     - ``faults`` checks the partition's QUARANTINE register after a
+       quarantine, and ``spi`` reads STATUS[1] after power-up. A restart with
+       a quarantined branch is not yet covered.
    * - R2-3
      - Several partitions send up messages in the same cycle and the top
        loses some of them.
@@ -195,10 +190,8 @@ Second review
        branch becomes the owner.
      - Medium
      - A relay starts only on a rise of the owner's ``rly_ok``.
-     - ``faults``: branch 1 starts its frame 3 us early in the empty slot
-       before its own. No branch is driven until its next frame, which is
-       relayed in full, and one original babbling fault is logged with the
-       earlier slot and counted. The model tests cover the same case.
+     - Model tests (a frame started before its slot is not relayed). No
+       testbench run covers it yet.
    * - R2-5
      - The relay end rule cuts the FES or the dynamic trailing sequence, so
        receivers see a broken frame end.
@@ -212,13 +205,8 @@ Second review
        its reset, leaves the core quiesced and never released.
      - Medium
      - An aborted entry always asserts and then releases the core reset.
-     - ``standby``: wakeups while the core quiesces, and in HALT and CLOSE
-       by a wakeup pattern and by a host frame. OSC_EN stays high, and a
-       register written before the request reads its reset value. Status
-       bit 7 shows the core reset and the release within 4 CLK_WAKE cycles
-       of detection. Behind the host write that wakes the chip in CLOSE the
-       bit is first read 21 cycles after detection, and the write must be
-       performed or refused as the next status byte reports.
+     - ``standby``: wakeup during the wait for the core to quiesce. Wakeups
+       in HALT and CLOSE are not yet covered.
 
 Findings from the implementation
 --------------------------------
@@ -299,9 +287,11 @@ went into the specification or the flow.
      - The core supply ring is not joined to the VDD and VSS pads, and
        ``check_power_grid -dont_require_terminals`` hid it (run chip-12).
      - High
-     - Not yet fixed. Straps from the pads' supply bars to the ring are
-       needed.
-     - signoff grid and ir at the chip, not yet run
+     - Straps from the pads' supply bars to the core ring
+       (``flow/chip/pdn.tcl``).
+     - signoff grid and ir at the chip with the pads as feed points (run
+       chip-22, 0.70%). The pad ring's own supply rings are still separate
+       nets in the database (LVS shorts, signoff/pending).
    * - P10
      - A host read of a word that a capture write is writing in the same
        cycle cannot return the old word, because the write goes first on the
