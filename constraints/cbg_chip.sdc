@@ -120,3 +120,53 @@ if {$chip_mode ne "shift"} {
   set_false_path -hold -from [get_clocks SCK] -to [get_clocks {CLK_CORE CLK_WAKE}]
   set_false_path -hold -from [get_clocks CLK_WAKE] -to [get_clocks {CLK_CORE SCK}]
 }
+
+# Functional crossings in shift mode
+# Registers of one tree, found by walking the clock net from its mux through buffers and clock gates
+proc clock_tree_registers {mux_output} {
+  set registers {}
+  set drivers [get_pins $mux_output]
+  while {[llength $drivers] > 0} {
+    set next {}
+    foreach driver $drivers {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $load is_register_clock]} {
+          lappend registers $cell
+        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [string match *lgcp* [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+    set drivers $next
+  }
+  return $registers
+}
+
+# Data pins of the scan registers of one tree
+proc scan_data_pins {registers} {
+  set pins {}
+  foreach cell $registers {
+    if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SCE"]] > 0} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  return $pins
+}
+
+if {$chip_mode eq "shift"} {
+  array unset shift_registers
+  array unset shift_data_pins
+  foreach {domain mux} {core u_clkrst.u_core_clock_mux.u_cell spi u_clkrst.u_spi_clock_mux.u_cell wake u_clkrst.u_wake_clock_mux.u_cell} {
+    set shift_registers($domain) [clock_tree_registers $mux/X]
+    set shift_data_pins($domain) [scan_data_pins $shift_registers($domain)]
+  }
+  foreach from {core spi wake} {
+    foreach to {core spi wake} {
+      if {$from ne $to && [llength $shift_registers($from)] > 0 && [llength $shift_data_pins($to)] > 0} {
+        # SCAN_EN holds every scan register on its scan input, so the functional crossings between the three trees capture nothing at their D pins, and their hold is left off as in the functional modes. The chains cross trees only into scan inputs, through lockup latches, and stay timed. make check-shift-capture shows SCE high at each of these D pins.
+        set_false_path -hold -from $shift_registers($from) -to $shift_data_pins($to)
+      }
+    }
+  }
+}

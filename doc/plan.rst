@@ -716,6 +716,15 @@ shifts in on RxD[4p] and out on TxD[4p]. The top core chain uses MOSI and
 MISO, and the always-on chain (SCK and CLK_WAKE registers, with a lockup latch
 between the two trees) uses CS_N and OSC_EN.
 
+In shift mode SCAN_EN holds every scan register on its scan input, so the
+functional crossings between the SCK, CLK_CORE and CLK_WAKE trees capture
+nothing at their D pins. The shift constraints therefore leave hold off these
+paths, as the functional modes do. The chains themselves cross between trees
+only into scan inputs, through lockup latches, and those paths stay timed.
+``make check-shift-capture`` reads the routed chip in shift mode and fails
+unless SCE is held at 1 on every register whose D pin the exception names; in
+mode func (``CHECK_MODE=func``) it fails, as it must.
+
 Sizes and margins
 -----------------
 

@@ -10,7 +10,8 @@ CHECK_JOBS ?= 2
 FLAT_OPTIONS = --part-netlist $(PART)/final.v --part-spef '$(PART)/final_{corner}.spef' \
   --chip-views $(CHECK_CHIP_VIEWS) --work $(CHECKS) --jobs $(CHECK_JOBS)
 
-.PHONY: check-chip-views check-flat-timing check-clocks check-output-window check-ir-sum check-floorplan-chip check-signal-layers own-checks
+.PHONY: check-chip-views check-flat-timing check-clocks check-output-window check-ir-sum check-floorplan-chip check-signal-layers \
+  check-shift-capture own-checks
 
 # Write the chip netlist and its parasitics for the flat runs
 check-chip-views:
@@ -35,5 +36,11 @@ check-floorplan-chip:
 check-signal-layers:
 	$(RUN_PYTHON) scripts/check_signal_layers.py $(CHECK_CHIP_DATABASE) --top-layer TopMetal1
 
+# The shift constraints leave hold off the functional crossings because SCE holds every register on its scan input.
+# CHECK_MODE=func is the failing case: SCE is then low everywhere.
+CHECK_MODE ?= shift
+check-shift-capture:
+	$(CHIP_RUN) CHIP_MODE=$(CHECK_MODE) CHECK_DATABASE=$(CHECK_CHIP_DATABASE) $(RUN_TCL) scripts/check_shift_capture.tcl
+
 # Use make -k to see every check when one fails
-own-checks: check-flat-timing check-clocks check-output-window check-ir-sum check-floorplan-chip check-signal-layers
+own-checks: check-flat-timing check-clocks check-output-window check-ir-sum check-floorplan-chip check-signal-layers check-shift-capture
