@@ -771,8 +771,10 @@ STATUS[3]. Messages that arise in the same cycle leave in the order faults of
 branches 0 to 3, then sync frames of branches 0 to 3.
 
 A SYNC message is sent for every frame with good header and frame CRC whose
-sync or startup indicator is set, also in startup mode and from branches that
-do not own the slot. Its age is the number of cycles from the E3 cycle in
+sync or startup indicator is set and for which no fault was reported. In
+startup mode the schedule checks do not run, so this includes frames from
+branches that do not own the slot. A frame with a reported fault, such as a
+babbling frame or a wrong cycle count, sends no SYNC message. Its age is the number of cycles from the E3 cycle in
 which ``rly_stream`` first showed the TSS low level to the cycle in which the
 header is on ``up_data``, saturating at 0xFFFF. A FAULT message carries the
 slot ID and cycle of the descriptor applied at detection and the level of
