@@ -46,7 +46,8 @@
     "data": ["tests/cases/sync15.hex"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=restart", "+test=standby", "+test=resets",
-                 "+test=faults", "+test=sync", "+test=join", "+test=spi"]
+                 "+test=faults", "+test=sync", "+test=join", "+test=spi",
+                 "+test=scan"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cbg_model.py",

@@ -828,8 +828,11 @@ Where requests meet
      - Each partition sends its read response before its reports. The top's
        arbiter grants one partition at a time, preferring a partition that
        owes a read response, then in turn from the last grant, so the order
-       between partitions is otherwise free. The guardian's outcome does not
-       depend on that order, because the origin tag was fixed at detection.
+       between partitions is otherwise free. Each fault's origin tag is fixed
+       at detection by the level of ``fu_window``, which rises once the first
+       original fault has reached the guardian. The order can therefore
+       change the tag only of a fault detected in the few cycles in which an
+       original report waits behind another partition's message.
    * - Rises of ``rly_ok`` on several branches
      - Outside startup mode only the owner's rise counts. In startup mode and
        in the symbol window the lowest branch index wins among rises in the
