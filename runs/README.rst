@@ -63,6 +63,7 @@ chip-20  chip   clock trees                    +0.114     0.000      +0.051     
 chip-21  chip   detailed route, stopped        -29.662    -291.902   -1.765     4,668 (3D)      2    not recorded   uncommitted working tree
 chip-22  chip   GDS, sign-off run (FAIL)       -19.453    -1,481     -0.399     2,436 (3D)      0    273,000        uncommitted working tree
 chip-23  chip   GDS, sign-off run (FAIL)       -1.245     -5.012     +0.103     2,147 (3D)      76   292,590        commits f9a61f3, fa12eac
+part-11  part   sign-off run (PASS)            +0.335     0.000      +0.082     route 0         0    443,985        commit 1dfa347
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -130,3 +131,6 @@ Records
        signal layers, timing and antennas are repaired on the global routes,
        the merge runs without useful skew, and the detailed route ends after
        eleven passes; the second full sign-off run.
+   * - `part-11 <part-11.rst>`_
+     - The bench catches 26 of 30 partition mutants, and the partition's
+       whole sign-off run passes.

@@ -30,7 +30,7 @@ cbg_part,exceptions,9
 cbg_part,hold_slack_ns,0.081943
 cbg_part,max_delays_ns,8
 cbg_part,period_ns,8.333
-cbg_part,power_mw,20.1139
+cbg_part,power_mw,20.056
 cbg_part,setup_slack_ns,0.335239
 cbg_part,synth_cells,10150
 cbg_part,timed_endpoints,13801
