@@ -184,7 +184,31 @@ CHIP_GDS_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_
   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
 CHIP_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-$(CHIP)/6_final.odb $(CHIP)/6_final.def: $(CHIP)/5_3_route.odb ;
+# ---------------------------------------------------------------- ECO on the routed database
+
+# Extract the routed chip, repair on its extracted wires, reroute the touched nets and fill.
+CHIP_ECO_END_ITERATION ?= 8
+
+$(CHIP)/extract.stamp: $(CHIP)/5_3_route.odb FORCE
+	@$(STAMP) $@ $< flow/chip/extract.tcl $(CHIP_SCRIPTS)
+
+$(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef: $(CHIP)/extract.stamp
+	@echo "extraction: cbg_chip"
+	$(CHIP_RUN) ODB_IN=$(CHIP)/5_3_route.odb STAGE=5_4 $(RUN_TCL) flow/chip/extract.tcl 2>&1 | tee $(CHIP)/logs/5_4_extract.log
+
+$(CHIP)/eco.stamp: $(CHIP)/5_3_route.odb $(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_ECO_END_ITERATION)"
+
+$(CHIP)/6_final.odb: $(CHIP)/eco.stamp
+	@echo "eco: cbg_chip on $(CHIP_ROUTE_CORES) threads"
+	CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) THREADS=$(CHIP_ROUTE_CORES) ROUTE_END_ITERATION=$(CHIP_ECO_END_ITERATION) \
+	  ODB_IN=$(CHIP)/5_3_route.odb SPEF_STEM=$(CHIP)/5_4 SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports \
+	  $(OPENROAD) -no_init -no_splash -threads $(CHIP_ROUTE_CORES) -exit flow/chip/eco.tcl 2>&1 | tee $(CHIP)/logs/5_4_eco.log
+
+$(CHIP)/6_final.def: $(CHIP)/6_final.odb ;
+
+.PHONY: chip-eco
+chip-eco: $(CHIP)/6_final.odb
 
 $(CHIP)/gds.stamp: $(CHIP)/6_final.def FORCE
 	@$(STAMP) $@ $< $(CHIP_PART_GDS) flow/chip/gds.py flow/chip/fill.py --value "$(CHIP_GDS_LIBRARIES) $(GDS_ALLOW_EMPTY)"

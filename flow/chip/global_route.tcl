@@ -12,6 +12,36 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 
+# Buffer each partition chain's output at its pin
+# In shift mode the chain leaves the partition on scan_out and runs to its TxD pad within the 8 ns bound, which the
+# functional repair never sees. Unbuffered, the pin drove 324 fF and the route missed by 0.4 ns (chip-23).
+set dbu [$block getDefUnits]
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+  set part_box [[$block findInst $name] getBBox]
+  set pin_box [[[$block findInst $name] findITerm scan_out] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set edges [list \
+    [list [expr {$pin_x - [$part_box xMin] / double($dbu)}] -6.0 0.0] \
+    [list [expr {[$part_box xMax] / double($dbu) - $pin_x}] 6.0 0.0] \
+    [list [expr {$pin_y - [$part_box yMin] / double($dbu)}] 0.0 -6.0] \
+    [list [expr {[$part_box yMax] / double($dbu) - $pin_y}] 0.0 6.0]]
+  set nearest [lindex [lsort -real -index 0 $edges] 0]
+  set net [get_nets -of_objects [get_pins $name/scan_out]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -net $net -buffer_name scan_out_buffer_$name \
+    -location [list [expr {$pin_x + [lindex $nearest 1]}] [expr {$pin_y + [lindex $nearest 2]}]]
+}
+
+# Size up the muxes in front of the chain pads
+foreach pad {u_pads.u_pad_txd_0 u_pads.u_pad_txd_4 u_pads.u_pad_txd_8 u_pads.u_pad_txd_12} {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pad/c2p]] -filter "direction == output"]]
+  if {[get_property $driver ref_name] eq "sg13g2_mux2_1"} {
+    replace_cell $driver sg13g2_mux2_2
+  }
+}
+puts "grt: partition chain outputs buffered at their pins"
+
 # Protect the partitions' pins with antenna cells
 # The partition abstract carries no antenna areas, so check_antennas cannot see the gates behind its inputs or the wires that reach the gates it drives.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -69,13 +99,16 @@ proc report_partition_clocks {step} {
 }
 
 # Repair on the global routes
-# Setup is repaired before hold so that hold buffers see the final data paths. The router reroutes each net that
-# repair changes. The detailed router then follows these routes: routing the legalized database again from
-# scratch gave other detours at the crowded centre and lost 7 ns, and the incremental mode of the two-dimensional
-# router had not rerouted the legalized nets after 15 minutes.
+# The test controls' trees are repaired with their case analysis lifted, as at placement. Setup is repaired before
+# hold so that hold buffers see the final data paths. The router reroutes each net that repair changes. The detailed
+# router then follows these routes: routing the legalized database again from scratch gave other detours at the
+# crowded centre and lost 7 ns, and the incremental mode of the two-dimensional router had not rerouted the
+# legalized nets after 15 minutes.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
+unset_case_analysis [get_ports {SCAN_EN TEST_MODE}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {SCAN_EN TEST_MODE}]
 estimate_parasitics -global_routing
 report_partition_clocks "after design repair"
 repair_timing -setup -setup_margin 0.0 -repair_tns 100

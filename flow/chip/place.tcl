@@ -11,10 +11,11 @@ read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
-# The functional constraints hold SCAN_EN constant, and repair_design leaves a constant net unbuffered, so the case analysis is lifted while the scan enable tree is built.
-unset_case_analysis [get_ports SCAN_EN]
+# The functional constraints hold SCAN_EN and TEST_MODE constant, and repair_design leaves a constant net unbuffered,
+# so the case analysis is lifted while their trees are built.
+unset_case_analysis [get_ports {SCAN_EN TEST_MODE}]
 repair_design
-set_case_analysis 0 [get_ports SCAN_EN]
+set_case_analysis 0 [get_ports {SCAN_EN TEST_MODE}]
 
 # Legalize
 detailed_placement

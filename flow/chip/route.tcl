@@ -27,21 +27,8 @@ while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
   detailed_route {*}$route_options
 }
 check_antennas -report_file $report_dir/5_3_route_antennas.rpt
+
+# Write the routed database
+# Fill and the final database follow the ECO stage.
 write_db $::env(ODB_OUT)
-
-# Fill the rows with plain fill cells
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-report_design_area
-
-# Write the final database and DEF before any extraction
-write_db $::env(CHIP_BUILD)/6_final.odb
-write_def $::env(CHIP_BUILD)/6_final.def
-puts "route: wrote $::env(CHIP_BUILD)/6_final.odb"
-
-# Report timing on the routed wires
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+puts "route: wrote $::env(ODB_OUT)"

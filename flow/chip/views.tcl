@@ -15,12 +15,19 @@ foreach corner $chip_corners {
   read_liberty {*}$option $part_lib($corner)
 }
 source flow/common/rc.tcl
-set_dont_use $dont_use_cells
+# Keep the single-drive buffer out of repair at the top
+# Fanout repair strings its buffers in series, and a chain of nine sg13g2_buf_1 on one select bit read 1.3 ns
+# slower after detailed routing than at the global route (chip-23).
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 
 # Keep the pad nets as they are
 # The nets between the pads and the chip's ports model the bond pad and the board load, so repair must never buffer them.
+# The supply nets are left free, since tie cells and fillers connect to them.
 foreach bterm [[ord::get_db_block] getBTerms] {
-  [$bterm getNet] setDoNotTouch 1
+  set net [$bterm getNet]
+  if {[$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+  }
 }
 
 # Route the top's signals and clocks up to TopMetal1
