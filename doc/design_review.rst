@@ -7,7 +7,7 @@ corners, the clock and power plans, and the design's own hazards. Every
 finding below was shown with a failing case and has been fixed in the
 specification. The covering test is named by its testbench run (``workload``,
 ``restart``, ``standby``, ``resets``, ``faults``, ``sync``, ``join``,
-``spi``), by its make target or by its flow run (see the run records). Every
+``spi``, ``scan``), by its make target or by its flow run (see the run records). Every
 testbench run drives each RxD from a bus-driver model that echoes the star's
 own TxD while TxEN_N is low. Where nothing covers a case yet, the table says
 so.
@@ -309,3 +309,34 @@ went into the specification or the flow.
      - The specification gives the new word. It can only happen in the slot
        that is not readable.
      - Not yet covered
+   * - P11
+     - The interface promised a SYNC message for every good sync frame,
+       also from a branch that does not own the slot, while the checker
+       sends none for a transmission with a reported fault, so a babbling
+       sync frame outside startup mode would have fed the midpoint.
+     - Medium
+     - The interface now says that a frame with a reported fault sends no
+       SYNC message. In startup mode the schedule checks do not run, so
+       every good sync frame is still reported there.
+     - ``sync`` (15 sync senders, midpoint against the model); a babbling
+       sync frame is not yet covered
+   * - P12
+     - The interface said that the guardian's outcome does not depend on
+       the order in which the arbiter serves the partitions. A fault
+       detected while an original report waits behind another partition's
+       message can be tagged either way, because ``fu_window`` rises only
+       when the first original report arrives.
+     - Low
+     - The interface states the race and its bound. No test depends on the
+       order between partitions.
+     - Not covered (no test can hold the order at the pins)
+   * - P13
+     - In shift mode the SCK and CLK_CORE trees run from SCAN_CLK with
+       about 2 ns between their insertions, and 51 functional crossings from
+       the SCK registers missed hold by up to 1.88 ns (run chip-23), although
+       SCE selects the scan input of every register they reach.
+     - Medium
+     - The shift constraints leave hold off the functional crossings
+       between the three trees, at the D pins of scan registers only.
+     - ``make check-shift-capture`` (passes in mode shift, fails in mode
+       func); sign-off slack at the chip (run chip-24)

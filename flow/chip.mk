@@ -188,6 +188,7 @@ CHIP_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # Extract the routed chip, repair on its extracted wires, reroute the touched nets and fill.
 CHIP_ECO_END_ITERATION ?= 8
+CHIP_ECO_REPAIR ?= 0
 
 $(CHIP)/extract.stamp: $(CHIP)/5_3_route.odb FORCE
 	@$(STAMP) $@ $< flow/chip/extract.tcl $(CHIP_SCRIPTS)
@@ -197,11 +198,11 @@ $(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef: $(CHIP)/extract.stamp
 	$(CHIP_RUN) ODB_IN=$(CHIP)/5_3_route.odb STAGE=5_4 $(RUN_TCL) flow/chip/extract.tcl 2>&1 | tee $(CHIP)/logs/5_4_extract.log
 
 $(CHIP)/eco.stamp: $(CHIP)/5_3_route.odb $(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_ECO_END_ITERATION)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_ECO_END_ITERATION) $(CHIP_ECO_REPAIR)"
 
 $(CHIP)/6_final.odb: $(CHIP)/eco.stamp
 	@echo "eco: cbg_chip on $(CHIP_ROUTE_CORES) threads"
-	CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) THREADS=$(CHIP_ROUTE_CORES) ROUTE_END_ITERATION=$(CHIP_ECO_END_ITERATION) \
+	CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) THREADS=$(CHIP_ROUTE_CORES) ROUTE_END_ITERATION=$(CHIP_ECO_END_ITERATION) ECO_REPAIR=$(CHIP_ECO_REPAIR) \
 	  ODB_IN=$(CHIP)/5_3_route.odb SPEF_STEM=$(CHIP)/5_4 SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports \
 	  $(OPENROAD) -no_init -no_splash -threads $(CHIP_ROUTE_CORES) -exit flow/chip/eco.tcl 2>&1 | tee $(CHIP)/logs/5_4_eco.log
 

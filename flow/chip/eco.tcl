@@ -16,107 +16,112 @@ set spef $::env(SPEF_STEM)
 read_spef -corner slow ${spef}_slow.spef
 read_spef -corner fast ${spef}_fast.spef
 
-# Report before the repair
+# Report the extracted timing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_4_eco_before_electrical.rpt
 
-# Record every placed cell
-# Only new and resized cells may move. A net is rerouted when one of its pins changed net, cell or place.
-proc pin_nets {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
+# Repair and reroute only when asked
+# On chip-24 the incremental global route gave the repaired nets at the congested crossing detours of over 1 pF,
+# and the sign-off run read -19.8 ns where the extracted routes before the ECO read -0.797 ns.
+if {$::env(ECO_REPAIR)} {
+  # Record every placed cell
+  # Only new and resized cells may move. A net is rerouted when one of its pins changed net, cell or place.
+  proc pin_nets {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    return $pins
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-  return $pins
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 
-# Repair on the extracted wires
-global_route -start_incremental
-unset_case_analysis [get_ports {SCAN_EN TEST_MODE}]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {SCAN_EN TEST_MODE}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+  # Repair on the extracted wires
+  global_route -start_incremental
+  unset_case_analysis [get_ports {SCAN_EN TEST_MODE}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {SCAN_EN TEST_MODE}]
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
 
-# Legalize the new and resized cells
-# A resized cell keeps its place, and its wider outline may overlap a neighbour, so it is unlocked first.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+  # Legalize the new and resized cells
+  # A resized cell keeps its place, and its wider outline may overlap a neighbour, so it is unlocked first.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
 
-# Find the nets whose pins changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set pins [pin_nets $inst]
-  if {![dict exists $before $name]} {
+  # Find the nets whose pins changed or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set pins [pin_nets $inst]
+    if {![dict exists $before $name]} {
+      foreach {pin net} $pins {
+        dict set touched $net 1
+      }
+      continue
+    }
+    lassign [dict get $before $name] master location old_pins
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      foreach {pin net} [concat $old_pins $pins] {
+        dict set touched $net 1
+      }
+      continue
+    }
     foreach {pin net} $pins {
-      dict set touched $net 1
-    }
-    continue
-  }
-  lassign [dict get $before $name] master location old_pins
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-    foreach {pin net} [concat $old_pins $pins] {
-      dict set touched $net 1
-    }
-    continue
-  }
-  foreach {pin net} $pins {
-    if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
-      dict set touched $net 1
-      if {[dict exists $old_pins $pin]} {
-        dict set touched [dict get $old_pins $pin] 1
+      if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+        dict set touched $net 1
+        if {[dict exists $old_pins $pin]} {
+          dict set touched [dict get $old_pins $pin] 1
+        }
       }
     }
   }
-}
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    foreach {pin net} [lindex [dict get $before $name] 2] {
-      dict set touched $net 1
+  foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach {pin net} [lindex [dict get $before $name] 2] {
+        dict set touched $net 1
+      }
     }
   }
-}
 
-# Remove their wires, so that both routers take them again
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  # Remove their wires, so that both routers take them again
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
-}
-puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
+  puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 
-# Route the touched nets
-# The crossing stays congested. With the nets of the router's leftover violations there rerouted as well, the
-# router's rounds against that overflow ran over 15 minutes without ending (chip-24), so only a few rounds are
-# allowed and the detailed router resolves the rest.
-global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/5_4_eco_congestion.rpt
-detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  # Route the touched nets
+  # The crossing stays congested. With the nets of the router's leftover violations there rerouted as well, the
+  # router's rounds against that overflow ran over 15 minutes without ending (chip-24), so only a few rounds are
+  # allowed and the detailed router resolves the rest.
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+  detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
 
 # Report the antennas
 # A round of antenna repair here inserted diodes beside 82 nets and left the router 688 violations after six
