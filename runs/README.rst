@@ -21,7 +21,7 @@ after global route for chip-3 to chip-16, and the wire overflow of the
 three-dimensional router (3D) for chip-21 to chip-23. Area is the design
 area of cells and SRAMs for a partition and the top's own cell area for the
 chip. Chip-21 and chip-22 are detail-routed; the WNS, TNS and hold of chip-21
-are global-route estimates, those of chip-22 and chip-23 the sign-off run's
+are global-route estimates, those of chip-22 to chip-24 the sign-off run's
 (chip-23's hold is the functional mode's; shift-mode hold is in its record). Every run
 up to chip-22 was made on an uncommitted working tree, and the commits that
 followed hold its scripts; chip-23 names its commits. Part-1 to part-7 used
@@ -64,6 +64,7 @@ chip-21  chip   detailed route, stopped        -29.662    -291.902   -1.765     
 chip-22  chip   GDS, sign-off run (FAIL)       -19.453    -1,481     -0.399     2,436 (3D)      0    273,000        uncommitted working tree
 chip-23  chip   GDS, sign-off run (FAIL)       -1.245     -5.012     +0.103     2,147 (3D)      76   292,590        commits f9a61f3, fa12eac
 part-11  part   sign-off run (PASS)            +0.335     0.000      +0.082     route 0         0    443,985        commit 1dfa347
+chip-24  chip   GDS, sign-off run (FAIL)       -0.797     -1.534     +0.036     1,868 (3D)      248  297,253        commits 22faba3, 9c78adf
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -134,3 +135,9 @@ Records
    * - `part-11 <part-11.rst>`_
      - The bench catches 26 of 30 partition mutants, and the partition's
        whole sign-off run passes.
+   * - `chip-24 <chip-24.rst>`_
+     - The test-mode net gets a tree, shift-mode hold is left off the
+       functional crossings, the route is followed by an extraction and an
+       ECO stage whose repair stays off after it detoured the crossing's
+       nets, and the chip's whole sign-off run fails on the crossing,
+       antennas, a few electrical pins and 0.8 ns of setup.

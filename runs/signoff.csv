@@ -4,19 +4,19 @@ cbg_chip,bench_frames_lost,0
 cbg_chip,bench_relay_latency_cycles,6
 cbg_chip,bench_restart_frames_lost,0
 cbg_chip,bench_wake_release_cycles,1005
-cbg_chip,cell_area_um2,292590
+cbg_chip,cell_area_um2,297253
 cbg_chip,core_area_um2,3.9791e+06
 cbg_chip,die_area_um2,7.41545e+06
-cbg_chip,excepted_endpoints,756
-cbg_chip,exceptions,20
-cbg_chip,hold_slack_ns,-1.88121
+cbg_chip,excepted_endpoints,886
+cbg_chip,exceptions,21
+cbg_chip,hold_slack_ns,0.03607
 cbg_chip,max_delays_ns,8
 cbg_chip,period_ns,8.333
-cbg_chip,power_mw,101.125
-cbg_chip,setup_slack_ns,-1.24452
+cbg_chip,power_mw,100.95
+cbg_chip,setup_slack_ns,-0.797263
 cbg_chip,synth_cells,11234
-cbg_chip,timed_endpoints,15010
-cbg_chip,wire_length_um,1.59116e+06
+cbg_chip,timed_endpoints,15008
+cbg_chip,wire_length_um,1.65454e+06
 cbg_part,bench_cycles,359642
 cbg_part,bench_frames_lost,0
 cbg_part,bench_relay_latency_cycles,6
