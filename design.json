@@ -3,6 +3,7 @@
   "files": [
     "rtl/cbg_pkg.sv",
     "rtl/cbg_sync.sv",
+    "rtl/cbg_flop.sv",
     "rtl/cbg_reset_sync.sv",
     "rtl/cbg_clock_gate.sv",
     "rtl/cbg_clock_mux.sv",

@@ -26,6 +26,7 @@
     "instance": "dut.u_part0",
     "files": [
       "rtl/cbg_clock_mux.sv",
+      "rtl/cbg_flop.sv",
       "rtl/cbg_pads.sv",
       "rtl/cbg_clkrst.sv",
       "rtl/cbg_wake.sv",

@@ -18,3 +18,27 @@ check-scan-chip: $(CHIP)/4_place.odb $(PART)/4_place.odb
 	$(PYTHON) scripts/check_scan_shift.py $< --part-database $(PART)/4_place.odb
 
 check-scan: check-scan-part check-scan-chip
+
+# Relay merge equivalence
+# The merge is proved equal to its version at RELAY_EQUIV_BASE, which decoded its controls from the band's registers.
+# The reference and its package are taken from git, so no copy is kept, and the kit cell of the flag copies is read
+# from its Liberty where it lies. RELAY_PATCH breaks the new merge on purpose, for example with
+# tests/cases/cbg_relay_highest_pick.patch, which must make the check fail.
+RELAY_EQUIV := $(BUILD)/relay_equiv
+RELAY_EQUIV_BASE := dbf537d
+RELAY_PATCH ?=
+
+.PHONY: check-relay-equiv
+
+check-relay-equiv:
+	@rm -rf $(RELAY_EQUIV)
+	@mkdir -p $(RELAY_EQUIV)
+	@echo "relay equivalence: rtl/cbg_relay.sv$(if $(RELAY_PATCH), with $(RELAY_PATCH)) against $(RELAY_EQUIV_BASE)"
+	git show $(RELAY_EQUIV_BASE):rtl/cbg_pkg.sv > $(RELAY_EQUIV)/cbg_pkg_old.sv
+	git show $(RELAY_EQUIV_BASE):rtl/cbg_relay.sv > $(RELAY_EQUIV)/cbg_relay_old.sv
+	cp rtl/cbg_pkg.sv rtl/cbg_flop.sv rtl/cbg_relay.sv tests/relay_equiv/cbg_relay_miter.sv tests/relay_equiv/cbg_relay_equiv.sby $(RELAY_EQUIV)/
+	ln -s $$(tclsh <<< 'source flow/common/kit.tcl; puts $$cell_lib(slow)') $(RELAY_EQUIV)/kit_cells.lib
+	$(if $(RELAY_PATCH),patch --no-backup-if-mismatch $(RELAY_EQUIV)/cbg_relay.sv $(RELAY_PATCH))
+	cd $(RELAY_EQUIV) && sby -f --link -j $(NUM_CORES) cbg_relay_equiv.sby
+	@grep -q "^PASS" $(RELAY_EQUIV)/cbg_relay_equiv/status || { echo "relay equivalence: FAIL (no proof)"; exit 1; }
+	@echo "relay equivalence: PASS (every output equal in every reachable state)"

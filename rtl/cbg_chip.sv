@@ -89,6 +89,7 @@ module cbg_chip (
   logic [3:0] part_clk_en;
   logic [3:0] part_rst_n;
   logic [3:0] part_active;
+  logic [3:0] part_active_next;
 
   cbg_clkrst u_clkrst (
     .osc_in(osc_in),
@@ -112,7 +113,8 @@ module cbg_chip (
     .wake_rst_n(wake_rst_n),
     .part_clk_en(part_clk_en),
     .part_rst_n(part_rst_n),
-    .part_active(part_active)
+    .part_active(part_active),
+    .part_active_next(part_active_next)
   );
 
   // wakeup and standby
@@ -345,10 +347,10 @@ module cbg_chip (
   logic       slot_start;
   logic [7:0] slot_data;
   logic       slot_valid;
-  logic [1:0] current_segment;
-  logic       current_startup_mode;
-  logic [3:0] current_owner;
-  logic       current_owner_valid;
+  logic [1:0] announced_segment;
+  logic       announced_startup_mode;
+  logic [3:0] announced_owner;
+  logic       announced_owner_valid;
 
   cbg_schedule u_schedule (
     .clk(clk_core),
@@ -362,10 +364,10 @@ module cbg_chip (
     .slot_start(slot_start),
     .slot_data(slot_data),
     .slot_valid(slot_valid),
-    .current_segment(current_segment),
-    .current_startup_mode(current_startup_mode),
-    .current_owner(current_owner),
-    .current_owner_valid(current_owner_valid),
+    .announced_segment(announced_segment),
+    .announced_startup_mode(announced_startup_mode),
+    .announced_owner(announced_owner),
+    .announced_owner_valid(announced_owner_valid),
     .sched_request(sched_request),
     .sched_write(sched_write),
     .sched_address(sched_address),
@@ -389,12 +391,14 @@ module cbg_chip (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .part_active(part_active),
+    .part_active_next(part_active_next),
     .rly_stream(rly_stream),
     .rly_ok(rly_ok),
-    .current_segment(current_segment),
-    .current_startup_mode(current_startup_mode),
-    .current_owner(current_owner),
-    .current_owner_valid(current_owner_valid),
+    .slot_start(slot_start),
+    .announced_segment(announced_segment),
+    .announced_startup_mode(announced_startup_mode),
+    .announced_owner(announced_owner),
+    .announced_owner_valid(announced_owner_valid),
     .rly_in_data(rly_in_data),
     .rly_in_en(rly_in_en),
     .rly_in_src(rly_in_src),

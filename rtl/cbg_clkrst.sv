@@ -33,7 +33,8 @@ module cbg_clkrst (
   // partition clock enables and resets
   output logic [3:0] part_clk_en,
   output logic [3:0] part_rst_n,
-  output logic [3:0] part_active
+  output logic [3:0] part_active,
+  output logic [3:0] part_active_next
 );
 
   typedef enum logic [1:0] {
@@ -136,6 +137,7 @@ module cbg_clkrst (
     logic        stop_wait;
     logic        reset_request_n;
     logic        clock_enable;
+    logic        active_next;
     logic        active;
 
     always_comb begin
@@ -162,6 +164,8 @@ module cbg_clkrst (
       endcase
     end
 
+    assign active_next = part_ready[p] && (next_state == PART_RUNNING);
+
     // stop with rst_n first, restart with clk_en first
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -175,13 +179,14 @@ module cbg_clkrst (
         stop_wait <= (next_state == PART_STOPPING) && (state == PART_STOPPING);
         reset_request_n <= (next_state == PART_RUNNING);
         clock_enable <= (next_state != PART_STOPPED);
-        active <= part_ready[p] && (next_state == PART_RUNNING);
+        active <= active_next;
       end
     end
 
     assign part_clk_en[p] = clock_enable;
     assign part_rst_n[p] = test_mode ? rst_n : reset_request_n;
     assign part_active[p] = active;
+    assign part_active_next[p] = active_next;
   end
 
 endmodule

@@ -6,16 +6,18 @@ module cbg_relay
   input  logic            clk,
   input  logic            rst_n,
   input  logic [3:0]      part_active,
+  input  logic [3:0]      part_active_next,
 
   // branch streams
   input  logic [15:0]     rly_stream,
   input  logic [15:0]     rly_ok,
 
-  // current slot
-  input  logic [1:0]      current_segment,
-  input  logic            current_startup_mode,
-  input  logic [3:0]      current_owner,
-  input  logic            current_owner_valid,
+  // next slot, taken at slot_start
+  input  logic            slot_start,
+  input  logic [1:0]      announced_segment,
+  input  logic            announced_startup_mode,
+  input  logic [3:0]      announced_owner,
+  input  logic            announced_owner_valid,
 
   // merged stream
   output logic            rly_in_data,
@@ -54,29 +56,60 @@ module cbg_relay
 
   // Merge
 
+  logic        announced_open;
+  logic        announced_owned;
+  logic [15:0] merge_allowed;
+  logic [3:0]  merge_active;
   logic [15:0] branch_active;
-  logic [15:0] stream;
   logic [15:0] ok;
   logic [15:0] ok_previous;
-  logic [15:0] rise;
   logic [15:0] candidates;
-  logic        owner_slot;
-  logic        open_slot;
-  logic        source_ok;
-  logic        relay_free;
-  logic        start;
+  logic [15:0] start_pick;
   logic [3:0]  start_source;
-  logic [3:0]  next_source;
-  logic        next_enable;
+  logic [15:0] merge_source;
+  logic        source_ok;
+  logic        start_data;
+  logic        source_data;
+  logic        start;
+  logic        keep_relay;
+
+  // decode the branches that may start in the next slot
+  assign announced_open = announced_startup_mode || (announced_segment == SEG_SYMBOL);
+  assign announced_owned = ((announced_segment == SEG_STATIC) || (announced_segment == SEG_DYNAMIC)) && announced_owner_valid;
+
+  // The mask resets to all branches, because the first slot after reset is in startup mode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_allowed <= 16'hFFFF;
+    end else if (slot_start) begin
+      if (announced_open) begin
+        merge_allowed <= 16'hFFFF;
+      end else if (announced_owned) begin
+        merge_allowed <= 16'd1 << announced_owner;
+      end else begin
+        merge_allowed <= 16'd0;
+      end
+    end
+  end
+
+  // Copy the partition active flags beside the merge, from the same next value and reset as in cbg_clkrst.
+  // Each copy is a kit cell, because synthesis merges a register with the same input and reset into the first.
+  for (genvar p = 0; p < 4; p++) begin : merge_copy
+    cbg_flop u_active (
+      .clk(clk),
+      .rst_n(rst_n),
+      .d(part_active_next[p]),
+      .q(merge_active[p])
+    );
+  end
 
   // mask branches of inactive partitions
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      branch_active[4*p +: 4] = {4{part_active[p]}};
+      branch_active[4*p +: 4] = {4{merge_active[p]}};
     end
   end
 
-  assign stream = rly_stream | ~branch_active;
   assign ok = rly_ok & branch_active;
 
   // detect rises of rly_ok
@@ -88,48 +121,48 @@ module cbg_relay
     end
   end
 
-  assign rise = ok & ~ok_previous;
+  // select rises that may start a relay
+  assign candidates = ok & ~ok_previous & merge_allowed;
 
-  // select branches allowed to start
-  assign owner_slot = (current_segment == SEG_STATIC) || (current_segment == SEG_DYNAMIC);
-  assign open_slot = current_startup_mode || (current_segment == SEG_SYMBOL);
-
+  // pick the lowest candidate, each bit against the OR of all lower bits
   always_comb begin
-    candidates = 16'd0;
-    if (open_slot) begin
-      candidates = rise;
-    end else if (owner_slot && current_owner_valid) begin
-      candidates[current_owner] = rise[current_owner];
+    for (int b = 0; b < 16; b++) begin
+      start_pick[b] = candidates[b] && ((candidates & ((16'd1 << b) - 16'd1)) == 16'd0);
     end
   end
 
-  // pick the lowest candidate
+  // encode the pick for the partitions
   always_comb begin
     start_source = 4'd0;
-    for (int b = 15; b >= 0; b--) begin
-      if (candidates[b]) begin
-        start_source = 4'(b);
-      end
+    for (int b = 0; b < 16; b++) begin
+      start_source = start_source | (start_pick[b] ? 4'(b) : 4'd0);
     end
   end
 
-  // Allow a new relay in the cycle in which the current source drops rly_ok.
-  assign source_ok = ok[rly_in_src];
-  assign relay_free = !rly_in_en || !source_ok;
-  assign start = relay_free && (candidates != 16'd0);
-  assign next_source = start ? start_source : rly_in_src;
-  assign next_enable = start || (rly_in_en && source_ok);
+  // Select by AND-OR with the one-hot pick and source. Both have rly_ok high in an active partition whenever
+  // their stream is used, so the stream needs no mask of its own.
+  assign start_data = (rly_stream & start_pick) != 16'd0;
+  assign source_data = (rly_stream & merge_source) != 16'd0;
+  assign source_ok = (ok & merge_source) != 16'd0;
 
-  // register the merged stream
+  // Allow a new relay in the cycle in which the current source drops rly_ok.
+  assign keep_relay = rly_in_en && source_ok;
+  assign start = !keep_relay && (candidates != 16'd0);
+
+  // Register the merged stream, high while idle. The one-hot source always matches rly_in_src.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rly_in_en <= 1'b0;
       rly_in_src <= 4'd0;
       rly_in_data <= 1'b1;
+      merge_source <= 16'd1;
     end else begin
-      rly_in_en <= next_enable;
-      rly_in_src <= next_source;
-      rly_in_data <= next_enable ? stream[next_source] : 1'b1;
+      rly_in_en <= keep_relay || (candidates != 16'd0);
+      rly_in_data <= keep_relay ? source_data : (start_data || (candidates == 16'd0));
+      if (start) begin
+        rly_in_src <= start_source;
+        merge_source <= start_pick;
+      end
     end
   end
 

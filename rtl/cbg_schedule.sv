@@ -19,11 +19,11 @@ module cbg_schedule
   output logic [7:0]  slot_data,
   output logic        slot_valid,
 
-  // current slot
-  output logic [1:0]  current_segment,
-  output logic        current_startup_mode,
-  output logic [3:0]  current_owner,
-  output logic        current_owner_valid,
+  // next slot for the merge
+  output logic [1:0]  announced_segment,
+  output logic        announced_startup_mode,
+  output logic [3:0]  announced_owner,
+  output logic        announced_owner_valid,
 
   // host access
   input  logic        sched_request,
@@ -139,10 +139,6 @@ module cbg_schedule
   logic [6:0]  entry_length;
   logic        entry_sync;
   logic        entry_startup;
-  logic [1:0]  announced_segment;
-  logic        announced_startup_mode;
-  logic [3:0]  announced_owner;
-  logic        announced_owner_valid;
 
   // step through the beats after each boundary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -232,7 +228,7 @@ module cbg_schedule
     end
   end
 
-  // Current slot for the merge
+  // Next slot for the merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,23 +236,11 @@ module cbg_schedule
       announced_startup_mode <= 1'b1;
       announced_owner <= 4'd0;
       announced_owner_valid <= 1'b0;
-      current_segment <= SEG_NIT;
-      current_startup_mode <= 1'b1;
-      current_owner <= 4'd0;
-      current_owner_valid <= 1'b0;
-    end else begin
-      if (slot_start) begin
-        current_segment <= announced_segment;
-        current_startup_mode <= announced_startup_mode;
-        current_owner <= announced_owner;
-        current_owner_valid <= announced_owner_valid;
-      end
-      if (phase[4]) begin
-        announced_segment <= pending_segment;
-        announced_startup_mode <= pending_startup_mode;
-        announced_owner <= entry_owner;
-        announced_owner_valid <= entry_owner_valid;
-      end
+    end else if (phase[4]) begin
+      announced_segment <= pending_segment;
+      announced_startup_mode <= pending_startup_mode;
+      announced_owner <= entry_owner;
+      announced_owner_valid <= entry_owner_valid;
     end
   end
 

@@ -664,14 +664,15 @@ module cbg_timebase
   logic              clear_table;
   logic [14:0]       id_match;
   logic [14:0]       lowest_match;
-  logic              store_valid;
-  logic              store_found;
-  logic [14:0]       store_match;
-  logic              store_odd;
-  logic signed [11:0] store_deviation;
-  logic [14:0]       store_select;
+  logic              lookup_found;
+  logic              lookup_new;
+  logic              lookup_pairs;
+  logic [14:0]       lookup_select;
   logic              store_new;
   logic              store_pairs;
+  logic [14:0]       store_select;
+  logic              store_odd;
+  logic signed [11:0] store_deviation;
   logic              engine_idle;
 
   assign table_write = deviation_valid && message_sync && engine_idle;
@@ -685,40 +686,63 @@ module cbg_timebase
     lowest_match = id_match & (~id_match + 15'd1);
   end
 
+  // An even value opens an entry, an odd value fills its entry or opens one of its own.
+  // Choose the entry at the lookup, so that every table write enable comes from a register. No other store falls
+  // between the lookup and the write, because SYNC messages arrive at least 9 cycles apart.
+  assign lookup_found = id_match != 15'd0;
+  assign lookup_new = table_write && !clear_table && !lookup_found && (entry_count != LIST_FULL);
+  assign lookup_pairs = table_write && !clear_table && lookup_found && message_cycle[0] && ((lowest_match & entry_has_odd) == 15'd0);
+
+  always_comb begin
+    lookup_select = 15'd0;
+    if (lookup_new) begin
+      lookup_select[entry_count] = 1'b1;
+    end else if (lookup_pairs) begin
+      lookup_select = lowest_match;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_valid <= 1'b0;
-      store_found <= 1'b0;
-      store_match <= 15'd0;
+      store_new <= 1'b0;
+      store_pairs <= 1'b0;
+      store_select <= 15'd0;
       store_odd <= 1'b0;
       store_deviation <= 12'sd0;
     end else begin
-      store_valid <= table_write && !clear_table;
-      store_found <= id_match != 15'd0;
-      store_match <= lowest_match;
+      store_new <= lookup_new;
+      store_pairs <= lookup_pairs;
+      store_select <= lookup_select;
       store_odd <= message_cycle[0];
       store_deviation <= deviation;
     end
   end
 
-  // An even value opens an entry, an odd value fills its entry or opens one of its own.
-  assign store_new = store_valid && !store_found && (entry_count != LIST_FULL);
-  assign store_pairs = store_valid && store_found && store_odd && ((store_match & entry_has_odd) == 15'd0);
-
-  always_comb begin
-    store_select = 15'd0;
-    if (store_new) begin
-      store_select[entry_count] = 1'b1;
-    end else if (store_pairs) begin
-      store_select = store_match;
-    end
-  end
-
+  // Leave the clear off the entry values, so that its late decode reaches only the flags and counters.
+  // A cleared entry is never read before a later store writes its ID and value again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_id <= '0;
       entry_even <= '0;
       entry_odd <= '0;
+    end else begin
+      for (int e = 0; e < 15; e++) begin
+        if (store_select[e] && store_new) begin
+          entry_id[e] <= message_frame_id;
+        end
+        if (store_select[e] && !store_odd) begin
+          entry_even[e] <= store_deviation;
+        end
+        if (store_select[e] && store_odd) begin
+          entry_odd[e] <= store_deviation;
+        end
+      end
+    end
+  end
+
+  // track which entries hold values
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_has_even <= 15'd0;
       entry_has_odd <= 15'd0;
       entry_count <= 4'd0;
@@ -733,15 +757,10 @@ module cbg_timebase
     end else begin
       for (int e = 0; e < 15; e++) begin
         if (store_select[e] && store_new) begin
-          entry_id[e] <= message_frame_id;
           entry_has_even[e] <= !store_odd;
           entry_has_odd[e] <= store_odd;
         end
-        if (store_select[e] && !store_odd) begin
-          entry_even[e] <= store_deviation;
-        end
         if (store_select[e] && store_odd) begin
-          entry_odd[e] <= store_deviation;
           entry_has_odd[e] <= 1'b1;
         end
       end
