@@ -249,7 +249,8 @@ include flow/timing_checks.mk
 
 # ---------------------------------------------------------------- full sign-off
 
-# Rebuild both levels to GDS, run the sign-off command at each, then the own checks; -k shows every failure in one run.
+# Rebuild both levels to GDS, run the sign-off command at each, write the hand-off views, then the own checks.
+# -k shows every failure in one run.
 .PHONY: signoff
 signoff:
-	$(MAKE) -k signoff-part chip-signoff check-floorplan check-fourstate check-scan own-checks
+	$(MAKE) -k signoff-part chip-signoff chip-views check-floorplan check-fourstate check-scan own-checks

@@ -291,7 +291,7 @@ went into the specification or the flow.
        clock insertion (run chip-1).
      - Medium
      - The abstract is written after a trial clock tree built in memory.
-     - ``make chip-views``
+     - ``make chip-part-abstracts``
    * - P9
      - The core supply ring is not joined to the VDD and VSS pads, and
        ``check_power_grid -dont_require_terminals`` hid it (run chip-12).

@@ -308,7 +308,7 @@ make writes no chip-level GDS, LEF, Liberty, netlist or SPEF yet.
        by ``CHIP_MODE`` (func, standby or shift)
 
 The chip flow sees each partition through its own abstract, which
-``make chip-views`` writes to ``build/cbg_chip/part/`` (``cbg_part.lef`` and
+``make chip-part-abstracts`` writes to ``build/cbg_chip/part/`` (``cbg_part.lef`` and
 one Liberty model per corner). The abstract is built from the placed
 partition (``build/cbg_part/4_place.odb``) with a trial clock tree built in
 memory, so every chip timing figure so far is an estimate. The SRAMs are

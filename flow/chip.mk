@@ -35,10 +35,10 @@ $(CHIP)/part/cbg_part_%.lib: $(CHIP)/part/views.stamp
 CHIP_ABSTRACTS := $(CHIP)/part/cbg_part.lef $(foreach corner,slow typ fast,$(CHIP)/part/cbg_part_$(corner).lib)
 CHIP_VIEWS := $(CHIP_PART_VIEWS)/cbg_part.lef $(foreach corner,slow typ fast,$(CHIP_PART_VIEWS)/cbg_part_$(corner).lib)
 
-.PHONY: chip-views chip-standin
-chip-views: $(CHIP_ABSTRACTS)
+.PHONY: chip-part-abstracts chip-standin
+chip-part-abstracts: $(CHIP_ABSTRACTS)
 chip-standin: $(CHIP)/part/cbg_part_standin.odb
-	$(MAKE) chip-views CHIP_PART_ODB=$(CHIP)/part/cbg_part_standin.odb CHIP_PART_VIEWS=$(CHIP)/part
+	$(MAKE) chip-part-abstracts CHIP_PART_ODB=$(CHIP)/part/cbg_part_standin.odb CHIP_PART_VIEWS=$(CHIP)/part
 
 # ---------------------------------------------------------------- floorplan
 
@@ -197,6 +197,8 @@ $(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef: $(CHIP)/extract.stamp
 	@echo "extraction: cbg_chip"
 	$(CHIP_RUN) ODB_IN=$(CHIP)/5_3_route.odb STAGE=5_4 $(RUN_TCL) flow/chip/extract.tcl 2>&1 | tee $(CHIP)/logs/5_4_extract.log
 
+$(CHIP)/5_4_typ.spef: $(CHIP)/5_4_slow.spef ;
+
 $(CHIP)/eco.stamp: $(CHIP)/5_3_route.odb $(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_ECO_END_ITERATION) $(CHIP_ECO_REPAIR)"
 
@@ -241,3 +243,83 @@ chip-gds: $(CHIP)/6_final.gds $(CHIP)/final.png
 
 chip-signoff: $(CHIP)/6_final.gds
 	signoff run signoff/cbg_chip.toml --out $(BUILD)/signoff/cbg_chip.full
+
+# ---------------------------------------------------------------- hand-off views
+
+HANDOFF := $(BUILD)/handoff
+CHIP_MODES := func standby shift
+HANDOFF_CORNERS := slow typ fast
+
+HANDOFF_CHIP := cbg_chip.gds cbg_chip.lef cbg_chip.v $(foreach corner,$(HANDOFF_CORNERS),cbg_chip_$(corner).spef) \
+  $(foreach mode,$(CHIP_MODES),cbg_chip_$(mode).sdc)
+HANDOFF_PART := cbg_part.gds cbg_part.lef $(foreach corner,$(HANDOFF_CORNERS),cbg_part_$(corner).lib) cbg_part.v \
+  $(foreach corner,$(HANDOFF_CORNERS),cbg_part_$(corner).spef) cbg_part_func.sdc
+HANDOFF_FILES := $(HANDOFF_CHIP) $(HANDOFF_PART)
+
+$(CHIP)/handoff.stamp: $(CHIP)/6_final.odb $(CHIP)/5_4_typ.spef $(CHIP_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/handoff.tcl $(CHIP_SCRIPTS) $(CHIP_SDC)
+
+$(HANDOFF)/cbg_chip.lef: $(CHIP)/handoff.stamp
+	@mkdir -p $(HANDOFF) $(CHIP)/logs
+	@echo "handoff: die abstract"
+	$(CHIP_RUN) ODB_IN=$(CHIP)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=lef \
+	  $(RUN_TCL) flow/chip/handoff.tcl 2>&1 | tee $(CHIP)/logs/7_handoff_lef.log
+
+$(HANDOFF)/cbg_chip.v: $(CHIP)/handoff.stamp
+	@mkdir -p $(HANDOFF) $(CHIP)/logs
+	@echo "handoff: netlist"
+	$(CHIP_RUN) ODB_IN=$(CHIP)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=netlist SPEF_FILE=$(CHIP)/5_4_typ.spef \
+	  $(RUN_TCL) flow/chip/handoff.tcl 2>&1 | tee $(CHIP)/logs/7_handoff_netlist.log
+
+# Resolve each mode in a session of its own, since the SDC reads CHIP_MODE once.
+$(HANDOFF)/cbg_chip_%.sdc: $(CHIP)/handoff.stamp
+	@mkdir -p $(HANDOFF) $(CHIP)/logs
+	@echo "handoff: $* constraints"
+	$(CHIP_RUN) ODB_IN=$(CHIP)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=sdc CHIP_MODE=$* SDC_FILE=$(CHIP_SDC) \
+	  $(RUN_TCL) flow/chip/handoff.tcl 2>&1 | tee $(CHIP)/logs/7_handoff_$*.log
+
+# Copy the chip's GDS and parasitics, and the partition's own views
+$(HANDOFF)/cbg_chip.gds: $(CHIP)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/cbg_chip_%.spef: $(CHIP)/5_4_%.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/cbg_part.gds: $(PART)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/cbg_part.lef: $(PART)/cbg_part.lef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/cbg_part_%.lib: $(PART)/cbg_part_%.lib
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/cbg_part.v: $(PART)/final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/cbg_part_%.spef: $(PART)/final_%.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/cbg_part_func.sdc: $(PART)/final.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+.PHONY: chip-views
+chip-views: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	$(PYTHON) flow/chip/handoff.py $(HANDOFF) $(HANDOFF_FILES)
+
+# ---------------------------------------------------------------- pinout
+
+# Write the pinout from the final database as it stands, without rebuilding it.
+# PINOUT_RUN names the run that built the database, for example PINOUT_RUN=chip-24.
+.PHONY: pinout
+pinout:
+	@test -n "$(PINOUT_RUN)" || { echo "pinout: set PINOUT_RUN to the run that built $(CHIP)/6_final.odb"; exit 1; }
+	$(RUN_PYTHON) scripts/pinout.py --database $(CHIP)/6_final.odb --run $(PINOUT_RUN) --out doc/pinout.rst

@@ -29,8 +29,11 @@ check-output-window: check-chip-views
 check-ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py --part-run $(BUILD)/signoff/cbg_part.full --chip-run $(BUILD)/signoff/cbg_chip.full
 
+# The pinout is held to the chip database and the floorplan's pad sides. tests/cases/pinout_sides_swapped.rst must fail.
+CHECK_PINOUT ?= doc/pinout.rst
 check-floorplan-chip:
-	$(RUN_PYTHON) scripts/check_floorplan_chip.py --part-database $(PART)/2_1_floorplan.odb --chip-database $(CHECK_CHIP_DATABASE)
+	$(RUN_PYTHON) scripts/check_floorplan_chip.py --part-database $(PART)/2_1_floorplan.odb --chip-database $(CHECK_CHIP_DATABASE) \
+	  --pinout $(CHECK_PINOUT)
 
 # The kit's pad pins reach TopMetal2, which sign-off's routing check counts, so the chip's signal wiring is checked here.
 check-signal-layers:

@@ -85,11 +85,16 @@ LEF, one Liberty per corner, netlist, SPEF, SDC) and `make chip-gds` (chip to
 GDS with the partitions' GDS, seal ring and fill). The chip's route is
 followed by an extraction and an ECO stage on the routed database
 (`make chip-eco`), which reports the extracted timing, repairs it only with
-`CHIP_ECO_REPAIR=1`, and fills. `make signoff` rebuilds both levels, runs the
-sign-off command at each and then the project's own checks:
+`CHIP_ECO_REPAIR=1`, and fills. `make chip-views` collects the hand-off views
+of both levels in build/handoff/: the chip's GDS, die abstract (LEF), netlist,
+SPEF per corner and one resolved SDC per mode (func, standby, shift), beside
+the partition's views from `make part-views`. `make pinout PINOUT_RUN=chip-24`
+writes doc/pinout.rst from the chip's final database. `make signoff` rebuilds
+both levels, runs the sign-off command at each, writes the hand-off views and
+then runs the project's own checks:
 `check-floorplan`, `check-fourstate`, `check-scan` (flow/checks.mk) and
 `own-checks` (flat timing, clock insertion and skew, the TxD/TxEN_N window,
-the summed IR drop, the chip floorplan, the chip's signal wiring layers and
+the summed IR drop, the chip floorplan and pinout, the chip's signal wiring layers and
 the shift-mode capture proof behind the shift constraints' hold exception,
 flow/timing_checks.mk). The signal-layer check stands in for the sign-off
 routing check's top_layer item, which counts the kit's pad pins (see Open).
