@@ -237,7 +237,7 @@ early-chip: $(CHIP)/1_synth.v
 
 early: early-part early-chip
 
-ci: bench part-place check-floorplan early
+ci: bench part-place check-floorplan early check-relay-equiv
 
 clean-part:
 	rm -rf $(PART)

@@ -89,19 +89,28 @@ if {$chip_mode eq "func"} {
 if {$chip_mode eq "shift"} {
   # Shift mode gives the SPI pins no budget, so their routes through the pads are bounded like crossings.
   set_max_delay 8.0 -ignore_clock_latency -from [get_ports {MOSI CS_N}]
-  # The core chain reaches MISO only once the flow has stitched it, and before that MISO is constant in shift mode.
-  if {[llength [get_cells -quiet scan_out_mux_core]] > 0} {
-    set_max_delay 8.0 -ignore_clock_latency -to [get_ports MISO]
-  }
 }
 if {$chip_mode eq "shift"} {
-  # Shift mode gives the bus-driver pins no budget, and the partition chains leave on TxD, so their routes through the pads are bounded.
-  set_max_delay 8.0 -ignore_clock_latency -to $bus_outputs
+  # The tester strobes the six chain outputs 30 ns after each SCAN_CLK rise at the pin, 10 ns ahead of the next rise.
+  set scan_outputs [get_ports {TxD[0] TxD[4] TxD[8] TxD[12] MISO OSC_EN}]
+  set_output_delay -clock SCAN_CLK -max 10.0 $scan_outputs
+  set_output_delay -clock SCAN_CLK -min 0.0 $scan_outputs
+  # The other bus-driver pins carry no scan data in shift mode, so their routes through the pads are only bounded.
+  set other_outputs {TxEN_N[*]}
+  for {set branch 0} {$branch < 16} {incr branch} {
+    if {$branch % 4 != 0} {
+      lappend other_outputs "TxD\[$branch\]"
+    }
+  }
+  set_max_delay 8.0 -ignore_clock_latency -to [get_ports $other_outputs]
 }
 
 # Oscillator enable
 # OSC_EN is a level to the external oscillator, changed only on standby entry and exit, so its route through the pad is bounded and has no budget.
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports OSC_EN]
+# In shift mode it carries the always-on chain and has the tester's budget instead.
+if {$chip_mode ne "shift"} {
+  set_max_delay 8.0 -ignore_clock_latency -to [get_ports OSC_EN]
+}
 
 # Asynchronous inputs
 # RxD and RST_N have no clock and enter through synchronizers, so only their routes to the first stages are bounded.

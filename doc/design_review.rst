@@ -340,3 +340,53 @@ went into the specification or the flow.
        between the three trees, at the D pins of scan registers only.
      - ``make check-shift-capture`` (passes in mode shift, fails in mode
        func); sign-off slack at the chip (run chip-24)
+   * - P14
+     - The merge decoded the slot owner from the schedule's current-slot
+       registers in the band and took the shared ``part_active`` flags, so
+       ``rly_in_data`` missed setup by 0.797 ns at the slow corner (run
+       chip-24).
+     - Medium
+     - Every control of the merge is a register beside it: a start mask
+       loaded from the announced slot at ``slot_start``, the merge's own
+       copies of the active flags and a one-hot source beside
+       ``rly_in_src``. The pick is a prefix OR and the stream select an
+       AND-OR.
+     - ``make check-relay-equiv`` (every output equal to the earlier merge
+       in every reachable state, and a failure on
+       ``tests/cases/cbg_relay_highest_pick.patch``), ``workload``,
+       ``restart``. Timing at the chip is not yet rerun.
+   * - P15
+     - Four ``entry_even`` registers of the timebase's deviation table missed
+       setup by up to 0.397 ns (run chip-24). The table clear, decoded late
+       from the synchronization state, gated the write enables of all 568
+       table registers.
+     - Medium
+     - The entry to write is chosen at the lookup, a cycle ahead, and
+       registered. The clear no longer gates the entry values, so it reaches
+       59 registers (flags, counters and the registered choice).
+     - ``sync`` and ``join`` (midpoint and rate correction against the
+       model). Timing at the chip is not yet rerun.
+   * - P16
+     - Every partition top-side pin, the merge, the up-bus concentrator, the
+       clock trunk and the centre stripe pair's via stacks met at the
+       crossing of the two centre channels. Chip-24 went into the detailed
+       route with 1,868 wire overflow and kept 248 router violations and
+       110 shorts within 40 um of ``u_part0``'s corner.
+     - High
+     - The partition's pins are split by destination (relay and clock on
+       the south edge at the inner corner, band ports on the north edge at
+       the inner end, chain ends beside branch 0). The concentrator moved
+       to the band, the crossing has no rows and no supply shapes below
+       TopMetal2, and the channels have pin and track budgets. The detailed
+       route starts only from a global route without overflow.
+     - ``make check-channels`` (fails on chip-24's global route), the
+       global-route gate of ``make chip-route``, the congestion pictures of
+       ``make chip-congestion`` (run chip-25)
+   * - P17
+     - The shift-mode chain outputs had an 8 ns bound that no tester timing
+       gave, and TxD[0] missed it by 0.048 ns (run chip-24).
+     - Low
+     - The six chain outputs are timed against SCAN_CLK with the tester's
+       strobe 30 ns after each rise (an output delay of 10 ns), derived in
+       the design plan (Scan).
+     - Sign-off's shift-mode output slack at the chip (run chip-25)

@@ -203,6 +203,21 @@ because no rise is seen. The relay ends in the cycle after ``rly_ok`` of the
 source falls. A rise in the cycle of that fall starts the next relay at once,
 and a rise during a relay is ignored.
 
+Every control of the merge's multiplexer is a register beside the merge, so
+that only ``rly_ok`` and ``rly_stream`` reach it from elsewhere in the merge
+cycle. The branches that may start are held as a 16-bit mask, loaded at
+``slot_start`` from the schedule's announced slot: every branch in startup
+mode and in the symbol window, the owner alone in a static or dynamic slot
+with a valid owner, and none otherwise. The merge keeps its own copy of each
+partition's active flag, loaded from the same next value and reset as
+``part_active`` (see Partition stop and restart), and holds the current source
+one-hot beside ``rly_in_src``. The lowest rise is picked by a prefix OR and the
+stream is selected by an AND-OR. Decoding the owner from the band's registers
+and reading the shared active flags had cost the merge path 0.797 ns of setup
+at the slow corner (run chip-24). The outputs are exactly those of that
+earlier merge, which ``make check-relay-equiv`` proves for every reachable
+state.
+
 Each partition drives TxEN_N low and TxD with ``rly_in_data`` on every local
 branch except the source, so a branch is never sent its own stream. TxEN_N
 falls only at the start of a relay. A partition that leaves reset or blanking
@@ -399,10 +414,35 @@ partition and the band, and between a partition and the core edge, is at most
 
 No copy is ever rotated by 90 degrees. In the R0 master, the two SRAMs lie
 side by side along the south (inner) edge from the west corner with their
-pins facing the logic, which leaves the inner corner free. All top-side pins
-and ``clk`` sit on the east (inner) edge near the inner corner, so every
-mirrored copy presents them to the centre of the array, where the merge
-register sits.
+pins facing the logic, which leaves the inner corner free. The top-side pins
+are split by where their wires go, and every mirrored copy presents each
+group at the same place relative to the array:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Pins
+     - R0 edge
+     - Meets
+   * - ``clk``, ``rly_ok``, ``rly_stream``, ``rly_in_*``
+     - south, at the inner corner
+     - the merge in the horizontal channel beside the crossing
+   * - band ports (``clk_en``, ``rst_n``, ``part_ready``, ``slot_*``,
+       ``req_*``, ``up_*``, ``fu_window``, ``part_id``, ``test_mode``,
+       ``scan_en``)
+     - north, at the inner end
+     - the band across the band channel (north copies), or the vertical
+       channel's south end (south copies)
+   * - ``scan_in``, ``scan_out``
+     - west, beside branch 0
+     - the RxD and TxD pads of the chain's branch
+
+The north copies therefore reach the band without entering the vertical
+channel, which carries only the south copies' band traffic and the merge's
+slot and owner inputs. The crossing of the two centre channels holds no row,
+no pin and no supply shape below TopMetal2, so it is left to the wires that
+pass between the four channel arms.
 
 The band holds the host, oscillator and reset logic near the north pads and
 its four SRAMs in two pairs either side of the centre, pins facing the band's
@@ -410,7 +450,7 @@ logic. The vertical channel meets the band between the pairs. The clock trunk
 runs from OSC_IN at the centre of the north edge through the chip gate in the
 band and down the vertical channel to the four ``clk`` pins.
 
-Three kinds of top logic are held in place after global placement, because
+Four kinds of top logic are held in place after global placement, because
 the placer left them where their wires cross the narrow channels:
 
 .. list-table::
@@ -420,11 +460,15 @@ the placer left them where their wires cross the narrow channels:
    * - Group
      - Registers and the logic that only they feed or drive
      - Region
-   * - crossing
-     - merge (``ok_previous``, ``rly_in_*``) and the up-bus front end (arbiter,
-       beat register, message counters)
-     - horizontal channel, centred on the crossing, which leaves the
-       vertical channel beside the partitions' pins to the wires
+   * - merge
+     - merge registers (``ok_previous``, ``rly_in_*`` and the registered
+       controls of the merge)
+     - horizontal channel either side of the crossing, facing the relay pins
+   * - concentrator
+     - the rest of ``u_relay``: up-bus arbiter, beat register, message
+       counters and dispatch
+     - band, above the vertical channel, beside the units that take its
+       messages and facing the north copies' up-bus pins
    * - wake_west, wake_east
      - wake detectors of branches 0 to 3 and 8 to 11, and of branches 4 to 7
        and 12 to 15
@@ -434,9 +478,7 @@ the placer left them where their wires cross the narrow channels:
      - wake sequencer, its synchronizers and the wake reset synchronizer
      - between the SRAM pairs, below the CLK_WAKE pad
 
-Only the concentrated up-bus beats (eight data bits and their valid) and the
-merge's owner inputs then climb the vertical channel between the band and the
-crossing. The CLK_WAKE tree spans three compact groups instead of sixteen pad
+The CLK_WAKE tree spans three compact groups instead of sixteen pad
 sites. The groups are formed by ``flow/chip/regions.py``, which spreads each
 group over its region in the order the global placer gave it, and the
 detailed placer keeps them inside.
@@ -591,14 +633,15 @@ The top uses a registered ``part_active[p]`` in place of ``part_ready``. It
 rises one cycle after ``part_ready`` and falls at the same edge as the
 partition's ``rst_n``. The register keeps ``part_ready``, which comes from a
 partition pin with its clock-to-output delay, off the path through the merge
-into ``rly_in_data``. ``part_active`` masks the partition's ``rly_*`` and
-``up_*`` in the relay, queues the guardian's QUARANTINE write and gates
-``slot_start`` and ``slot_valid`` to that partition. The merged stream,
-``req_data`` and ``fu_window`` go to every partition unmasked. Masking
-``rly_in_en`` would show a relay already in progress as a new one to a
-partition that becomes active mid-frame, so the partition's own rule (wait for
-``rly_in_en`` low) is relied on instead. The host sees the partition as open
-only after the guardian's first QUARANTINE write to it has been sent.
+into ``rly_in_data``. ``part_active`` masks the partition's ``rly_*`` (through
+the merge's own copy) and ``up_*`` in the relay, queues the guardian's
+QUARANTINE write and gates ``slot_start`` and ``slot_valid`` to that
+partition. The merged stream, ``req_data`` and ``fu_window`` go to every
+partition unmasked. Masking ``rly_in_en`` would show a relay already in
+progress as a new one to a partition that becomes active mid-frame, so the
+partition's own rule (wait for ``rly_in_en`` low) is relied on instead. The
+host sees the partition as open only after the guardian's first QUARANTINE
+write to it has been sent.
 
 Modes
 -----
@@ -716,6 +759,16 @@ shifts in on RxD[4p] and out on TxD[4p]. The top core chain uses MOSI and
 MISO, and the always-on chain (SCK and CLK_WAKE registers, with a lockup latch
 between the two trees) uses CS_N and OSC_EN.
 
+The tester runs SCAN_CLK at 25 MHz (40 ns). It applies the scan inputs
+with the fall of SCAN_CLK and strobes the six chain outputs (TxD[0], TxD[4],
+TxD[8], TxD[12], MISO and OSC_EN) 30 ns after each rise at the pins. A chain
+output must therefore be valid 10 ns before the next rise, which the shift
+constraints give as an output delay of 10 ns against SCAN_CLK with its 1.2 ns
+uncertainty. That leaves 28.8 ns from the SCAN_CLK pin through the tree, the
+last register, the pad multiplexer and the pad into 10 pF. The value changes
+no earlier than the rise that launches it, so the minimum output delay is 0.
+The other bus-driver pins carry no scan data and are only bounded to 8 ns.
+
 In shift mode SCAN_EN holds every scan register on its scan input, so the
 functional crossings between the SCK, CLK_CORE and CLK_WAKE trees capture
 nothing at their D pins. The shift constraints therefore leave hold off these
@@ -819,27 +872,33 @@ given in "Ilvaite-CBG integration notes" (Pinout).
 Channel tracks
 ~~~~~~~~~~~~~~
 
-The segment of the vertical channel between ``u_part0`` and ``u_part1``
-carries all band-to-partition traffic: the shared ``req_data`` (8) and
-``slot_data`` (8), four each of ``req_valid``, ``slot_valid``,
-``slot_start``, ``clk_en``, ``rst_n`` and ``part_ready``, the concentrated up
-bus (about 11), the merge's owner inputs (8), ``fu_window``, the relay
-activity to the timebase, the scan controls and the clock trunk. That is
-about 70 wires with the TopMetal1 supply stripes. A 30 um channel has 71
-tracks on each of Metal2 and Metal4 at the 0.42 um routing pitch, about 100
-after the global router's layer adjustment. Each channel segment gets its own
-track budget, checked at global route (``make chip-channels``).
+The vertical channel between ``u_part0`` and ``u_part1`` carries the band's
+traffic to the south copies: the shared ``req_data`` (8), ``slot_data`` (8)
+and ``fu_window``, and for each of the two south copies ``clk_en``,
+``rst_n``, ``part_ready``, ``req_valid``, ``slot_valid``, ``slot_start`` and
+the up bus (11), together with the merge's slot and owner inputs, the
+partitions' active flags, the scan controls and the clock trunk. That is
+about 60 wires. The channel is 29.76 um wide. Metal2 and Metal4 have 62
+tracks each at 0.48 um and TopMetal1 13 at 2.28 um. The supply stripe pair and
+its via stacks take 6.4 um of each, and the global router's adjustments (0.3
+on Metal2, 0.1 on Metal4) leave 30 + 39 + 9 = 78 tracks.
 
-Run chip-5 counted 60 wires in that segment against 139 raw tracks of the
-layers that run along it, and between 52 and 64 in the other segments.
+Every 100 um segment of the two centre channels has a budget: the nets that
+cross its middle on the layers along it may fill at most 90% of those tracks
+(70 in the vertical channel, 90 in the horizontal one), and its two edges hold
+at most 40 partition pins. The crossing holds no pin, no cell and no supply
+shape below TopMetal2. ``make check-channels`` checks the budgets on the
+global routes. On chip-24's global route it fails: the crossing held 15 cells
+and 53 supply shapes, the segments beside it held 50 to 60 partition pins, and
+up to 117 nets crossed a segment of 84 tracks at that run's settings.
 
 The floorplan rounds every channel down onto the placement grids, so each
 partition corner lies on the 0.48 um site grid and the 3.78 um row grid. The
 channels are then 24.00 um at the west and east edges, 22.68 um at the south
 edge, 29.76 um in the centre vertical channel and 26.46 um in the centre
-horizontal channel and below the band. The vertical channel allows a
-placement density of 60% over 200 um at the crossing, where the merge sits,
-and 30% elsewhere.
+horizontal channel and below the band. Every channel allows a placement
+density of 30%, except the horizontal channel within 250 um of the crossing,
+where the merge sits.
 
 Relay latency
 ~~~~~~~~~~~~~

@@ -164,13 +164,35 @@ CHIP_ANTENNA_ROUNDS ?= 0
 $(CHIP)/route.stamp: $(CHIP)/5_2_grt.odb FORCE
 	@$(STAMP) $@ $< flow/chip/route.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_ROUTE_END_ITERATION) $(CHIP_ANTENNA_ROUNDS)"
 
+# The detailed route starts only from a global route without overflow
+# CHIP_ROUTE_ALLOW_OVERFLOW=1 lets a trial go on regardless.
+CHIP_ROUTE_ALLOW_OVERFLOW ?= 0
+
 $(CHIP)/5_3_route.odb: $(CHIP)/route.stamp
+	@overflow=$$(awk '/Max H \/ Max V \/ Total Overflow/ {table = 1} table && /^Total / {print $$NF; exit}' $(CHIP)/logs/5_2_grt.log); \
+	  if [ -z "$$overflow" ]; then echo "detailed route: no overflow figure in $(CHIP)/logs/5_2_grt.log"; exit 1; fi; \
+	  echo "detailed route: global-route wire overflow $$overflow"; \
+	  if [ "$$overflow" != 0 ] && [ "$(CHIP_ROUTE_ALLOW_OVERFLOW)" != 1 ]; then \
+	    echo "detailed route: not started, the global route overflows"; exit 1; fi
 	@echo "detailed route: cbg_chip on $(CHIP_ROUTE_CORES) threads"
 	CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) THREADS=$(CHIP_ROUTE_CORES) ROUTE_END_ITERATION=$(CHIP_ROUTE_END_ITERATION) ANTENNA_ROUNDS=$(CHIP_ANTENNA_ROUNDS) ODB_IN=$(CHIP)/5_2_grt.odb ODB_OUT=$@ SDC_FILE=$(CHIP_SDC) \
 	  REPORT_DIR=$(CHIP)/reports $(OPENROAD) -no_init -no_splash -threads $(CHIP_ROUTE_CORES) -exit flow/chip/route.tcl \
 	  2>&1 | tee $(CHIP)/logs/5_3_route.log
 
-.PHONY: chip-cts chip-grt chip-route
+# Congestion pictures of the crossing and the centre channels from the clock-tree database
+$(CHIP)/reports/congestion_crossing.png: $(CHIP)/5_1_cts.odb flow/chip/congestion.tcl
+	$(CHIP_RUN) ODB_IN=$< IMAGE_DIR=$(CHIP)/reports QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -no_splash -threads $(NUM_CORES) flow/chip/congestion.tcl 2>&1 | tee $(CHIP)/logs/congestion.log
+	@test -s $@ && test -s $(CHIP)/reports/congestion_centre.png && test -s $(CHIP)/reports/congestion_junction.png
+
+# Partition port budgets used by the chip at the global route, for the partition's constraints
+$(CHIP)/reports/port_budgets.rpt: $(CHIP)/5_2_grt.odb flow/chip/port_budgets.tcl
+	$(CHIP_RUN) ODB_IN=$< SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports \
+	  $(RUN_TCL) flow/chip/port_budgets.tcl 2>&1 | tee $(CHIP)/logs/port_budgets.log
+
+.PHONY: chip-cts chip-grt chip-route chip-congestion chip-port-budgets
+chip-congestion: $(CHIP)/reports/congestion_crossing.png
+chip-port-budgets: $(CHIP)/reports/port_budgets.rpt
 chip-cts: $(CHIP)/5_1_cts.odb
 chip-grt: $(CHIP)/5_2_grt.odb
 chip-route: $(CHIP)/5_3_route.odb

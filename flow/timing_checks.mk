@@ -11,7 +11,7 @@ FLAT_OPTIONS = --part-netlist $(PART)/final.v --part-spef '$(PART)/final_{corner
   --chip-views $(CHECK_CHIP_VIEWS) --work $(CHECKS) --jobs $(CHECK_JOBS)
 
 .PHONY: check-chip-views check-flat-timing check-clocks check-output-window check-ir-sum check-floorplan-chip check-signal-layers \
-  check-shift-capture own-checks
+  check-shift-capture check-channels own-checks
 
 # Write the chip netlist and its parasitics for the flat runs
 check-chip-views:
@@ -45,5 +45,12 @@ CHECK_MODE ?= shift
 check-shift-capture:
 	$(CHIP_RUN) CHIP_MODE=$(CHECK_MODE) CHECK_DATABASE=$(CHECK_CHIP_DATABASE) $(RUN_TCL) scripts/check_shift_capture.tcl
 
+# The centre channels' pin and track budgets are checked on the global routes, which the detailed route follows.
+# Chip-24's global-route database is the failing case.
+CHECK_CHIP_GRT ?= $(CHIP)/5_2_grt.odb
+check-channels:
+	$(RUN_PYTHON) scripts/check_channels.py --database $(CHECK_CHIP_GRT)
+
 # Use make -k to see every check when one fails
-own-checks: check-flat-timing check-clocks check-output-window check-ir-sum check-floorplan-chip check-signal-layers check-shift-capture
+own-checks: check-flat-timing check-clocks check-output-window check-ir-sum check-floorplan-chip check-signal-layers check-shift-capture \
+  check-channels

@@ -80,7 +80,9 @@ report("SRAM halos", not intruders,
        else f"no cell within {setting('SRAM_HALO')} um, or {setting('SRAM_HALO_PIN')} um on the pin side")
 
 # Pin sides and layers
-west = {f"{port}[{branch}]" for port in ("rxd", "txd", "txen_n") for branch in (0, 1)}
+west = {f"{port}[{branch}]" for port in ("rxd", "txd", "txen_n") for branch in (0, 1)} | {"scan_in", "scan_out"}
+south = {"clk", "rly_in_data", "rly_in_en"} | {f"{port}[{index}]" for port in ("rly_ok", "rly_stream", "rly_in_src")
+                                               for index in range(4)}
 north = {f"{port}[{branch}]" for port in ("rxd", "txd", "txen_n") for branch in (2, 3)}
 pin_errors = []
 for bterm in block.getBTerms():
@@ -97,15 +99,18 @@ for bterm in block.getBTerms():
         side, layer_expected = shape.xMin() == die.xMin(), setting("PIN_LAYER_HORIZONTAL")
     elif name in north:
         side, layer_expected = shape.yMax() == die.yMax(), setting("PIN_LAYER_VERTICAL")
+    elif name in south:
+        side = shape.yMin() == die.yMin() and shape.xMin() > die.xMax() - 0.2 * die.dx()
+        layer_expected = setting("PIN_LAYER_VERTICAL")
     else:
-        side = shape.xMax() == die.xMax() and shape.yMax() < die.yMin() + 0.4 * die.dy()
-        layer_expected = setting("PIN_LAYER_HORIZONTAL")
+        side = shape.yMax() == die.yMax() and shape.xMin() > die.xMax() - 0.2 * die.dx()
+        layer_expected = setting("PIN_LAYER_VERTICAL")
     if not side:
         pin_errors.append(f"{name} on the wrong edge at {box_um(shape)[:2]}")
     if layer != layer_expected:
         pin_errors.append(f"{name} on {layer}")
 report("pin sides", not pin_errors,
-       "; ".join(pin_errors[:5]) or "branches 0 and 1 west, 2 and 3 north, top side east near the inner corner")
+       "; ".join(pin_errors[:5]) or "branches 0 and 1 and the chain ends west, 2 and 3 north, relay and clock south and band ports north at the inner end")
 
 # Pad registers at the pad edge
 far = []

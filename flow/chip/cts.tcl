@@ -71,30 +71,36 @@ while {$again} {
 puts "cts: $removed buffers of the partition branch removed"
 estimate_parasitics -placement
 
-# Buffer the trunk at the crossing and beside each pin
+# Buffer the trunk above the crossing and beside each pin
+# The crossing itself has no rows, so the root stands in the vertical channel just north of it, where the trunk arrives.
+set root_y [expr {[[[$block findInst u_part0] getBBox] yMin] / double($dbu) + 6.0}]
 insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $part_load_pins -net [get_nets -of_objects [lindex $part_load_pins 0]] \
-  -location [list $centre_x $centre_y] -buffer_name part_clock_root -net_name part_clock_trunk
+  -location [list $centre_x $root_y] -buffer_name part_clock_root -net_name part_clock_trunk
 foreach name {u_part0 u_part1 u_part2 u_part3} {
+  set part_box [[$block findInst $name] getBBox]
   set box [[[$block findInst $name] findITerm clk] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set side [expr {$pin_x < $centre_x ? 1.0 : -1.0}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk] -location [list [expr {$pin_x + 6.0 * $side}] $pin_y] \
-    -buffer_name part_clock_$name
+  if {[$box yMin] <= [$part_box yMin] || [$box yMax] >= [$part_box yMax]} {
+    set location [list $pin_x [expr {$pin_y + ($pin_y < $centre_y ? 6.0 : -6.0)}]]
+  } else {
+    set location [list [expr {$pin_x + ($pin_x < $centre_x ? 6.0 : -6.0)}] $pin_y]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk] -location $location -buffer_name part_clock_$name
 }
 
 # Chain the root back to the chip gate in steps of about 150 um
 set gate_box [$gate getBBox]
 set gate_x [expr {[$gate_box xMin] / double($dbu)}]
 set gate_y [expr {[$gate_box yMin] / double($dbu)}]
-set trunk_length [expr {abs($gate_x - $centre_x) + abs($gate_y - $centre_y)}]
+set trunk_length [expr {abs($gate_x - $centre_x) + abs($gate_y - $root_y)}]
 set trunk_steps [expr {int(ceil($trunk_length / 150.0))}]
 for {set step 1} {$step < $trunk_steps} {incr step} {
   set fraction [expr {double($step) / $trunk_steps}]
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins part_clock_root/A] -buffer_name part_clock_trunk_$step \
-    -location [list [expr {$gate_x + ($centre_x - $gate_x) * $fraction}] [expr {$gate_y + ($centre_y - $gate_y) * $fraction}]]
+    -location [list [expr {$gate_x + ($centre_x - $gate_x) * $fraction}] [expr {$gate_y + ($root_y - $gate_y) * $fraction}]]
 }
-puts [format "cts: partition trunk of %.0f um with %d buffers, root at %.1f %.1f um" $trunk_length [expr {$trunk_steps - 1}] $centre_x $centre_y]
+puts [format "cts: partition trunk of %.0f um with %d buffers, root at %.1f %.1f um" $trunk_length [expr {$trunk_steps - 1}] $centre_x $root_y]
 estimate_parasitics -placement
 
 # Find the branches of CLK_CORE that reach no partition

@@ -162,6 +162,11 @@ for inst in srams:
     box = inst.getBBox()
     keep_outs.append((box.xMin() - to_dbu(halo_other), box.yMin() - to_dbu(halo_pin_side),
                       box.xMax() + to_dbu(halo_other), box.yMax() + to_dbu(halo_other)))
+
+# Keep the crossing of the centre channels free of rows
+# With no cells, rails or via stacks there, the crossing is left to the wires that pass between the four channels.
+crossing_box = (to_dbu(left_x + part_width), to_dbu(south_y + part_height), to_dbu(right_x), to_dbu(north_y))
+keep_outs.append(crossing_box)
 site_dbu = site.getWidth()
 rows_before = len(block.getRows())
 segments = 0
@@ -189,26 +194,32 @@ print(f"floorplan: {rows_before} rows cut into {segments} segments around {len(k
 # Thin out the channels between and around the partitions
 # A partial blockage keeps the global placer from packing logic into the channels, whose tracks carry the band-to-partition traffic.
 # It is made soft, since the detailed placer takes any other blockage as a full one and could not legalize the channel buffers.
-# The merge and its owner select sit where the channels cross, so the vertical channel allows 60% there and the horizontal one is left open for 250 um either side.
+# The merge sits in the horizontal channel beside the crossing, so that channel is left open for 250 um either side.
 channel_density = 30
 centre_density = int(os.environ.get("CENTRE_DENSITY", "30"))
-merge_density = 60
 merge_reach = 250.0
+strip_density = 40
 vertical_west = left_x + part_width
 horizontal_south = south_y + part_height
-crossing_y = (horizontal_south + north_y) / 2
 crossing_x = (vertical_west + right_x) / 2
 channels = {
     "west": (core_x, core_y, left_x, band_y, channel_density),
     "east": (right_x + part_width, core_y, core_x + core_width, band_y, channel_density),
     "south": (core_x, core_y, core_x + core_width, south_y, channel_density),
-    "centre vertical, south": (vertical_west, south_y, right_x, crossing_y - merge_reach, centre_density),
-    "centre vertical, merge": (vertical_west, crossing_y - merge_reach, right_x, crossing_y + merge_reach, merge_density),
-    "centre vertical, north": (vertical_west, crossing_y + merge_reach, right_x, north_y + part_height, centre_density),
+    "centre vertical, south": (vertical_west, south_y, right_x, horizontal_south, centre_density),
+    "centre vertical, north": (vertical_west, north_y, right_x, north_y + part_height, centre_density),
     "centre horizontal, west": (core_x, horizontal_south, crossing_x - merge_reach, north_y, channel_density),
     "centre horizontal, east": (crossing_x + merge_reach, horizontal_south, core_x + core_width, north_y, channel_density),
     "band": (core_x, north_y + part_height, core_x + core_width, band_y, channel_density),
 }
+
+# Thin out the strips between the outermost SRAMs and the core edge
+# The placer packed them with logic from the band ends, and their Metal4 overflowed in the global route.
+sram_left = min(um(inst.getBBox().xMin()) for inst in srams) - halo_other
+sram_right = max(um(inst.getBBox().xMax()) for inst in srams) + halo_other
+sram_bottom = min(um(inst.getBBox().yMin()) for inst in srams) - halo_pin_side
+channels["band, west strip"] = (core_x, sram_bottom, sram_left, core_y + core_height, strip_density)
+channels["band, east strip"] = (sram_right, sram_bottom, core_x + core_width, core_y + core_height, strip_density)
 for name, (x1, y1, x2, y2, density) in channels.items():
     blockage = odb.dbBlockage_create(block, to_dbu(x1), to_dbu(y1), to_dbu(x2), to_dbu(y2))
     blockage.setMaxDensity(density)

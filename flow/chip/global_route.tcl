@@ -44,6 +44,7 @@ puts "grt: partition chain outputs buffered at their pins"
 
 # Protect the partitions' pins with antenna cells
 # The partition abstract carries no antenna areas, so check_antennas cannot see the gates behind its inputs or the wires that reach the gates it drives.
+# The pads that a partition drives directly protect their own inputs and get none.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
 proc add_diode {block master net box} {
@@ -67,7 +68,7 @@ foreach part [$block getInsts] {
       add_diode $block $diode $net [$iterm getBBox]
     } else {
       foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $part && ![[[$load getInst] getMaster] isBlock]} {
+        if {[$load isInputSignal] && [string match CORE* [[[$load getInst] getMaster] getType]]} {
           add_diode $block $diode $net [[$load getInst] getBBox]
         }
       }
@@ -83,12 +84,11 @@ global_connect
 # leaves the vertical routes between the band and the crossing a third less room over the north partitions.
 set_global_routing_layer_adjustment TopMetal1 0.0
 
-# Route with the three-dimensional router
-# The vertical channel at the crossing holds the partitions' pins and more nets than it has tracks, and the
-# two-dimensional router spent over an hour of rip-up rounds there without clearing it. The three-dimensional router
-# takes seconds, uses Metal4 and TopMetal1 more and leaves less overflow.
+# Route with the two-dimensional router and its layer assignment
+# With the crossing cleared of pins, cells and supply shapes, it removes all overflow within its extra iterations in
+# about half a minute, where the three-dimensional router left about 500, mostly on Metal4 at the band's ends.
 set report_dir $::env(REPORT_DIR)
-global_route -use_cugr -congestion_report_file $report_dir/5_2_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $report_dir/5_2_congestion.rpt -allow_congestion -verbose
 
 proc report_partition_clocks {step} {
   set arrivals {}

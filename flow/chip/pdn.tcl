@@ -70,6 +70,50 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Clear the channel crossing of supply shapes
+# The crossing carries the vertical channel's traffic over the horizontal one. The centre stripe pair's via stacks
+# down to the rails there left Metal2 to Metal5 spacing errors in the detailed route (chip-24). Both halves of the pair
+# stay fed by the TopMetal2 straps, and the rails that pass the crossing by the band stripes either side of it.
+# The rails on the crossing's north and south edges keep their vias, so the box stops a micron short of them.
+set crossing_west [[[$block findInst u_part0] getBBox] xMax]
+set crossing_east [[[$block findInst u_part1] getBBox] xMin]
+set crossing_south [expr {[[[$block findInst u_part2] getBBox] yMax] + $dbu}]
+set crossing_north [expr {[[[$block findInst u_part0] getBBox] yMin] - $dbu}]
+set removed_vias 0
+set split_stripes 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set shapes [$swire getWires]
+    foreach shape $shapes {
+      if {[$shape xMax] <= $crossing_west || [$shape xMin] >= $crossing_east || [$shape yMax] <= $crossing_south || [$shape yMin] >= $crossing_north} {
+        continue
+      }
+      if {[$shape isVia]} {
+        odb::dbSBox_destroy $shape
+        incr removed_vias
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ne "TopMetal1" || [$shape getDY] <= [$shape getDX]} {
+        continue
+      }
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+      odb::dbSBox_destroy $shape
+      if {$y1 < $crossing_south} {
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $crossing_south STRIPE
+      }
+      if {$y2 > $crossing_north} {
+        odb::dbSBox_create $swire $layer $x1 $crossing_north $x2 $y2 STRIPE
+      }
+      incr split_stripes
+    }
+  }
+}
+puts "pdn: crossing cleared of $split_stripes stripes and $removed_vias vias"
+if {$split_stripes != 2} {
+  error "pdn: expected the centre stripe pair at the crossing, found $split_stripes stripes"
+}
+
 # Join the core ring to the supply pads
 # Each supply pad gets a strap from its bar to its own ring, with TopVia2 arrays where the layers change.
 # pdngen's -connect_to_pads is left off: with every pad's supply pins on VDD and VSS it strapped the ring to

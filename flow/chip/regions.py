@@ -92,15 +92,16 @@ def cell_area(members):
 # The wake detectors of the branches whose pads lie in the west half of the die (0 to 3 and 8 to 11) form one group
 # at the west end of the band and the others one at the east end, so that every RxD net reaches its detector along an
 # edge channel. The wake sequencer, its synchronizers and the wake reset stay at the north centre beside the pads.
-# The crossing group holds the merge and the up bus front end (arbiter, beat register and message counters), which
-# face the partitions' pins, so that only the concentrated beats climb the vertical channel to the band.
+# The merge group holds the merge registers, which face the relay pins at the partitions' inner corners, in the
+# horizontal channel beside the crossing. The up-bus front end and the message dispatch form the concentrator group
+# in the band above the vertical channel, beside the units that take its messages.
 branch = r"u_wake\.g_branch\\?\[({})\\?\]"
 group_patterns = {
     "wake_west": branch.format("0|1|2|3|8|9|10|11"),
     "wake_east": branch.format("4|5|6|7|12|13|14|15"),
     "wake": r"^(u_wake\.|u_clkrst\.u_wake_reset_sync\.)",
-    "crossing": r"^(rly_in_(data|en|src)|u_relay\.(ok_previous|busy|receiving|granted_part|last_part|wait_count"
-                r"|up_grant|beat_valid|beat_count|message_bytes)|u_relay\.age\\?\[[0-7]\\?\])",
+    "merge": r"^(rly_in_(data|en|src)|u_relay\.(ok_previous|merge_))",
+    "concentrator": r"^u_relay\.",
 }
 groups = {}
 for name, pattern in group_patterns.items():
@@ -170,13 +171,27 @@ gap_centre = (gap_west + gap_east) // 2
 wake_top = core.yMax() - to_dbu(2.0)
 create_region("wake", gap_centre - wake_side // 2, wake_top - wake_side, gap_centre + wake_side // 2, wake_top)
 
-# Put the crossing group in the horizontal channel, centred on the crossing
-# The vertical channel beside the crossing holds the partitions' pins and the band's traffic to them, and cells there
-# take its Metal2 for their own pins, so the group lies along the horizontal channel, which carries little else.
+# Fill the merge and concentrator regions to 30% only, since the relay pins' wires and the channel's traffic enter them
+# The wake groups fill 45%, which keeps them below the SRAMs' keep-outs at the band ends.
+region_fill = 0.30
+
+# Put the merge group in the horizontal channel, centred on the crossing
+# The crossing itself has no rows, so the group's cells land either side of it, along the channel that carries the
+# relay pins' wires and little else.
 channel_south = southwest.yMax()
 channel_north = northwest.yMin()
-crossing_half = to_dbu(cell_area(groups["crossing"]) / region_fill / um(channel_north - channel_south) / 2)
-create_region("crossing", centre_x - crossing_half, channel_south, centre_x + crossing_half, channel_north)
+merge_half = to_dbu(cell_area(groups["merge"]) / region_fill / um(channel_north - channel_south) / 2) + (channel_east - channel_west) // 2
+create_region("merge", centre_x - merge_half, channel_south, centre_x + merge_half, channel_north)
+
+# Put the concentrator group in the band above the vertical channel, below the wake group
+# It stands 40 um clear of the band's south edge, where the channel's wires and the north copies' band pins enter.
+concentrator_width = min(gap_east - gap_west - to_dbu(40.0), to_dbu(200.0))
+concentrator_height = to_dbu(cell_area(groups["concentrator"]) / region_fill / um(concentrator_width))
+concentrator_bottom = band_bottom + to_dbu(40.0)
+if concentrator_bottom + concentrator_height > wake_top - wake_side:
+    raise SystemExit("regions: the concentrator region reaches the wake region")
+create_region("concentrator", centre_x - concentrator_width // 2, concentrator_bottom,
+              centre_x + concentrator_width // 2, concentrator_bottom + concentrator_height)
 
 design.writeDb(database_out)
 print(f"regions: wrote {database_out}")

@@ -73,17 +73,28 @@ for sram in sram_list:
 design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo_pin}")
 
 # Group the ports by edge
-west_ports = ["rxd[0]", "txd[0]", "txen_n[0]", "rxd[1]", "txd[1]", "txen_n[1]"]
+# The branch pins and the chain ends sit on the outer edges at the branches' pads. The relay and the clock take the
+# south edge at the inner corner, beside the merge in the horizontal channel. The band's ports take the north edge at
+# its inner end, so that the north copies meet the band across the band channel, and the mirrored south copies reach
+# them down the vertical channel, past the crossing, and leave the channel between the north copies to that traffic.
+west_ports = ["rxd[0]", "txd[0]", "txen_n[0]", "scan_in", "scan_out", "rxd[1]", "txd[1]", "txen_n[1]"]
 north_ports = ["rxd[2]", "txd[2]", "txen_n[2]", "rxd[3]", "txd[3]", "txen_n[3]"]
-east_order = ["clk", "clk_en", "rst_n", "part_ready", "rly_stream", "rly_ok", "rly_in_data", "rly_in_en",
-              "rly_in_src", "slot_start", "slot_valid", "slot_data", "req_valid", "req_data", "up_request",
-              "up_grant", "up_valid", "up_data", "fu_window", "part_id", "test_mode", "scan_en", "scan_in",
-              "scan_out"]
+south_order = ["clk", "rly_ok", "rly_stream", "rly_in_en", "rly_in_data", "rly_in_src"]
+band_order = ["clk_en", "rst_n", "part_ready", "slot_start", "slot_valid", "slot_data", "req_valid", "req_data",
+              "up_request", "up_grant", "up_valid", "up_data", "fu_window", "part_id", "test_mode", "scan_en"]
 names = sorted(bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND"))
-east_ports = []
-for prefix in east_order:
-    east_ports += [name for name in names if name == prefix or name.startswith(prefix + "[")]
-placed = set(west_ports + north_ports + east_ports)
+
+
+def ports_of(order):
+    ports = []
+    for prefix in order:
+        ports += [name for name in names if name == prefix or name.startswith(prefix + "[")]
+    return ports
+
+
+south_ports = ports_of(south_order)
+band_ports = ports_of(band_order)
+placed = set(west_ports + north_ports + south_ports + band_ports)
 if placed != set(names) or len(placed) != len(names):
     fail(f"ports without an edge: {sorted(set(names) - placed)}")
 
@@ -96,24 +107,40 @@ def place(name, layer, x, y, size):
                          f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary")
 
 
-# Place top-side pins on the east edge, upwards from the inner corner
-pitch = 6 * 0.42
-y = snap(margin_y + 20.0, 0.42)
-for name in east_ports:
-    place(name, layer_horizontal, die_width, y, (1.0, 0.2))
-    y += pitch
-print(f"floorplan: {len(east_ports)} top-side pins on the east edge up to {y:.1f} um")
+# Place the relay and the clock on the south edge, westwards from the inner corner
+pitch_x = 6 * 0.48
+x = snap(die_width - margin_x - 10.0, 0.48)
+for name in south_ports:
+    place(name, layer_vertical, x, 0.0, (0.2, 1.0))
+    x -= pitch_x
+if x < margin_x + sram_row:
+    fail(f"south pins reach the SRAM row at x {x:.1f} um")
+print(f"floorplan: {len(south_ports)} relay and clock pins on the south edge from {x:.1f} um to the inner corner")
 
-# Place branches 0 and 1 on the west edge, above the SRAMs
-for index, name in enumerate(west_ports):
-    branch = index // 3
-    y = snap(die_height * (0.5 + 0.25 * branch), 0.42) + (index % 3) * pitch
+# Place the band's ports on the north edge, westwards from the inner corner
+x = snap(die_width - margin_x - 10.0, 0.48)
+for name in band_ports:
+    place(name, layer_vertical, x, die_height, (0.2, 1.0))
+    x -= pitch_x
+band_west = x
+print(f"floorplan: {len(band_ports)} band pins on the north edge from {x:.1f} um to the inner corner")
+
+# Place branches 0 and 1 and the chain ends on the west edge, above the SRAMs
+# The chain enters on branch 0's RxD and leaves on its TxD, so its pins sit beside that branch's.
+pitch = 6 * 0.42
+for index, name in enumerate(west_ports[:5]):
+    y = snap(die_height * 0.5, 0.42) + index * pitch
+    place(name, layer_horizontal, 0.0, y, (1.0, 0.2))
+for index, name in enumerate(west_ports[5:]):
+    y = snap(die_height * 0.75, 0.42) + index * pitch
     place(name, layer_horizontal, 0.0, y, (1.0, 0.2))
 
-# Place branches 2 and 3 on the north edge
+# Place branches 2 and 3 on the north edge, west of the band's ports
 for index, name in enumerate(north_ports):
     branch = index // 3
     x = snap(die_width * (0.35 + 0.3 * branch), 0.48) + (index % 3) * 2.88
+    if x + 2 * pitch_x > band_west:
+        fail(f"branch pin {name} at x {x:.1f} um reaches the band's ports")
     place(name, layer_vertical, x, die_height, (0.2, 1.0))
 
 # Place the pad and port registers at their pins
