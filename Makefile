@@ -246,6 +246,7 @@ clean-part:
 include flow/chip.mk
 include flow/checks.mk
 include flow/timing_checks.mk
+include flow/results.mk
 
 # ---------------------------------------------------------------- full sign-off
 

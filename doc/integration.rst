@@ -3,147 +3,33 @@ Ilvaite-CBG integration notes
 
 Ilvaite-CBG is a 16-branch FlexRay active star coupler with a central bus
 guardian in IHP SG13G2. On a board it sits between 16 bus drivers, one per
-branch, and a host that configures it over SPI. It needs a 120 MHz
-oscillator that it can switch off, an always-on 4 MHz clock and a reset. This
-note is for you if you place the chip on a board or put its views into a
-larger flow. The behaviour at the pins and registers is specified in
-"Ilvaite-CBG ports and registers", and the design in "Ilvaite-CBG design
-plan".
+branch, and a host that configures it over SPI. Four identical partitions
+receive and check four branches each, and the top relays the slot owner's
+stream to the other fifteen branches. The chip needs a 120 MHz oscillator that
+it can switch off, an always-on 4 MHz clock and a reset. These notes are for
+you if you place the chip on a board or put its views into a larger flow. The
+behaviour at the pins and registers is specified in "Ilvaite-CBG ports and
+registers", the design in "Ilvaite-CBG design plan", and the measured stop,
+restart and reset behaviour in "Ilvaite-CBG stop, restart and reset results".
 
-Pinout
-------
+Every figure below names the run that measured it. Run chip-24 is the last
+whole chip build (scripts of commits 22faba3 and 9c78adf, RTL of commit
+e85888f) and part-11 the partition's (commit 1dfa347). The chip is not signed
+off, and what is still open is listed under Known limits.
 
-The die is 2,928.00 x 2,532.60 um in the current build, with 83 pads: 59
-signal pads, four VDD/VSS pairs and eight IOVDD/IOVSS pairs. The tables give
-the pads of each side in order, north and south from west to east, west and
-east from south to north, with the pad centre measured from the south-west
-corner of the die. The order follows the partition pins, so it is placed by
-``flow/chip/padring.py`` and read back from the placed database. Positions
-move with the die size, but the order is fixed by the floorplan. Instance
-names are those of the flattened netlist, and the supply pads are added by
-the flow.
+Pads and supplies
+-----------------
 
-North
-~~~~~
-
-===  =========  =====================  ===================  =============
-No.  Pad        Instance               Cell                 Centre x (um)
-===  =========  =====================  ===================  =============
-1    RxD[2]     u_pads.u_pad_rxd_2     sg13g2_IOPadIn       368
-2    TxD[2]     u_pads.u_pad_txd_2     sg13g2_IOPadOut30mA  463
-3    TxEN_N[2]  u_pads.u_pad_txen_n_2  sg13g2_IOPadOut30mA  558
-4    RxD[3]     u_pads.u_pad_rxd_3     sg13g2_IOPadIn       654
-5    TxD[3]     u_pads.u_pad_txd_3     sg13g2_IOPadOut30mA  749
-6    TxEN_N[3]  u_pads.u_pad_txen_n_3  sg13g2_IOPadOut30mA  844
-7    IOVDD      u_pad_iovdd_north_1    sg13g2_IOPadIOVdd    940
-8    RST_N      u_pads.u_pad_rst_n     sg13g2_IOPadIn       1,035
-9    CLK_WAKE   u_pads.u_pad_clk_wake  sg13g2_IOPadIn       1,130
-10   OSC_EN     u_pads.u_pad_osc_en    sg13g2_IOPadOut30mA  1,226
-11   VDD        u_pad_vdd_north_1      sg13g2_IOPadVdd      1,321
-12   OSC_IN     u_pads.u_pad_osc_in    sg13g2_IOPadIn       1,416
-13   VSS        u_pad_vss_north_1      sg13g2_IOPadVss      1,512
-14   SCK        u_pads.u_pad_sck       sg13g2_IOPadIn       1,607
-15   CS_N       u_pads.u_pad_cs_n      sg13g2_IOPadIn       1,702
-16   MOSI       u_pads.u_pad_mosi      sg13g2_IOPadIn       1,798
-17   MISO       u_pads.u_pad_miso      sg13g2_IOPadOut30mA  1,893
-18   IOVSS      u_pad_iovss_north_1    sg13g2_IOPadIOVss    1,988
-19   RxD[7]     u_pads.u_pad_rxd_7     sg13g2_IOPadIn       2,084
-20   TxD[7]     u_pads.u_pad_txd_7     sg13g2_IOPadOut30mA  2,179
-21   TxEN_N[7]  u_pads.u_pad_txen_n_7  sg13g2_IOPadOut30mA  2,274
-22   RxD[6]     u_pads.u_pad_rxd_6     sg13g2_IOPadIn       2,370
-23   TxD[6]     u_pads.u_pad_txd_6     sg13g2_IOPadOut30mA  2,465
-24   TxEN_N[6]  u_pads.u_pad_txen_n_6  sg13g2_IOPadOut30mA  2,560
-===  =========  =====================  ===================  =============
-
-East
-~~~~
-
-===  ==========  ======================  ===================  =============
-No.  Pad         Instance                Cell                 Centre y (um)
-===  ==========  ======================  ===================  =============
-1    RxD[13]     u_pads.u_pad_rxd_13     sg13g2_IOPadIn       373
-2    TxD[13]     u_pads.u_pad_txd_13     sg13g2_IOPadOut30mA  478
-3    TxEN_N[13]  u_pads.u_pad_txen_n_13  sg13g2_IOPadOut30mA  583
-4    IOVDD       u_pad_iovdd_east_1      sg13g2_IOPadIOVdd    688
-5    IOVSS       u_pad_iovss_east_1      sg13g2_IOPadIOVss    793
-6    RxD[12]     u_pads.u_pad_rxd_12     sg13g2_IOPadIn       898
-7    TxD[12]     u_pads.u_pad_txd_12     sg13g2_IOPadOut30mA  1,003
-8    TxEN_N[12]  u_pads.u_pad_txen_n_12  sg13g2_IOPadOut30mA  1,109
-9    VSS         u_pad_vss_east_1        sg13g2_IOPadVss      1,214
-10   VDD         u_pad_vdd_east_1        sg13g2_IOPadVdd      1,319
-11   RxD[4]      u_pads.u_pad_rxd_4      sg13g2_IOPadIn       1,424
-12   TxD[4]      u_pads.u_pad_txd_4      sg13g2_IOPadOut30mA  1,529
-13   TxEN_N[4]   u_pads.u_pad_txen_n_4   sg13g2_IOPadOut30mA  1,634
-14   IOVDD       u_pad_iovdd_east_2      sg13g2_IOPadIOVdd    1,739
-15   IOVSS       u_pad_iovss_east_2      sg13g2_IOPadIOVss    1,845
-16   RxD[5]      u_pads.u_pad_rxd_5      sg13g2_IOPadIn       1,950
-17   TxD[5]      u_pads.u_pad_txd_5      sg13g2_IOPadOut30mA  2,055
-18   TxEN_N[5]   u_pads.u_pad_txen_n_5   sg13g2_IOPadOut30mA  2,160
-===  ==========  ======================  ===================  =============
-
-South
-~~~~~
-
-===  ==========  ======================  ===================  =============
-No.  Pad         Instance                Cell                 Centre x (um)
-===  ==========  ======================  ===================  =============
-1    RxD[10]     u_pads.u_pad_rxd_10     sg13g2_IOPadIn       370
-2    TxD[10]     u_pads.u_pad_txd_10     sg13g2_IOPadOut30mA  469
-3    TxEN_N[10]  u_pads.u_pad_txen_n_10  sg13g2_IOPadOut30mA  569
-4    IOVDD       u_pad_iovdd_south_1     sg13g2_IOPadIOVdd    668
-5    IOVSS       u_pad_iovss_south_1     sg13g2_IOPadIOVss    768
-6    RxD[11]     u_pads.u_pad_rxd_11     sg13g2_IOPadIn       867
-7    TxD[11]     u_pads.u_pad_txd_11     sg13g2_IOPadOut30mA  967
-8    TxEN_N[11]  u_pads.u_pad_txen_n_11  sg13g2_IOPadOut30mA  1,066
-9    IOVDD       u_pad_iovdd_south_2     sg13g2_IOPadIOVdd    1,166
-10   SCAN_CLK    u_pads.u_pad_scan_clk   sg13g2_IOPadIn       1,265
-11   VSS         u_pad_vss_south_1       sg13g2_IOPadVss      1,365
-12   VDD         u_pad_vdd_south_1       sg13g2_IOPadVdd      1,464
-13   SCAN_EN     u_pads.u_pad_scan_en    sg13g2_IOPadIn       1,563
-14   TEST_MODE   u_pads.u_pad_test_mode  sg13g2_IOPadIn       1,663
-15   IOVSS       u_pad_iovss_south_2     sg13g2_IOPadIOVss    1,762
-16   RxD[15]     u_pads.u_pad_rxd_15     sg13g2_IOPadIn       1,862
-17   TxD[15]     u_pads.u_pad_txd_15     sg13g2_IOPadOut30mA  1,961
-18   TxEN_N[15]  u_pads.u_pad_txen_n_15  sg13g2_IOPadOut30mA  2,061
-19   IOVDD       u_pad_iovdd_south_3     sg13g2_IOPadIOVdd    2,160
-20   IOVSS       u_pad_iovss_south_3     sg13g2_IOPadIOVss    2,260
-21   RxD[14]     u_pads.u_pad_rxd_14     sg13g2_IOPadIn       2,359
-22   TxD[14]     u_pads.u_pad_txd_14     sg13g2_IOPadOut30mA  2,459
-23   TxEN_N[14]  u_pads.u_pad_txen_n_14  sg13g2_IOPadOut30mA  2,558
-===  ==========  ======================  ===================  =============
-
-West
-~~~~
-
-===  =========  =====================  ===================  =============
-No.  Pad        Instance               Cell                 Centre y (um)
-===  =========  =====================  ===================  =============
-1    RxD[9]     u_pads.u_pad_rxd_9     sg13g2_IOPadIn       373
-2    TxD[9]     u_pads.u_pad_txd_9     sg13g2_IOPadOut30mA  478
-3    TxEN_N[9]  u_pads.u_pad_txen_n_9  sg13g2_IOPadOut30mA  583
-4    IOVDD      u_pad_iovdd_west_1     sg13g2_IOPadIOVdd    688
-5    IOVSS      u_pad_iovss_west_1     sg13g2_IOPadIOVss    793
-6    RxD[8]     u_pads.u_pad_rxd_8     sg13g2_IOPadIn       898
-7    TxD[8]     u_pads.u_pad_txd_8     sg13g2_IOPadOut30mA  1,003
-8    TxEN_N[8]  u_pads.u_pad_txen_n_8  sg13g2_IOPadOut30mA  1,109
-9    VSS        u_pad_vss_west_1       sg13g2_IOPadVss      1,214
-10   VDD        u_pad_vdd_west_1       sg13g2_IOPadVdd      1,319
-11   RxD[0]     u_pads.u_pad_rxd_0     sg13g2_IOPadIn       1,424
-12   TxD[0]     u_pads.u_pad_txd_0     sg13g2_IOPadOut30mA  1,529
-13   TxEN_N[0]  u_pads.u_pad_txen_n_0  sg13g2_IOPadOut30mA  1,634
-14   IOVDD      u_pad_iovdd_west_2     sg13g2_IOPadIOVdd    1,739
-15   IOVSS      u_pad_iovss_west_2     sg13g2_IOPadIOVss    1,845
-16   RxD[1]     u_pads.u_pad_rxd_1     sg13g2_IOPadIn       1,950
-17   TxD[1]     u_pads.u_pad_txd_1     sg13g2_IOPadOut30mA  2,055
-18   TxEN_N[1]  u_pads.u_pad_txen_n_1  sg13g2_IOPadOut30mA  2,160
-===  =========  =====================  ===================  =============
-
-Supplies
---------
+The die is 2,928.00 x 2,532.60 um with 83 pads: 59 signal pads, four VDD/VSS
+pairs and eight IOVDD/IOVSS pairs (run chip-24). Each side carries the pads of
+its four branches. The north side adds the host, oscillator and reset pads,
+and the south side the three test pads. Every pad with its instance, cell,
+side, bond-pad centre, supply and test-mode use is listed in "Ilvaite-CBG
+pinout", which is written from the final database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 56
+   :widths: 16 14 12 58
 
    * - Supply
      - Nominal
@@ -158,55 +44,87 @@ Supplies
      - 8
      - Pad ring, one pair per four of the 32 bus-driver outputs
 
-The core pairs are counted from the chip's 1.8% share of the static IR drop,
-and the pad-ring pairs from the 32 outputs that can switch together. The pad
-ring is one continuous IOVDD/IOVSS ring, so every pad-ring pair serves the
-whole die. You must connect every supply pad. Timing is characterized from
-1.08 V to 1.32 V on VDD and 3.0 V to 3.6 V on IOVDD.
+The pad ring carries one continuous IOVDD/IOVSS ring, so every pad-ring pair
+serves the whole die. You must connect every supply pad. Timing is signed off
+at 1.08 V and 125 C (slow) and at 1.32 V and -40 C (fast) on VDD, with the
+pads at 3.0 V and 3.6 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Figure
+     - Value
+     - Source
+   * - Power, workload run, 120 MHz, typical corner
+     - 101 mW
+     - Sign-off run chip-24 (each partition 20.06 mW)
+   * - Static IR drop, chip share
+     - 0.45% VDD, 0.50% VSS (limit 1.8%)
+     - Sign-off run chip-24, fed at the eight core supply pads
+   * - Static IR drop, both levels added
+     - 0.450% VDD, 0.484% VSS (limit 3%)
+     - check_ir_sum on chip-24 and part-11
+
+The power figure leaves out glitch power, because its activity comes from a
+simulation without cell delays, and the IR drop leaves out the pads' own
+current.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 52
+   :widths: 12 14 16 30 28
 
    * - Pin
      - Frequency
      - Source
-     - Notes
+     - Insertion and skew (chip-24, slow)
+     - Target
    * - OSC_IN
      - 120 MHz
-     - External oscillator
-     - CLK_CORE. Enable the oscillator with OSC_EN, which is low only in
-       standby. The chip waits 1,000 CLK_WAKE cycles (250 us) after OSC_EN
-       rises before it uses the clock.
+     - External oscillator, enabled by OSC_EN
+     - 4.556 ns, 0.542 ns chip-wide (1.881 ns and 0.290 ns at fast)
+     - under 6.0 ns, under 0.7 ns
    * - CLK_WAKE
      - 4 MHz
      - Always-on oscillator
-     - Must run whenever the chip is powered, in standby too.
+     - 2.308 ns, 0.268 ns
+     - under 3.5 ns, under 0.5 ns
    * - SCK
      - up to 10 MHz
      - Host
-     - SPI mode 0. It may also run for other targets while CS_N is high.
+     - 2.300 ns, 0.530 ns
+     - under 3.5 ns, under 0.5 ns (skew not met)
    * - SCAN_CLK
      - 25 MHz
-     - Tester
-     - Used only with TEST_MODE at 1. Tie it low on a board.
+     - Tester, with TEST_MODE at 1 only
+     - not measured
+     - none
 
-The three functional clocks are asynchronous to each other. On a board, tie
-TEST_MODE and SCAN_EN low.
+The insertion and skew figures come from ``check_clocks`` on chip-24, one flat
+session per corner with every level's netlist and extracted parasitics. The
+CLK_CORE figure runs from the OSC_IN pad to every register and all 12 SRAMs in
+the top and the four partitions.
+
+The three functional clocks are asynchronous to each other, and every crossing
+between them passes a synchronizer. CLK_CORE passes the chip clock gate, which
+closes in standby, and one gate per partition. CLK_WAKE must run whenever the
+chip is powered, in standby too. SCK may also run for other SPI targets while
+CS_N is high.
 
 Reset and power-up
 ------------------
 
 RST_N is asynchronous and active low. While it is low every domain is held in
 reset, TxEN_N is high on every branch and OSC_EN is high. After RST_N rises
-the wake domain runs the oscillator settle count of 1,000 CLK_WAKE cycles,
-opens the core clock and releases the core, so the core is ready about
-1,000 CLK_WAKE cycles after the release (250 us). A pulse on RST_N in standby
-takes the same path. Poll the SPI status byte until bit 7 (core ready) is 1.
-Before that, every transfer is refused and the status byte reads 0x31.
+the wake domain counts 1,000 CLK_WAKE cycles (250 us) for the oscillator to
+settle, opens the core clock and releases the core. The bench runs see the
+core ready 1,008 CLK_WAKE cycles after RST_N rises (chip-24). Poll the SPI
+status byte until bit 7 (core ready) is 1. Until then every transfer is
+refused. The first status byte after RST_N reads 0x31, and polls without a
+data word then read 0x01.
 
 After the core reset the timebase is unsynchronized. Write the timebase
 registers and every schedule entry that the timebase can reach before the
@@ -215,15 +133,20 @@ cleared by a reset and survive standby, but their content after power-up is
 undefined. The guardian enable (CONTROL[8]) is set at reset, and nothing is
 enforced before the timebase synchronizes.
 
+Each domain is released by its own synchronizer, and every release meets
+recovery and removal at the slow and fast corners. The worst margins are
++0.956 ns (core reset, slow) and +0.276 ns (free-running reset, fast), from
+the sign-off run chip-24 (``make reset-slack``).
+
 Standby and wake
 ----------------
 
 To enter standby, write 1 to CONTROL[0]. A write sets every field of CONTROL,
 so write 0x1F1 to keep all four partitions running. The chip finishes any
 relay in progress, asserts the core reset, stops the core clock and drives
-OSC_EN low. Core registers return to their reset values, and you must
-configure the timebase again after every standby request, also an aborted
-one.
+OSC_EN low, about 6 CLK_WAKE cycles after the request when nothing is being
+relayed. Core registers return to their reset values, so you must configure
+the timebase again after every standby request, an aborted one too.
 
 The chip wakes on either of these:
 
@@ -233,16 +156,42 @@ The chip wakes on either of these:
 
 A CS_N pulse without SCK does not wake the chip. The waking frame itself is
 refused, so send a short frame (a status poll) to wake the chip, then poll
-until bit 7 of the status byte is 1. The core is released within 1,100
-CLK_WAKE cycles of the wakeup (1,006 in the bench run ``standby``). A wakeup
-that arrives before OSC_EN has fallen aborts the entry and releases the core
-within a few cycles, without the settle count.
+until bit 7 of the status byte is 1. The oscillator must be stable within
+250 us of OSC_EN rising. The core is released within 1,100 CLK_WAKE cycles of
+the wakeup, and the ``standby`` run measures 1,005 at worst (bench figure
+``wake_release_cycles``, chip-24, RTL and final netlist). A wakeup that arrives
+before OSC_EN has fallen aborts the entry and releases the core without the
+settle count, within 20.6 CLK_WAKE cycles in the ``standby`` run.
+
+Partition stop and restart
+--------------------------
+
+CONTROL[7:4] holds one run bit per partition. Clearing a bit stops the four
+branches of that partition: its TxEN_N pins go high, a relay from one of its
+branches is cut, and host accesses to it are refused with status 0xA9. The
+other twelve branches relay as before. Setting the bit again restarts the
+partition. It joins the relay at the next frame, and the guardian writes its
+quarantine bits again before the host can reach it. A stopped partition's
+fault logs, counters and registers return to their reset values, and its
+capture SRAMs keep their contents.
+
+In the ``restart`` run (chip-24) five restarts under traffic cost the other
+partitions no frame, a branch quarantined before the restarts stayed
+quarantined, and every first access after a restart was accepted with the
+right data.
 
 SPI
 ---
 
+The SPI port works in mode 0 at up to 10 MHz. A frame is an 8-bit command
+(0x03 read, 0x02 write), a 16-bit word address, 8 turnaround clocks on a
+read, and 32-bit data words, MSB first, with the address incremented after
+every word. The protocol and the register map are in "Ilvaite-CBG ports and
+registers" (SPI, Address map).
+
 Every frame starts with the status byte on MISO during the command byte. Bit 7
 is valid before the first SCK rise, so you can sample it with the first rise.
+The status byte reports the transfer before it.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +202,8 @@ is valid before the first SCK rise, so you can sample it with the first rise.
    * - 0x31
      - Core not ready, previous transfer refused because the core was in
        reset (after RST_N, or during standby)
+   * - 0x81
+     - Core ready, the previous frame carried no whole word
    * - 0xC1
      - Core ready, previous transfer accepted
    * - 0xA1
@@ -263,7 +214,9 @@ is valid before the first SCK rise, so you can sample it with the first rise.
 A refused word is never performed, and a refused read returns 0. Repeat the
 transfer once the cause has gone. A refusal of the last write in a frame that
 only the core finds arrives after CS_N has risen and is shown in the status
-of the frame after next, so confirm a critical write by reading it back.
+of the frame after next, so confirm a critical write by reading it back. A
+frame cut short by CS_N drops its unfinished word. The next frame may start
+with its first SCK rise 10 ns after CS_N falls (run ``resets``, chip-24).
 
 Read captured frames in bursts. To read a frame consistently, set HOST_LOCK
 of the branch, read CAPTURE_STATUS for the readable slot, read up to 66 words
@@ -272,62 +225,155 @@ last word you clock out. No register is cleared by a read, so that fetch is
 harmless. Clear the partition's up-bus overflow flag (STATUS[3]) by writing 1
 to it.
 
-Hand-off views
---------------
-
-``make part-views`` writes the partition's views into ``build/cbg_part/``.
-The chip flow currently ends at detailed routing (``make chip-route``), and
-make writes no chip-level GDS, LEF, Liberty, netlist or SPEF yet.
+Port budgets
+------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 20 40 40
 
-   * - View
-     - Partition (``build/cbg_part/``)
-     - Chip
-   * - GDS
-     - ``final.gds``
-     - not yet written
-   * - LEF
-     - ``cbg_part.lef``
-     - not yet written
-   * - Liberty
-     - ``cbg_part_slow.lib``, ``cbg_part_typ.lib``, ``cbg_part_fast.lib``
-     - not yet written
-   * - Netlist
-     - ``final.v``
-     - ``build/cbg_chip/1_synth.v`` (synthesized only)
-   * - SPEF
-     - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
-     - not yet written
-   * - SDC
-     - ``final.sdc`` from ``constraints/cbg_part.func.sdc``, with
-       ``constraints/cbg_part.shift.sdc`` for the shift mode
-     - ``constraints/cbg_chip.sdc``, one file for all three modes, chosen
-       by ``CHIP_MODE`` (func, standby or shift)
+   * - Pins
+     - Requirement
+     - Result
+   * - TxD[15:0], TxEN_N[15:0]
+     - Valid 2 to 12 ns after OSC_IN rises, into 10 pF, all 32 within 2 ns
+       of each other (late against early)
+     - 3.145 ns (fast) to 9.958 ns (slow), spread 1.908 ns slow and 1.091 ns
+       fast (``check_output_window`` on chip-24)
+   * - MOSI, CS_N
+     - Change 5 to 40 ns after SCK falls, sampled on SCK rise
+     - Setup +2.534 ns (CS_N, slow), hold +54.807 ns (MOSI) in modes func
+       and standby (sign-off run chip-24)
+   * - MISO
+     - Launched on SCK fall, at the pin 20 ns before the next rise
+     - +17.104 ns slow, +22.900 ns fast in mode standby (sign-off run
+       chip-24). Mode func does not time this path, see Known limits.
+   * - RxD[15:0], RST_N
+     - Asynchronous, each into a synchronizer
+     - Route to the first stage within 8 ns (sign-off run chip-24)
+   * - OSC_EN
+     - A level, changed only at standby entry and exit
+     - Route from its register within 8 ns (sign-off run chip-24)
 
-The chip flow sees each partition through its own abstract, which
-``make chip-part-abstracts`` writes to ``build/cbg_chip/part/`` (``cbg_part.lef`` and
-one Liberty model per corner). The abstract is built from the placed
-partition (``build/cbg_part/4_place.odb``) with a trial clock tree built in
-memory, so every chip timing figure so far is an estimate. The SRAMs are
-seen through the kit's own LEF and Liberty (slow, typical and fast). The
-power figures behind the core supply pairs used the typical corner and an
-assumed input activity, and are estimates too.
+The RxD-to-TxD relay takes at most 8 CLK_CORE cycles (66.7 ns) with these
+budgets, and 6 cycles in RTL (bench figure ``relay_latency_cycles``). The
+output window is measured in one flat session per corner with the board load
+of 10 pF on every output, and with 5% on-chip variation counted late against
+early.
+
+What the board must provide
+---------------------------
+
+- A 120 MHz oscillator on OSC_IN whose enable follows OSC_EN (high to run),
+  stable within 250 us of OSC_EN rising.
+- An always-on 4 MHz clock on CLK_WAKE.
+- RST_N, held low at power-up until the supplies are stable.
+- An SPI host in mode 0 at up to 10 MHz.
+- Sixteen bus drivers on RxD, TxD and TxEN_N, each TxD and TxEN_N loaded by
+  10 pF. The output timing above holds for that load.
+- VDD at 1.2 V and IOVDD at 3.3 V on every supply pad.
+- TEST_MODE, SCAN_EN and SCAN_CLK tied low.
+
+Test mode and scan
+------------------
+
+With TEST_MODE at 1 the clock muxes select SCAN_CLK for every domain, the
+clock gates are open and every reset is taken straight from RST_N. Scan data
+shares functional pads. Keep RST_N high while you shift, because the shift
+constraints hold it at 1 and no reset release is timed in shift mode. Raise
+SCAN_EN to shift, at 25 MHz at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 36
+
+   * - Chain
+     - Registers
+     - Scan in
+     - Scan out
+     - Clock
+   * - Partition ``p`` (``u_part0`` to ``u_part3``)
+     - 2,714 each
+     - RxD[4p]
+     - TxD[4p]
+     - The partition's CLK_CORE tree
+   * - Top core
+     - 2,156
+     - MOSI
+     - MISO
+     - The top's CLK_CORE tree
+   * - Always-on
+     - 430
+     - CS_N
+     - OSC_EN
+     - SCK and CLK_WAKE trees, with a lockup latch between them
+
+The chain lengths are those of the stitching in run chip-24 and in the
+partition build of part-11. The longest chain takes 2,714 SCAN_CLK cycles,
+108.6 us at 25 MHz. The ``scan`` run of both sign-off runs flushes every chain
+with zeros for 3,000 cycles and sees the six scan outputs low, and
+``make check-scan`` shifts a pattern through every chain of the placed
+databases. Only shifting is timed: there is no constraint mode for capture,
+so capture at speed is not signed off.
+
+Hand-off views
+--------------
+
+``make part-views`` writes the partition's views into ``build/cbg_part/``:
+``final.gds``, ``cbg_part.lef``, one Liberty model per corner
+(``cbg_part_slow.lib``, ``cbg_part_typ.lib``, ``cbg_part_fast.lib``),
+``final.v``, one SPEF per corner and ``final.sdc``. ``make chip-gds`` builds the
+chip to ``build/cbg_chip/6_final.gds`` with the pad ring, seal ring and fill,
+and the partitions' GDS merged. ``make chip-views`` collects the hand-off set
+in ``build/handoff/``: the chip GDS, a LEF abstract of the die with its bond
+pads as pins, the chip netlist beside the partition's, the SPEF of both levels
+for each corner and one SDC per mode.
+
+The chip constraints are one file, ``constraints/cbg_chip.sdc``, whose mode is
+chosen by the variable ``CHIP_MODE`` (func, standby or shift). In func and
+standby it creates CLK_CORE, SCK and CLK_WAKE, in shift only SCAN_CLK.
+Standby stops CLK_CORE by case analysis on the chip gate's output. At the chip
+each partition is seen through its Liberty view, whose ``rst_n`` pin carries
+the recovery and removal of the partition's synchronizer as setup and hold.
+
+Verification
+------------
+
+The partition's whole sign-off run passes (part-11). The chip's whole sign-off
+run (chip-24) fails on the items under Known limits and passes the rest,
+among them the testbench on RTL and on both netlists, coverage (96.6% of
+lines), mutants (26 of 30), equivalence, crossings, the grid and IR drop. The
+project's own checks cover scan shift, four-state reset, flat timing across
+the hierarchy, clock insertion and skew, the output window, the summed IR
+drop, the floorplan, the chip's signal layers, the shift-mode capture
+exception and the reset slack. Each has been seen failing on a bad input,
+listed in "Ilvaite-CBG stop, restart and reset results" (Own checks).
 
 Known limits
 ------------
 
-- The chip is not signed off. The chip flow has not yet reached a routed
-  database with clock trees, hold repair and extracted parasitics.
-- The core supply ring is not yet joined to the VDD and VSS pads (run
-  chip-12). Every grid figure so far lacks its supply, and the signoff grid
-  and ir checks will fail until the straps are added.
+- The chip is not signed off. Its sign-off run (chip-24) fails on routing at
+  the crossing of the centre channels beside ``u_part0`` (248 router
+  violations and 110 shorts, which also give 6 LVS shorts and 36 DRC errors
+  in five rules), 75 antenna nets, 11 pins over the slew limit and 3
+  over the capacitance limit.
+- Setup misses by 0.797 ns at the slow corner on the relay merge into
+  ``rly_in_data`` and by up to 0.397 ns on four timebase registers (5
+  endpoints, chip-24). Until they are fixed, the chip does not meet 120 MHz
+  at the slow corner.
+- In shift mode TxD[0] misses its output bound by 0.048 ns (chip-24).
+- In mode func the constraints bound the core-ready route to the MISO pad
+  (``set_max_delay -to u_pads.u_pad_miso/c2p``), and that internal endpoint
+  cuts every path through the pad input, so the SCK-launched MISO path is not
+  timed against its 20 ns budget in that mode (OpenSTA lists MISO among the
+  unconstrained endpoints). The same path meets the budget by 17.104 ns in
+  mode standby, whose SCK tree is the same.
+- SCK skew is 0.530 ns against its 0.5 ns target (chip-24).
 - The TxD and TxEN_N pads drive the 10 pF board load above the capacitance
   limit in their Liberty (2.6 pF slow to 9.7 pF fast). Their tables are
   characterized to 30 pF, and the pins are held to the tables' range.
 - The partition answers a host read in up to about 54 CLK_CORE cycles, which
   fits the SPI turnaround only at SCK up to 10 MHz.
+- Capture in test mode is not timed, as noted under Test mode and scan.
 - The die is sized from about 52,000 cells, not the planned 78,000, because
   the plan's cell estimates were high.

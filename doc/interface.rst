@@ -5,7 +5,7 @@ The chip is seen through its pads, its SPI register space and the FlexRay
 streams on its branches. Inside the chip, the four partitions are seen through
 the ports of ``cbg_part``. This document gives all of them fully enough to
 verify from. The design itself is described in "Ilvaite-CBG design plan",
-and the pad order of every side in "Ilvaite-CBG integration notes".
+and the pad order of every side in "Ilvaite-CBG pinout".
 
 Chip ports
 ----------

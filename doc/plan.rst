@@ -867,7 +867,7 @@ The sites are the side length less the corners, bond pads and seal ring
 (2 x 320 um), divided by the 80 um pad width. The pads of a side are spread
 evenly between its corners. The north side, with four sites to spare, is the
 side closest to making the die pad-limited. The pad order of every side is
-given in "Ilvaite-CBG integration notes" (Pinout).
+given in "Ilvaite-CBG pinout".
 
 Channel tracks
 ~~~~~~~~~~~~~~
@@ -957,6 +957,44 @@ pins.
    * - ``part_id``
      - 1.0 ns in
      - Tied per instance.
+
+The chip's side of each budget is measured on its global routes by ``make
+chip-port-budgets``, as the time after the partition registers' clock edge at
+which an input arrives, or the part of the next cycle that the chip needs
+behind an output pin. In run chip-25, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Pins
+     - Budget
+     - Used by the chip
+     - Worst pin
+   * - ``rly_in_*``
+     - 2.5 ns
+     - 1.221 ns
+     - ``u_part2/rly_in_data``
+   * - Other top-side inputs
+     - 4.5 ns
+     - 4.037 ns
+     - ``u_part2/slot_start``
+   * - ``up_*``, ``part_ready``
+     - 4.0 ns
+     - 3.859 ns
+     - ``u_part3/up_request``
+   * - ``rly_ok``, ``rly_stream``
+     - 4.0 ns
+     - 6.971 ns
+     - ``u_part0/rly_ok[0]``
+
+The merge inputs exceed their budget. Their E3 registers sit at the pins and
+reach them 0.68 ns after the clock, so the flat path still meets setup
+(+0.465 ns at the global route), but the partition's own constraints do not
+guarantee it. The chip's need comes from the merge logic spread along its
+region, with chains of wire buffers between the pins and the start mask. The
+budget of these two outputs is raised to 7.0 ns with the partition's next
+run, which then leaves the partition 1.08 ns from its clock edge to the pin.
 
 Of the 12 ns from OSC_IN to the pad, the chip keeps 0.2 ns for the clock pad,
 4.5 ns for the planned insertion, 0.5 ns for the route to the pad, 4.3 ns for

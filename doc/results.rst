@@ -1,0 +1,566 @@
+Ilvaite-CBG stop, restart and reset results
+===========================================
+
+Each partition of Ilvaite-CBG has its own clock gate and reset synchronizer,
+so the host can stop and restart it with its run bit in CONTROL[7:4] while the
+other three keep relaying. The top holds a stopped partition in reset, drives
+its four TxEN_N high, refuses host accesses to it and discards its outputs.
+The chip as a whole sleeps in standby and is woken by a wakeup pattern on any
+branch or by a host frame. This document gives what was measured of these
+sequences: frames and quarantine across a restart, the first host access
+after each reset, the release after a wakeup, each reset of one domain alone,
+and the recovery and removal slack of every reset release.
+
+The simulated figures come from the testbench runs ``restart``, ``standby``
+and ``resets`` in the sign-off run of chip-24, on the RTL (frozen at commit
+e85888f) and on the final netlists, with the testbench of commit 1dfa347. The
+timing figures come from the sign-off runs of chip-24 (scripts of commits
+22faba3 and 9c78adf) and part-11 (commit 1dfa347). The logs of those runs
+do not print the register values and the outcome of each host transfer, so
+the three runs were repeated with an SPI monitor at the pins, on the RTL and
+on the final netlists of chip-24 and part-11 (``make bench-trace`` and
+``make bench-trace-netlist``, below), from commit dbf537d, whose RTL and
+testbench are those of chip-24's sign-off run.
+
+Partition stop and restart
+--------------------------
+
+The ``restart`` run synchronizes a cluster of 16 nodes (16 static slots of
+20 macroticks, a cycle of 380 us, four startup and sync nodes), quarantines
+branch 5 with one babble in the dynamic segment at a fault threshold of 1, and
+then stops and restarts a partition five times under traffic. Each stop falls
+9 us into a slot while its owner sends, and each restart falls at a different
+phase of the slot two slots later. The run scores every frame sent in the other partitions'
+branches, watches the wire whenever the quarantined node sends, and reads the
+restarted partition in the first transfer after its run bit is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - RTL
+     - Final netlist
+     - Required
+   * - Frames lost in the other three partitions (``restart_frames_lost``)
+     - 0 of 24
+     - 0 of 24, every start
+     - 0
+   * - Worst RxD-to-TxD relay latency around the restarts
+     - 6.00 cycles
+     - 6.00 cycles
+     - 6.5 cycles
+   * - Chip QUARANTINE before the first stop and after the last restart
+     - 0x0020, 0x0020
+     - 0x0020, 0x0020
+     - branch 5 only
+   * - ORIG_FAULTS of branch 5 at the end, other branches
+     - 2, 0
+     - 2, 0
+     - 2, 0
+
+The netlist column is the chip's final netlist with the partition's. Sign-off
+ran it from four starts (all registers 1 and three random seeds), and each
+printed the same lines as the RTL. The register values come from the SPI
+trace, which gave the same frames on the RTL and on the netlists (one start,
+registers at 0).
+
+.. list-table:: Access to each stopped and restarted partition (SPI trace, RTL and netlists alike)
+   :header-rows: 1
+   :widths: 10 12 14 30 34
+
+   * - Partition
+     - Stopped in slot
+     - Restarted into slot
+     - First access while stopped
+     - First access after the restart
+   * - 1
+     - 2
+     - 4, at 0.0 us
+     - INFO read, 0, refused (0xA9)
+     - INFO, STATUS, BLANK_HOLDOFF, QUARANTINE: 0xCB010108, 0x02, 48, 0x2,
+       accepted
+   * - 2
+     - 5
+     - 7, at 1.9 us
+     - INFO read, 0, refused (0xA9)
+     - INFO 0xCB010208, accepted
+   * - 3
+     - 8
+     - 10, at 2.6 us
+     - INFO read, 0, refused (0xA9)
+     - INFO 0xCB010308, accepted
+   * - 0
+     - 11
+     - 13, at 12.0 us
+     - INFO read, 0, refused (0xA9)
+     - INFO 0xCB010008, accepted
+   * - 1
+     - 14
+     - 16, at 19.4 us
+     - INFO read, 0, refused (0xA9)
+     - INFO 0xCB010108, accepted, then STATUS 0x07 and QUARANTINE 0x2
+
+Each first access after a restart began 150 ns after the CONTROL write that
+set the run bit, and each was accepted with the right data. The run allows the
+other outcome too, a refusal that the next status byte reports as "partition
+stopped", because a partition opens to the host only once the guardian's
+QUARANTINE write has followed ``part_ready``. The write of BLANK_HOLDOFF sent
+to each stopped partition was refused, and partition 1 read the reset value 48
+after its first restart.
+
+The quarantine survives each restart in the top. Partition 1 comes out of
+reset with its QUARANTINE register at 0, and the guardian rewrites it before
+the host can reach the partition. The first transfer after the first restart
+read QUARANTINE 0x2 (local branch 1, which is branch 5) and STATUS 0x02
+(quarantine written, not yet armed, ``rly_ok`` of all four branches low).
+After the second restart STATUS read 0x07 (armed) with QUARANTINE still 0x2.
+The run watched the wire while branch 5 sent its own frame after each
+restart and babbled in the symbol window, and nothing was relayed.
+
+Wakeup and standby
+------------------
+
+The ``standby`` run enters standby from an idle cluster, wakes the chip by
+each of the two wakeup sources, aborts an entry at each point where it can
+be aborted, and pulses RST_N in standby. The release is counted in CLK_WAKE
+cycles from the detection of the wakeup to the first poll of the status byte
+that shows the core ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Case (run ``standby``, chip-24, RTL and final netlist alike)
+     - Core ready after detection (CLK_WAKE cycles)
+     - Outcome at the pins
+   * - Entry without traffic
+     - not a wakeup
+     - OSC_EN low 6 CLK_WAKE rises after the request
+   * - Wakeup pattern on RxD[7]
+     - 1,004.0
+     - OSC_EN high, settle count, core ready
+   * - Host frame (a write, then a read)
+     - 1,005.4
+     - The waking write and the read after it are refused (status 0x31), the
+       read returns 0 and FAULT_THRESHOLD keeps its reset value 3
+   * - Wakeup pattern during entry, while a maximum frame is relayed
+     - 8.0
+     - Entry aborted, OSC_EN never falls
+   * - Wakeup pattern in HALT
+     - 3.3
+     - Entry aborted, core reset seen 230 ns before the wakeup was taken
+   * - Wakeup pattern in CLOSE
+     - 2.3
+     - Entry aborted, core reset seen 480 ns before the wakeup was taken
+   * - Host frame in HALT
+     - 3.4
+     - Entry aborted, core reset seen 95 ns after the wakeup was taken
+   * - Host frame in CLOSE
+     - 20.6
+     - Entry aborted, the waking write of FU_WINDOW is accepted and reads
+       back 7
+   * - RST_N pulse in standby
+     - 1,004.0
+     - Settle count runs, core ready
+
+The bench figure ``wake_release_cycles`` is 1,005 against the 1,100 allowed,
+on the RTL and on all four netlist starts. After every wakeup, aborted ones
+included, the core registers read their reset values (STATIC_SLOT 50, CONTROL
+0x1F0, FAULT_THRESHOLD 3), and after the first wakeup the schedule entries
+written before standby read back unchanged.
+An aborted entry releases the core in at most 20.6 CLK_WAKE cycles, because it
+skips the settle count.
+
+Reset of one domain alone
+-------------------------
+
+The ``resets`` run applies each reset that can be applied alone while a
+cluster of 16 nodes is synchronized and sending, and checks the pins and the
+first transfer after it. The core reset alone is applied only by a standby
+entry (see above), and the wake domain has no reset of its own besides
+RST_N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 48
+
+   * - Reset
+     - Applied
+     - Outcome at the pins (run ``resets``, chip-24, SPI trace, RTL and netlists alike)
+   * - Partition 2
+     - Run bit cleared 8 us into branch 9's frame in slot 10, set again 5 us
+       into slot 14
+     - TxEN_N[11:8] high within 1 us. A read of the partition returns 0 and a
+       write of BLANK_HOLDOFF is refused, both with status 0xA9. The first read
+       after the restart returns INFO 0xCB010208, accepted, and BLANK_HOLDOFF
+       reads its reset value 48. No frame of the other twelve branches is lost
+       (14 scored).
+   * - SPI frame (CS_N)
+     - A write cut after 20 data bits, a burst read cut 8 bits into its
+       second word and a write cut inside its address, each followed by a
+       transfer in the first SCK cycle after CS_N falls
+     - The cut write is dropped and the next status reads 0x81 (no whole
+       word). FU_WINDOW reads 2, CHIP_ID reads 0xCB600001, and the write in
+       the first cycle after the third cut is accepted and reads back 3.
+   * - RST_N (every domain)
+     - Pulsed low for 2 us during a relay and during a write
+     - Every TxEN_N high within 10 ns. The write and the first transfer after
+       RST_N are refused with status 0x31, the read returns 0. Of the writes
+       sent back to back across the core release, the first is refused and
+       the next three are accepted, and CYCLE_LENGTH reads 1003, the last
+       accepted value. FU_WINDOW and CONTROL read their reset values.
+
+The RTL and all four netlist starts of sign-off print the same lines for
+this run.
+
+Recovery and removal
+--------------------
+
+Every reset asserts asynchronously and is released by a two-flop
+synchronizer on the clock of its domain, so each release is an ordinary
+recovery and removal check against that clock. Sign-off times them in modes
+func and standby at every corner, at both levels. In mode shift no reset is
+released, because TEST_MODE takes every reset straight from RST_N and the
+shift constraints hold RST_N at 1 by case analysis. On the tester RST_N must
+therefore stay high while the chains shift.
+
+At the chip the partition is a Liberty view, whose ``rst_n`` pin carries the
+recovery and removal of the partition's own synchronizer as setup and hold
+against ``clk``. The release into each partition is therefore listed as setup
+and hold at ``u_partN/rst_n``, and the partition's own release tree comes from
+part-11.
+
+.. list-table:: Worst slack per release (ns), chip-24 and part-11, ``make reset-slack``
+   :header-rows: 1
+   :widths: 30 10 9 9 9 9 24
+
+   * - Release from
+     - Ends
+     - Recovery slow
+     - Recovery fast
+     - Removal slow
+     - Removal fast
+     - Domain and modes
+   * - ``u_clkrst.u_core_reset_sync``
+     - 2,112
+     - 0.956
+     - 5.509
+     - 1.918
+     - 0.656
+     - Core, func
+   * - ``u_clkrst.g_part[p].reset_request_n`` to ``u_partN/rst_n``
+     - 4
+     - 5.475
+     - 7.167
+     - 1.554
+     - 0.559
+     - Partition request, func (setup and hold at the pin)
+   * - ``u_clkrst.u_reset_sync`` inside ``cbg_part``
+     - 2,712
+     - 1.694
+     - 5.677
+     - 0.956
+     - 0.322
+     - Partition, func (part-11)
+   * - ``rst_n`` pin to the partition's synchronizer
+     - 2
+     - 2.768
+     - 3.280
+     - 0.614
+     - 0.363
+     - Partition, func, against the 4.5 ns input budget (part-11)
+   * - ``u_clkrst.u_hold_reset_sync``
+     - 36
+     - 5.452
+     - 7.061
+     - 1.378
+     - 0.481
+     - Bridge answer registers, func
+   * - ``u_clkrst.u_free_reset_sync``
+     - 2
+     - 7.089
+     - 7.693
+     - 0.777
+     - 0.276
+     - Free-running CLK_CORE, func and standby
+   * - ``u_clkrst.u_spi_reset_sync``
+     - 73
+     - 90.007
+     - 94.500
+     - 2.250
+     - 0.759
+     - SPI, func and standby
+   * - CS_N (SPI frame reset)
+     - 132
+     - 2.680
+     - 5.386
+     - 4.255
+     - 4.658
+     - SPI frame, func and standby, against SCK
+   * - ``u_clkrst.u_wake_reset_sync``
+     - 221
+     - 234.654
+     - 239.675
+     - 2.342
+     - 0.779
+     - Wake, func and standby
+   * - RST_N pin to the synchronizers it resets
+     - 8
+     - 6.096
+     - 7.324
+     - --
+     - --
+     - All, func (6 in standby), bounded by 8 ns
+   * - ``core_run`` to ``u_core_reset_sync``
+     - 2
+     - 6.414
+     - 7.438
+     - --
+     - --
+     - Core request from the wake domain, func, bounded by 8 ns
+
+The worst release in the chip is the core reset into ``u_relay.age[3]``
+(+0.956 ns at slow) and the worst removal that of the free-running reset into
+``u_clkrst.u_gate_sync.stage1`` (+0.276 ns at fast). Standby times the same
+wake, SPI and free-running releases with the same slack, and no core or
+partition release, since CLK_CORE is stopped at the chip gate. The RST_N pin
+and ``core_run`` reach only synchronizers, whose first stage resolves the
+release, so the constraints bound them by 8 ns like every crossing and leave
+their removal unchecked.
+
+Partition release at the first edge after a restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A restart raises ``clk_en`` one cycle before ``rst_n`` (``reset_request_n``
+in ``cbg_clkrst``). The partition's synchronizer releases its first stage at
+the next gated edge and ``part_ready`` at the one after, and the release
+tree must reach every register of the partition before the edge after that.
+Both steps are single-cycle checks, and both clock paths run through the
+partition's latch-based clock gate (``u_clkrst.u_clock_gate``), which passes
+the first edge after ``clk_en`` rises with the same delay as every later one.
+No multicycle path or false path applies to these paths. The only reset
+exceptions in the constraints are on the RST_N pin and on the crossings into
+synchronizer first stages.
+
+The worst path at the chip, slow corner, func (clock tree lines left out):
+
+::
+
+    Startpoint: u_clkrst.g_part[2].reset_request_n$_DFF_PN0_
+                (rising edge-triggered flip-flop clocked by CLK_CORE)
+    Endpoint: u_part2 (rising edge-triggered flip-flop clocked by CLK_CORE)
+    Path Group: CLK_CORE
+    Path Type: max
+        Delay     Time   Description
+        0.000    0.000   clock CLK_CORE (rise edge)
+        0.554    1.879 ^ u_clkrst.u_chip_gate.u_cell/GCLK (sg13g2_slgcp_1)
+        0.000    4.378 ^ u_clkrst.g_part[2].reset_request_n$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+        0.809    5.187 ^ u_clkrst.g_part[2].reset_request_n$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+        0.511    5.697 v _08848_/Y (sg13g2_inv_1)
+        0.356    6.054 ^ _16938_/Y (sg13g2_o21ai_1)
+        0.001    6.054 ^ u_part2/rst_n (cbg_part)
+                 6.054   data arrival time
+        8.333    8.333   clock CLK_CORE (rise edge)
+        0.501    9.978 ^ u_clkrst.u_chip_gate.u_cell/GCLK (sg13g2_slgcp_1)
+        0.007   10.486 ^ u_part2/clk (cbg_part)
+       -0.250   10.236   clock uncertainty
+        0.234   10.470   clock reconvergence pessimism
+        1.060   11.529   library setup time
+                11.529   data required time
+                 5.475   slack (MET)
+
+The library setup time is the partition view's constraint at ``rst_n``,
+-1.060 ns, which adds to the required time. It is the latency of the
+partition's gated clock to its synchronizer, less the route from ``rst_n`` to
+that register and its recovery time. The worst removal at the chip is
++0.559 ns at fast (``u_part3``). Inside the partition the worst release,
+slow corner, func, is:
+
+::
+
+    Startpoint: u_clkrst.u_reset_sync.stage2$_DFF_PN0_
+                (rising edge-triggered flip-flop clocked by CLK_CORE)
+    Endpoint: g_branch[0].u_rx_front.u_sync.stage1$_DFF_PN1_
+              (recovery check against rising-edge clock CLK_CORE)
+    Path Group: asynchronous
+    Path Type: max
+        Delay     Time   Description
+        0.000    0.000   clock CLK_CORE (rise edge)
+        0.394    0.629 ^ u_clkrst.u_clock_gate.u_cell/GCLK (sg13g2_slgcp_1)
+        0.001    2.009 ^ u_clkrst.u_reset_sync.stage2$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+        0.356    2.365 ^ u_clkrst.u_reset_sync.stage2$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+        0.479    2.844 ^ _14825_/X (sg13g2_mux2_1)
+        0.559    3.403 ^ place4230/X (sg13g2_buf_1)
+          ...            nine more sg13g2_buf_1 in series
+        0.496    7.905 ^ place4220/X (sg13g2_buf_1)
+        0.007    7.912 ^ g_branch[0].u_rx_front.u_sync.stage1$_DFF_PN1_/RESET_B (sg13g2_sdfrbpq_1)
+                 7.912   data arrival time
+        8.333    8.333   clock CLK_CORE (rise edge)
+        0.356    8.902 ^ u_clkrst.u_clock_gate.u_cell/GCLK (sg13g2_slgcp_1)
+        0.001   10.115 ^ g_branch[0].u_rx_front.u_sync.stage1$_DFF_PN1_/CLK (sg13g2_sdfrbpq_1)
+       -0.250    9.865   clock uncertainty
+        0.089    9.953   clock reconvergence pessimism
+       -0.348    9.606   library recovery time
+                 9.606   data required time
+                 1.694   slack (MET)
+
+So the partition is released within one CLK_CORE cycle at each of its two
+steps, with 5.475 ns to spare at its pin and 1.694 ns inside. Note that the
+release tree inside the partition is a chain of eleven ``sg13g2_buf_1`` that
+placement repair built, 5.5 ns from the synchronizer's output to the farthest
+register.
+It meets the cycle, but it is the partition's slowest reset path.
+
+The sessions of ``make reset-slack`` give the same slack as the sign-off
+listing for each of these paths (for example 5.475, 0.559, 1.694 and
+0.322 ns), although they read the chip's SPEF from the flow's extraction
+stage and sign-off extracts its own.
+
+How the figures were made
+-------------------------
+
+``make reset-slack`` (``scripts/reset_slack.py`` with
+``scripts/reset_paths.tcl``) reads the per-endpoint slack listing of each
+mode and corner from the sign-off runs in ``build/signoff/cbg_chip.full``
+and ``build/signoff/cbg_part.full``, groups the recovery and removal ends by
+the register or pin that releases them, and then reports the partition
+release paths in one OpenSTA session per level and corner, with the routed
+database, its SPEF, the partition's Liberty view at the chip and the sign-off
+constraints in mode func. It fails when a listing is missing or cut short,
+when mode func or standby lacks a recovery or a removal section, when a
+partition's ``rst_n`` has no setup or hold check, when mode shift neither
+holds the reset by case analysis nor shows a check, when a sign-off run
+judged another database, when a session ends without its reports, or when a
+slack is negative. It was seen failing on the cut listing in
+``tests/cases/reset_slack_run`` (see Own checks below).
+
+``make bench-trace`` (``scripts/bench_trace.py``) builds the chip testbench
+with Verilator and ``scripts/spi_monitor.sv``, a monitor bound to the SPI
+pins that prints every frame with its status byte, command, address and
+words. It runs ``restart``, ``resets`` and ``standby``, and lists each stop
+and restart with the first transfer to that partition, every transfer of the
+``resets`` run, and each quarantine and partition status read, with the
+outcome that the next status byte gives. It fails when a run does not pass,
+when a figure or an expected note is missing, or when no SPI frame was
+traced. ``make bench-trace-netlist`` does the same on the chip netlist written
+from ``build/cbg_chip/6_final.odb`` without fill, with the partition's
+``final.v``. The standard cells are modelled from the kit's Liberty, and the
+clock gate and lockup latch as in the scan check, because a first netlist
+trial with the kit's Verilog cell models failed under Verilator: its status
+byte read 0x00 from the first poll on, and it ran at 3.6 us of simulated time
+a second. The pads are given models of their own, since Verilator does not
+take the kit's inout pad pins.
+
+Own checks
+----------
+
+Each of the project's own checks has been seen failing on a bad input. The
+table names the input that made each one fail and where the failure is
+recorded. The lines below the table are the ones recorded here. They come
+from runs at commit dbf537d on copies of the databases of chip-24 and of the
+partition build behind part-11, read beside the two sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Check (make target)
+     - Bad input
+     - Failure and record
+   * - ``check_floorplan.py`` (``check-floorplan``)
+     - The partition's placed database with its first SRAM turned from MX to
+       R0 (``tests/cases/turn_sram.py``)
+     - Macro orientation and SRAM halos fail, 6 passed, 2 failed. Below.
+   * - ``check_fourstate.py`` (``check-fourstate-rtl``)
+     - ``tests/cases/fourstate_txen_unreset.f``, the RTL with the TxEN_N
+       register left out of reset
+     - All 16 TxEN_N unknown in reset. Below.
+   * - ``check_scan_shift.py`` (``check-scan-part``)
+     - The partition netlist with the scan input of one register tied to 0
+       (``tests/cases/cut_scan_chain.py``), given with ``--netlist``
+     - 1,340 of 2,723 bits wrong. Below.
+   * - ``check_flat_timing.py`` (``check-flat-timing``)
+     - The routed databases of chip-22, chip-23 and chip-24
+     - 726, then 8, then 5 setup endpoints fail. Records of runs chip-17
+       to chip-22, chip-23 and chip-24
+   * - ``check_clocks.py`` (``check-clocks``)
+     - The routed databases of chip-22 and chip-24
+     - CLK_CORE insertion 7.362 ns and skew 2.891 ns (chip-22), SCK skew
+       0.530 ns (chip-24). Records of runs chip-17 to chip-22 and chip-24
+   * - ``check_output_window.py`` (``check-output-window``)
+     - The routed databases of chip-22 and chip-23
+     - TxD[12] at 12.274 ns and a spread of 3.713 ns (chip-22), spread
+       2.448 ns (chip-23). Records of runs chip-17 to chip-22 and chip-23
+   * - ``check_ir_sum.py`` (``check-ir-sum``)
+     - ``tests/cases/ir_sum_partition_over``, a partition run whose VDD drop
+       is 33.6 mV
+     - VDD 3.207% over both levels. Below.
+   * - ``check_floorplan_chip.py`` (``check-floorplan-chip``)
+     - chip-24 with the east partition column moved 10 um
+       (``tests/cases/widen_centre_channel.py``, given as
+       ``CHECK_CHIP_DATABASE``)
+     - Both centre vertical channels 39.76 um. Below.
+   * - ``check_signal_layers.py`` (``check-signal-layers``)
+     - chip-24 checked against ``--top-layer Metal5``
+     - 134 nets above Metal5. Below, and 99 nets on chip-22 (commit 6d81180)
+   * - ``check_shift_capture.tcl`` (``check-shift-capture``)
+     - ``CHECK_MODE=func`` on chip-24
+     - No SCE pin held at 1. Below, and the record of run chip-24
+   * - ``reset_slack.py`` (``reset-slack``)
+     - ``RESET_CHIP_RUN=tests/cases/reset_slack_run``, a chip listing of one
+       mode and corner, cut before its end
+     - 31 missing sections. Below.
+   * - ``bench_trace.py`` (``bench-trace``)
+     - ``BENCH_TRACE_MONITOR=`` (the bench built without the SPI monitor)
+     - No SPI frame traced. Below.
+
+The routed databases behind the three flat checks are not kept, since no
+database is committed, and make rebuilds them from the commits that the run
+records name. Each of the other bad inputs is in tests/cases, or is a make
+variable.
+
+::
+
+    check_floorplan: FAIL macro orientation: g_capture\[0\].u_capture.u_sram.u_macro is R0, not MX with pins to the north; g_capture\[0\].u_capture.u_sram.u_macro at (10.08, 202.68) is not in the south row from the west corner
+    check_floorplan: FAIL SRAM halos: 2103 cells inside the keep-outs, for example ['_07415_', '_07427_', '_07428_']
+    check_floorplan: 6 passed, 2 failed
+
+    fourstate: [     1.000 us] TxEN_N[0] is x (in reset)
+    fourstate: 16 control output bits unknown in 30203 samples
+    check_fourstate: FAIL (a control output was unknown or the design did not come up)
+
+    cut_scan_chain: tied .SCD(\g_capture[0].u_capture.host_pending_address [7]) to 0, scan register 1000 of 2714
+    scan: chain part cycle 2714: got 0, expected 1 (bit 0)
+    scan: chain part: 2723 bits compared after 2714 cycles, 1340 mismatches: FAIL
+    check_scan_shift: FAIL (the bench did not pass; chain part did not pass)
+
+    rail   partition mV  chip mV  sum mV  sum %  limit %  chip figure
+    VDD          33.600    4.881  38.481  3.207      3.0  at u_part3 pins
+    check_ir_sum: miss: VDD: 3.207% over both levels, limit 3.0%
+    check_ir_sum: FAIL (1 miss)
+
+    check_floorplan_chip: FAIL channel centre vertical, u_part0 to u_part1: 39.76 um, at most 30 um
+    check_floorplan_chip: FAIL channel centre vertical, u_part2 to u_part3: 39.76 um, at most 30 um
+    check_floorplan_chip: FAIL (2 of 9 checks)
+
+    check_signal_layers: _04502_ has wiring on TopMetal1
+    check_signal_layers: FAIL (134 nets have wiring above Metal5)
+
+    check_shift_capture: core tree  2164 registers,  2156 D pins,     0 with SCE at 1
+    check_shift_capture: FAIL (2586 of 2586 SCE pins not held at 1, first {u_clkrst.g_part[2].state[0]$_DFF_PN1_/SCE} ...)
+
+    reset_slack: missing: tests/cases/reset_slack_run/timing/func/slow_1p08V_125C/sta.tsv ends early, without its end line
+    reset_slack: missing: chip func/slow: no removal section
+    reset_slack: missing: tests/cases/reset_slack_run/timing/func/fast_1p32V_m40C/sta.tsv is missing
+    reset_slack: missing: chip shift/fast: no reset check and RST_N not held by case analysis
+    reset_slack: FAIL (31 missing or unreadable report sections)
+
+    bench_trace: FAIL (restart: no SPI frame traced, so the monitor is missing)
+
+On the same inputs without the defect each of these checks passes: the
+partition floorplan (8 checks), four-state reset on the RTL, the partition's
+scan shift (2,723 bits, 0 mismatches), the IR sum (0.450% and 0.484%), the
+chip floorplan (9 checks), the signal layers (14,676 nets with wiring),
+shift capture (2,586 SCE pins at 1), ``make reset-slack`` and
+``make bench-trace``.

@@ -1,0 +1,26 @@
+# Reset slack and the stop and restart traces
+
+RESULTS := $(BUILD)/results
+RESET_CHIP_RUN ?= $(BUILD)/signoff/cbg_chip.full
+RESET_PART_RUN ?= $(BUILD)/signoff/cbg_part.full
+BENCH_TRACE_MONITOR ?= scripts/spi_monitor.sv
+
+.PHONY: reset-slack bench-trace bench-trace-netlist
+
+# Read recovery and removal from both sign-off runs, then report the partition reset's release in OpenSTA.
+reset-slack:
+	$(PYTHON) scripts/reset_slack.py --chip-run $(RESET_CHIP_RUN) --part-run $(RESET_PART_RUN) \
+	  --chip-database $(CHIP)/6_final.odb --chip-spef '$(CHIP)/5_4_{corner}.spef' --part-database $(PART)/final.odb \
+	  --part-spef '$(PART)/final_{corner}.spef' --part-lib '$(PART)/cbg_part_{corner}.lib' --work $(RESULTS)/reset_slack
+
+# Run restart, resets and standby with an SPI monitor at the pins, on the RTL or on the final netlists.
+bench-trace:
+	$(PYTHON) scripts/bench_trace.py --monitor '$(BENCH_TRACE_MONITOR)' --work $(RESULTS)/bench_rtl
+
+# The chip netlist is written from the final database without fill, beside the partition's own netlist.
+bench-trace-netlist:
+	mkdir -p $(RESULTS)/bench_netlist
+	echo "read_db $(CHIP)/6_final.odb; write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $(RESULTS)/bench_netlist/cbg_chip.v" \
+	  | $(OPENROAD) -no_init -no_splash -threads 1 -exit
+	$(PYTHON) scripts/bench_trace.py --monitor '$(BENCH_TRACE_MONITOR)' --work $(RESULTS)/bench_netlist \
+	  --netlist $(PART)/final.v $(RESULTS)/bench_netlist/cbg_chip.v
