@@ -41,6 +41,18 @@ global_connect
 check_supplies
 report_design_area
 
+# Rename any net that carries a port's name without that port
+# Port buffering can leave a port's old net named after it on the register side. Written out, that net and the port
+# would be one signal in Verilog and SPEF, as scan_out and up_valid's register were in part-12.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[$bterm getName]_internal"
+    puts "route: net [$bterm getName] renamed [$bterm getName]_internal, apart from its port"
+  }
+}
+
 # Write the routed database before extraction
 # Extraction drops the router's patches, so the database and the DEF are written first.
 write_db $::env(ODB_OUT)
