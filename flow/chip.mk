@@ -211,6 +211,7 @@ CHIP_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 # Extract the routed chip, repair on its extracted wires, reroute the touched nets and fill.
 CHIP_ECO_END_ITERATION ?= 8
 CHIP_ECO_REPAIR ?= 0
+CHIP_ECO_CLEANUP_ROUNDS ?= 3
 
 $(CHIP)/extract.stamp: $(CHIP)/5_3_route.odb FORCE
 	@$(STAMP) $@ $< flow/chip/extract.tcl $(CHIP_SCRIPTS)
@@ -222,15 +223,24 @@ $(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef: $(CHIP)/extract.stamp
 $(CHIP)/5_4_typ.spef: $(CHIP)/5_4_slow.spef ;
 
 $(CHIP)/eco.stamp: $(CHIP)/5_3_route.odb $(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_ECO_END_ITERATION) $(CHIP_ECO_REPAIR)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) \
+	  --value "$(CHIP_ECO_END_ITERATION) $(CHIP_ECO_REPAIR) $(CHIP_ECO_CLEANUP_ROUNDS)"
 
 $(CHIP)/6_final.odb: $(CHIP)/eco.stamp
 	@echo "eco: cbg_chip on $(CHIP_ROUTE_CORES) threads"
 	CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) THREADS=$(CHIP_ROUTE_CORES) ROUTE_END_ITERATION=$(CHIP_ECO_END_ITERATION) ECO_REPAIR=$(CHIP_ECO_REPAIR) \
+	  CLEANUP_ROUNDS=$(CHIP_ECO_CLEANUP_ROUNDS) ROUTE_DRC_REPORT=$(CHIP)/reports/5_3_route_drc.rpt \
 	  ODB_IN=$(CHIP)/5_3_route.odb SPEF_STEM=$(CHIP)/5_4 SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports \
 	  $(OPENROAD) -no_init -no_splash -threads $(CHIP_ROUTE_CORES) -exit flow/chip/eco.tcl 2>&1 | tee $(CHIP)/logs/5_4_eco.log
 
 $(CHIP)/6_final.def: $(CHIP)/6_final.odb ;
+
+# Extract the final database for the hand-off, since the ECO may have rerouted nets
+$(CHIP)/6_final_slow.spef $(CHIP)/6_final_fast.spef: $(CHIP)/6_final.odb flow/chip/extract.tcl
+	@echo "extraction: cbg_chip final"
+	$(CHIP_RUN) ODB_IN=$(CHIP)/6_final.odb STAGE=6_final $(RUN_TCL) flow/chip/extract.tcl 2>&1 | tee $(CHIP)/logs/6_extract.log
+
+$(CHIP)/6_final_typ.spef: $(CHIP)/6_final_slow.spef ;
 
 .PHONY: chip-eco
 chip-eco: $(CHIP)/6_final.odb
@@ -278,7 +288,7 @@ HANDOFF_PART := cbg_part.gds cbg_part.lef $(foreach corner,$(HANDOFF_CORNERS),cb
   $(foreach corner,$(HANDOFF_CORNERS),cbg_part_$(corner).spef) cbg_part_func.sdc
 HANDOFF_FILES := $(HANDOFF_CHIP) $(HANDOFF_PART)
 
-$(CHIP)/handoff.stamp: $(CHIP)/6_final.odb $(CHIP)/5_4_typ.spef $(CHIP_VIEWS) FORCE
+$(CHIP)/handoff.stamp: $(CHIP)/6_final.odb $(CHIP)/6_final_typ.spef $(CHIP_VIEWS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/handoff.tcl $(CHIP_SCRIPTS) $(CHIP_SDC)
 
 $(HANDOFF)/cbg_chip.lef: $(CHIP)/handoff.stamp
@@ -290,7 +300,7 @@ $(HANDOFF)/cbg_chip.lef: $(CHIP)/handoff.stamp
 $(HANDOFF)/cbg_chip.v: $(CHIP)/handoff.stamp
 	@mkdir -p $(HANDOFF) $(CHIP)/logs
 	@echo "handoff: netlist"
-	$(CHIP_RUN) ODB_IN=$(CHIP)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=netlist SPEF_FILE=$(CHIP)/5_4_typ.spef \
+	$(CHIP_RUN) ODB_IN=$(CHIP)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=netlist SPEF_FILE=$(CHIP)/6_final_typ.spef \
 	  $(RUN_TCL) flow/chip/handoff.tcl 2>&1 | tee $(CHIP)/logs/7_handoff_netlist.log
 
 # Resolve each mode in a session of its own, since the SDC reads CHIP_MODE once.
@@ -305,7 +315,7 @@ $(HANDOFF)/cbg_chip.gds: $(CHIP)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/cbg_chip_%.spef: $(CHIP)/5_4_%.spef
+$(HANDOFF)/cbg_chip_%.spef: $(CHIP)/6_final_%.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 

@@ -123,6 +123,46 @@ if {$::env(ECO_REPAIR)} {
   detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 
+# Reroute the nets of the router's leftover violations
+# Each round takes the nets that the last report names, removes their wires and routes them again around the rest,
+# which keeps its wires. Rounds stop when no violation names a signal net.
+proc violation_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+set drc_report $::env(ROUTE_DRC_REPORT)
+set round 0
+while {$round < $::env(CLEANUP_ROUNDS)} {
+  set nets {}
+  foreach name [violation_nets $drc_report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    break
+  }
+  incr round
+  puts "eco: cleanup round $round reroutes [llength $nets] nets named in [file tail $drc_report]"
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+  set drc_report $report_dir/5_4_eco_cleanup_$round.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+
 # Report the antennas
 # A round of antenna repair here inserted diodes beside 82 nets and left the router 688 violations after six
 # passes, against 237 before it (trial on chip-23), so antennas are only reported.
