@@ -192,13 +192,18 @@ Second review
        branch becomes the owner.
      - Medium
      - A relay starts only on a rise of the owner's ``rly_ok``.
-     - ``faults``: branch 1 starts its frame 3 us early in an empty slot, and
-       the wire must stay idle through that slot and the next, with one
-       babbling fault logged. Model tests as before. The checker already
-       drops ``rly_ok`` at the babbling TSS, so this run does not isolate
-       the merge's rise rule: a merge that starts on the level of
-       ``rly_ok`` passes every run (found on a mutated copy of
-       ``cbg_relay``).
+     - ``faults``: branch 1 starts its TSS 75 ns before its slot 3, in the
+       empty slot 2, so its ``rly_ok`` is still up for a few cycles after
+       it becomes the owner, until babbling is found in the first bit. The
+       wire must stay idle, and one babbling fault with slot 2 or 3 is
+       logged. A merge that starts on the level of ``rly_ok`` fails the run
+       (``tests/cases/relay_start_on_level.patch``). The window is only
+       about eight cycles and the plan does not fix where it falls, so the
+       75 ns lead rests on the star's phase in this run. ``early`` covers
+       the same-cycle rule in startup mode (lowest index wins, a rise one
+       cycle earlier wins, a frame already running when a relay ends is
+       not relayed) and fails for a merge that picks the highest index
+       (``tests/cases/cbg_relay_highest_pick.patch``).
    * - R2-5
      - The relay end rule cuts the FES or the dynamic trailing sequence, so
        receivers see a broken frame end.
