@@ -46,6 +46,14 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Chain outputs in shift mode
+# The tester strobes them 30 ns after each SCAN_CLK rise at the pin, so they must be valid 10 ns before the next rise.
+[[timing.port]]
+name = ["TxD[0]", "TxD[4]", "TxD[8]", "TxD[12]", "MISO", "OSC_EN"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
 # Hardened partition, with the views that its own flow writes from the routed database
 [[macro]]
 name = "cbg_part"
