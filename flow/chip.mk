@@ -208,10 +208,10 @@ CHIP_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # ---------------------------------------------------------------- ECO on the routed database
 
-# Extract the routed chip, repair on its extracted wires, reroute the touched nets and fill.
+# Extract the routed chip, repair on its extracted wires, reroute the touched nets and the router's leftovers, and fill.
 CHIP_ECO_END_ITERATION ?= 8
-CHIP_ECO_REPAIR ?= 0
-CHIP_ECO_CLEANUP_ROUNDS ?= 3
+CHIP_ECO_REPAIR ?= 1
+CHIP_ECO_CLEANUP_ROUNDS ?= 1
 
 $(CHIP)/extract.stamp: $(CHIP)/5_3_route.odb FORCE
 	@$(STAMP) $@ $< flow/chip/extract.tcl $(CHIP_SCRIPTS)

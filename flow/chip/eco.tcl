@@ -22,9 +22,9 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_4_eco_before_electrical.rpt
 
-# Repair and reroute only when asked
-# On chip-24 the incremental global route gave the repaired nets at the congested crossing detours of over 1 pF,
-# and the sign-off run read -19.8 ns where the extracted routes before the ECO read -0.797 ns.
+# Repair on the extracted wires and reroute what changed
+# It is a setting (ECO_REPAIR) because on chip-24 the incremental global route gave the repaired nets at the then
+# congested crossing detours of over 1 pF. With the crossing cleared it repaired chip-25 to +0.037 ns.
 if {$::env(ECO_REPAIR)} {
   # Record every placed cell
   # Only new and resized cells may move. A net is rerouted when one of its pins changed net, cell or place.
@@ -116,16 +116,16 @@ if {$::env(ECO_REPAIR)} {
   puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 
   # Route the touched nets
-  # The crossing stays congested. With the nets of the router's leftover violations there rerouted as well, the
-  # router's rounds against that overflow ran over 15 minutes without ending (chip-24), so only a few rounds are
-  # allowed and the detailed router resolves the rest.
+  # The global router gets only a few rounds against overflow, and the detailed router resolves the rest. On chip-24
+  # its rounds at the congested crossing ran over 15 minutes without ending.
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/5_4_eco_congestion.rpt
   detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 
 # Reroute the nets of the router's leftover violations
 # Each round takes the nets that the last report names, removes their wires and routes them again around the rest,
-# which keeps its wires. Rounds stop when no violation names a signal net.
+# which keeps its wires. Rounds stop when no violation names a signal net. On chip-25 a second and third round
+# raised 14 leftovers to 58, so one round is the default (CLEANUP_ROUNDS).
 proc violation_nets {report} {
   set names {}
   set file [open $report]
