@@ -22,6 +22,9 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_4_eco_before_electrical.rpt
 
+# The router's leftover violations, which a repair below reroutes and reports again
+set drc_report $::env(ROUTE_DRC_REPORT)
+
 # Repair on the extracted wires and reroute what changed
 # It is a setting (ECO_REPAIR) because on chip-24 the incremental global route gave the repaired nets at the then
 # congested crossing detours of over 1 pF. With the crossing cleared it repaired chip-25 to +0.037 ns.
@@ -120,6 +123,7 @@ if {$::env(ECO_REPAIR)} {
   # its rounds at the congested crossing ran over 15 minutes without ending.
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/5_4_eco_congestion.rpt
   detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  set drc_report $report_dir/5_4_eco_drc.rpt
 }
 
 # Reroute the nets of the router's leftover violations
@@ -139,7 +143,6 @@ proc violation_nets {report} {
   close $file
   return [lsort -unique $names]
 }
-set drc_report $::env(ROUTE_DRC_REPORT)
 set round 0
 while {$round < $::env(CLEANUP_ROUNDS)} {
   set nets {}
@@ -158,7 +161,7 @@ while {$round < $::env(CLEANUP_ROUNDS)} {
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_4_eco_cleanup_congestion_$round.rpt
   set drc_report $report_dir/5_4_eco_cleanup_$round.rpt
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
