@@ -18,7 +18,8 @@ every chip figure before chip-22's sign-off run is an estimate.
 Overflow is the global placement overflow for part-1 to part-6, the global
 route overflow for part-7 to part-10, the number of overflowing gcells
 after global route for chip-3 to chip-16, and the wire overflow of the
-three-dimensional router (3D) for chip-21 to chip-23. Area is the design
+three-dimensional router (3D) for chip-21 to chip-24 and of the
+two-dimensional router (2D), as the stage uses it, from chip-25 on. Area is the design
 area of cells and SRAMs for a partition and the top's own cell area for the
 chip. Chip-21 and chip-22 are detail-routed; the WNS, TNS and hold of chip-21
 are global-route estimates, those of chip-22 to chip-24 the sign-off run's
@@ -65,6 +66,8 @@ chip-22  chip   GDS, sign-off run (FAIL)       -19.453    -1,481     -0.399     
 chip-23  chip   GDS, sign-off run (FAIL)       -1.245     -5.012     +0.103     2,147 (3D)      76   292,590        commits f9a61f3, fa12eac
 part-11  part   sign-off run (PASS)            +0.335     0.000      +0.082     route 0         0    443,985        commit 1dfa347
 chip-24  chip   GDS, sign-off run (FAIL)       -0.797     -1.534     +0.036     1,868 (3D)      248  297,253        commits 22faba3, 9c78adf
+part-12  part   sign-off run (PASS)            +0.387     0.000      +0.056     route 0         0    443,853        commits 66eaa4e, cd2b570
+chip-25  chip   GDS, sign-off run (FAIL)       -0.342     -0.908     +0.028     0 (2D)          1    301,430        commits bc70792, 66eaa4e, b19df8e
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -141,3 +144,15 @@ Records
        ECO stage whose repair stays off after it detoured the crossing's
        nets, and the chip's whole sign-off run fails on the crossing,
        antennas, a few electrical pins and 0.8 ns of setup.
+   * - `part-12 <part-12.rst>`_
+     - The partition's top-side pins are split by destination (relay and
+       clock at the inner corner's south edge, band ports on the north edge,
+       chain ends beside branch 0), a net that keeps a port's name apart from
+       its port is renamed before the netlist is written, and the whole
+       sign-off run passes.
+   * - `chip-25 <chip-25.rst>`_
+     - The crossing holds no rows, pins or supply shapes, the concentrator
+       moves to the band, the global route is two-dimensional again and has
+       no overflow before the detailed route, the merge's controls are
+       registered beside it, and the ECO's repair and rerouting run by
+       default.

@@ -1,37 +1,37 @@
 name,figure,value
-cbg_chip,bench_cycles,359642
+cbg_chip,bench_cycles,285242
 cbg_chip,bench_frames_lost,0
 cbg_chip,bench_relay_latency_cycles,6
 cbg_chip,bench_restart_frames_lost,0
 cbg_chip,bench_wake_release_cycles,1005
-cbg_chip,cell_area_um2,297253
+cbg_chip,cell_area_um2,301434
 cbg_chip,core_area_um2,3.9791e+06
 cbg_chip,die_area_um2,7.41545e+06
-cbg_chip,excepted_endpoints,886
-cbg_chip,exceptions,21
-cbg_chip,hold_slack_ns,0.03607
+cbg_chip,excepted_endpoints,950
+cbg_chip,exceptions,20
+cbg_chip,hold_slack_ns,0.027936
 cbg_chip,max_delays_ns,8
 cbg_chip,period_ns,8.333
-cbg_chip,power_mw,100.95
-cbg_chip,setup_slack_ns,-0.797263
-cbg_chip,synth_cells,11234
-cbg_chip,timed_endpoints,15008
-cbg_chip,wire_length_um,1.65454e+06
+cbg_chip,power_mw,100.387
+cbg_chip,setup_slack_ns,-0.341936
+cbg_chip,synth_cells,11435
+cbg_chip,timed_endpoints,15198
+cbg_chip,wire_length_um,1.64302e+06
 cbg_part,bench_cycles,359642
 cbg_part,bench_frames_lost,0
 cbg_part,bench_relay_latency_cycles,6
 cbg_part,bench_restart_frames_lost,0
 cbg_part,bench_wake_release_cycles,1005
-cbg_part,cell_area_um2,284545
+cbg_part,cell_area_um2,284413
 cbg_part,core_area_um2,665702
 cbg_part,die_area_um2,702672
 cbg_part,excepted_endpoints,16
 cbg_part,exceptions,9
-cbg_part,hold_slack_ns,0.081943
+cbg_part,hold_slack_ns,0.056084
 cbg_part,max_delays_ns,8
 cbg_part,period_ns,8.333
-cbg_part,power_mw,20.056
-cbg_part,setup_slack_ns,0.335239
+cbg_part,power_mw,19.9529
+cbg_part,setup_slack_ns,0.386638
 cbg_part,synth_cells,10150
 cbg_part,timed_endpoints,13801
-cbg_part,wire_length_um,847829
+cbg_part,wire_length_um,797663
