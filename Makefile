@@ -257,6 +257,7 @@ include flow/chip.mk
 include flow/checks.mk
 include flow/timing_checks.mk
 include flow/results.mk
+include flow/eco.mk
 
 # ---------------------------------------------------------------- full sign-off
 

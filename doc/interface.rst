@@ -7,6 +7,12 @@ the ports of ``cbg_part``. This document gives all of them fully enough to
 verify from. The design itself is described in "Ilvaite-CBG design plan",
 and the pad order of every side in "Ilvaite-CBG pinout".
 
+This is revision 2 of the interface, built by release 1.1 as an ECO on the
+release 1.0 database. Revision 2 adds the QEVENT bit of STATUS and its clear
+in QUARANTINE_RELEASE, and reads 0xCB600002 as CHIP_ID. Every other port,
+register and protocol is the same in revision 1 (release 1.0). The register
+tables mark what is new.
+
 Chip ports
 ----------
 
@@ -272,8 +278,8 @@ Chip registers
    * - 0x00
      - CHIP_ID
      - RO
-     - 0xCB600001
-     -
+     - 0xCB600002
+     - Revision 2. Revision 1 (release 1.0) reads 0xCB600001.
    * - 0x01
      - CONTROL
      - RW
@@ -286,7 +292,8 @@ Chip registers
      - RO
      -
      - [3:0] ``part_ready``, [5:4] timebase state (0 UNSYNC, 1 INTEGRATING,
-       2 SYNC), [13:8] cycle, [26:16] slot (0 in the symbol window and NIT)
+       2 SYNC), [13:8] cycle, [14] QEVENT (revision 2, see below),
+       [26:16] slot (0 in the symbol window and NIT)
    * - 0x03
      - QUARANTINE
      - RO
@@ -296,7 +303,8 @@ Chip registers
      - QUARANTINE_RELEASE
      - W
      -
-     - Write 1 in bit b to release branch b and clear its counter
+     - Write 1 in bit b to release branch b and clear its counter. Write 1
+       in bit 16 to clear QEVENT (revision 2).
    * - 0x05
      - FAULT_THRESHOLD
      - RW
@@ -369,6 +377,17 @@ Chip registers
      - RO
      - 0
      - [3:0] original-fault counter of branch b
+
+QEVENT (STATUS[14], revision 2) tells the host that a branch has been
+quarantined since it last looked. It is set in the cycle after any QUARANTINE
+bit goes from 0 to 1, that is when ``quarantine`` has a bit set that
+``quarantine_previous`` does not have. It then stays set through further
+faults and quarantines until the host writes QUARANTINE_RELEASE with bit 16
+set, which the register block takes from the bridge's held
+``access_data[16]``. A write without bit 16 leaves QEVENT as it is, and bits
+15:0 of the write release branches as before. The core reset clears QEVENT,
+so it reads 0 after RST_N, after every standby exit and whenever the core
+reset is asserted. Revision 1 reads STATUS[14] as 0.
 
 The defaults give a 5 ms cycle of 5,000 macroticks of 1 us: a static segment
 of 60 x 50 macroticks, a dynamic segment of 200 x 5 macroticks, a symbol window
@@ -853,3 +872,6 @@ Where requests meet
        cleared only by writing 1 to it.
    * - Fault and clear of the fault log in one cycle
      - The fault is kept as entry 0 and the count reads 1.
+   * - New quarantine and QEVENT clear in one cycle (revision 2)
+     - The set wins: QEVENT stays 1, so no quarantine goes unreported. The
+       host must read STATUS again after its clear to see a later event.
