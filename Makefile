@@ -225,7 +225,7 @@ signoff-part: $(PART_VIEWS)
 
 # ---------------------------------------------------------------- checks
 
-.PHONY: check-floorplan early early-part early-chip bench bench-part bench-chip ci clean-part
+.PHONY: check-floorplan early early-part early-chip bench bench-part bench-chip bench-eco ci clean-part
 
 check-floorplan: $(PART)/4_place.odb $(PART)/1_synth.v
 	$(RUN_PYTHON) scripts/check_floorplan.py $(PART)/1_synth.v $(PART)/4_place.odb
@@ -237,7 +237,7 @@ bench-part:
 bench-chip:
 	signoff run signoff/cbg_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/cbg_chip.function
 
-bench: bench-part bench-chip
+bench: bench-part bench-chip bench-eco
 
 early-part: $(PART)/4_place.odb
 	signoff run signoff/cbg_part.toml --early $<
@@ -261,11 +261,12 @@ include flow/eco.mk
 
 # ---------------------------------------------------------------- full sign-off
 
-# Rebuild both levels to GDS, run the sign-off command at each, write the hand-off views, then the own checks and
-# the results of doc/results.rst. The partition's sign-off runs beside the chip's flow, which needs only its views.
-# -k shows every failure in one run.
+# Rebuild release 1.0 to GDS, apply the CR-1 ECO of release 1.1 to it, run the sign-off command on the partition and
+# on the ECO'd chip, write the hand-off views, then the own checks on the ECO'd chip. The partition's sign-off runs
+# beside the flow, which needs only its views. The 1.0 chip's own sign-off stands in its record and is not repeated
+# (make chip-signoff runs it). -k shows every failure in one run.
 .PHONY: signoff
 signoff:
-	levels=0; $(MAKE) -k -j 2 signoff-part chip-signoff || levels=$$?; \
-	checks=0; $(MAKE) -k chip-views check-floorplan check-fourstate check-scan own-checks reset-slack bench-trace bench-trace-netlist || checks=$$?; \
+	levels=0; $(MAKE) -k -j 2 signoff-part eco-signoff || levels=$$?; \
+	checks=0; $(MAKE) -k chip-views check-floorplan eco-checks check-gds-layers || checks=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0

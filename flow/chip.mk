@@ -322,6 +322,11 @@ chip-signoff: $(CHIP)/6_final.gds
 # ---------------------------------------------------------------- hand-off views
 
 HANDOFF := $(BUILD)/handoff
+
+# The views are those of the current revision: release 1.1 hands off the ECO'd chip of flow/eco.mk, with the patched
+# constraints. HANDOFF_BUILD=$(CHIP) HANDOFF_SDC=$(CHIP_SDC) writes release 1.0's views from the same database.
+HANDOFF_BUILD ?= $(BUILD)/cbg_chip_eco
+HANDOFF_SDC ?= $(BUILD)/eco/constraints/cbg_chip.sdc
 CHIP_MODES := func standby shift
 HANDOFF_CORNERS := slow typ fast
 
@@ -331,34 +336,34 @@ HANDOFF_PART := cbg_part.gds cbg_part.lef $(foreach corner,$(HANDOFF_CORNERS),cb
   $(foreach corner,$(HANDOFF_CORNERS),cbg_part_$(corner).spef) cbg_part_func.sdc
 HANDOFF_FILES := $(HANDOFF_CHIP) $(HANDOFF_PART)
 
-$(CHIP)/handoff.stamp: $(CHIP)/6_final.odb $(CHIP)/6_final_typ.spef $(CHIP_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/handoff.tcl $(CHIP_SCRIPTS) $(CHIP_SDC)
+$(HANDOFF_BUILD)/handoff.stamp: $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_BUILD)/6_final_typ.spef $(HANDOFF_SDC) $(CHIP_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/handoff.tcl $(CHIP_SCRIPTS)
 
-$(HANDOFF)/cbg_chip.lef: $(CHIP)/handoff.stamp
+$(HANDOFF)/cbg_chip.lef: $(HANDOFF_BUILD)/handoff.stamp
 	@mkdir -p $(HANDOFF) $(CHIP)/logs
 	@echo "handoff: die abstract"
-	$(CHIP_RUN) ODB_IN=$(CHIP)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=lef \
+	$(CHIP_RUN) ODB_IN=$(HANDOFF_BUILD)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=lef \
 	  $(RUN_TCL) flow/chip/handoff.tcl 2>&1 | tee $(CHIP)/logs/7_handoff_lef.log
 
-$(HANDOFF)/cbg_chip.v: $(CHIP)/handoff.stamp
+$(HANDOFF)/cbg_chip.v: $(HANDOFF_BUILD)/handoff.stamp
 	@mkdir -p $(HANDOFF) $(CHIP)/logs
 	@echo "handoff: netlist"
-	$(CHIP_RUN) ODB_IN=$(CHIP)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=netlist SPEF_FILE=$(CHIP)/6_final_typ.spef \
+	$(CHIP_RUN) ODB_IN=$(HANDOFF_BUILD)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=netlist SPEF_FILE=$(HANDOFF_BUILD)/6_final_typ.spef \
 	  $(RUN_TCL) flow/chip/handoff.tcl 2>&1 | tee $(CHIP)/logs/7_handoff_netlist.log
 
 # Resolve each mode in a session of its own, since the SDC reads CHIP_MODE once.
-$(HANDOFF)/cbg_chip_%.sdc: $(CHIP)/handoff.stamp
+$(HANDOFF)/cbg_chip_%.sdc: $(HANDOFF_BUILD)/handoff.stamp
 	@mkdir -p $(HANDOFF) $(CHIP)/logs
 	@echo "handoff: $* constraints"
-	$(CHIP_RUN) ODB_IN=$(CHIP)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=sdc CHIP_MODE=$* SDC_FILE=$(CHIP_SDC) \
+	$(CHIP_RUN) ODB_IN=$(HANDOFF_BUILD)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEW=sdc CHIP_MODE=$* SDC_FILE=$(HANDOFF_SDC) \
 	  $(RUN_TCL) flow/chip/handoff.tcl 2>&1 | tee $(CHIP)/logs/7_handoff_$*.log
 
 # Copy the chip's GDS and parasitics, and the partition's own views
-$(HANDOFF)/cbg_chip.gds: $(CHIP)/6_final.gds
+$(HANDOFF)/cbg_chip.gds: $(HANDOFF_BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/cbg_chip_%.spef: $(CHIP)/6_final_%.spef
+$(HANDOFF)/cbg_chip_%.spef: $(HANDOFF_BUILD)/6_final_%.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
