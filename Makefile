@@ -247,7 +247,7 @@ early-chip: $(CHIP)/1_synth.v
 
 early: early-part early-chip
 
-ci: bench part-place check-floorplan early check-relay-equiv
+ci: bench test-model part-place check-floorplan early check-relay-equiv
 
 clean-part:
 	rm -rf $(PART)
@@ -258,15 +258,18 @@ include flow/checks.mk
 include flow/timing_checks.mk
 include flow/results.mk
 include flow/eco.mk
+include flow/eco_gds.mk
 
 # ---------------------------------------------------------------- full sign-off
 
 # Rebuild release 1.0 to GDS, apply the CR-1 ECO of release 1.1 to it, run the sign-off command on the partition and
 # on the ECO'd chip, write the hand-off views, then the own checks on the ECO'd chip. The partition's sign-off runs
 # beside the flow, which needs only its views. The 1.0 chip's own sign-off stands in its record and is not repeated
-# (make chip-signoff runs it). -k shows every failure in one run.
+# (make chip-signoff runs it). Each step is a make of its own, which reads the rules as the step starts. -k shows
+# every failure in one run.
 .PHONY: signoff
 signoff:
-	levels=0; $(MAKE) -k -j 2 signoff-part eco-signoff || levels=$$?; \
+	levels=0; $(MAKE) -k -j 2 signoff-part chip-gds || levels=$$?; \
+	$(MAKE) -k -j 2 eco-signoff || levels=$$?; \
 	checks=0; $(MAKE) -k chip-views check-floorplan eco-checks check-gds-layers || checks=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0

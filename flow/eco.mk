@@ -5,7 +5,8 @@
 ECO_SRC := $(BUILD)/eco
 ECO := $(BUILD)/cbg_chip_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(CHIP_RTL) $(sort $(wildcard tb/*.sv)) $(CHIP_SDC) $(sort $(wildcard model/*.py)) design.json
+ECO_SOURCES := $(CHIP_RTL) $(sort $(wildcard tb/*.sv)) $(CHIP_SDC) $(sort $(wildcard model/*.py)) \
+  $(sort $(wildcard tests/*.py)) design.json
 
 # ---------------------------------------------------------------- patched sources
 
@@ -42,7 +43,7 @@ ECO_SDC := $(ECO_SRC)/constraints/cbg_chip.sdc
 ECO_CORES ?= 8
 ECO_ROUTE_END_ITERATION ?= 8
 
-$(ECO)/eco.stamp: $(CHIP)/6_final.odb $(BUILD)/eco_source.stamp FORCE
+$(ECO)/eco.stamp: $(CHIP)/6_final.odb $(ECO_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/eco/cr1.py flow/eco/sites.py flow/eco/spares.py flow/chip/views.tcl \
 	  $(CHIP_SCRIPTS) --value "$(ECO_ROUTE_END_ITERATION)"
 
@@ -104,3 +105,9 @@ eco-image: $(ECO)/final.png
 # The patched bench, coverage and mutants, as for the released chip
 bench-eco: $(ECO_SRC)/design.json
 	signoff run signoff/cbg_chip_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/cbg_chip_eco.function
+
+# The model's tests, released and patched
+.PHONY: test-model
+test-model: $(ECO_SRC)/design.json
+	$(PYTHON) tests/test_model.py
+	$(PYTHON) $(ECO_SRC)/tests/test_model.py

@@ -8,7 +8,7 @@ import shutil
 import subprocess
 import sys
 
-COPIED = ("rtl", "tb", "constraints", "model", "design.json")
+COPIED = ("rtl", "tb", "constraints", "model", "tests", "design.json")
 
 
 def rebase(path, out):
