@@ -247,7 +247,7 @@ early-chip: $(CHIP)/1_synth.v
 
 early: early-part early-chip
 
-ci: bench test-model part-place check-floorplan early check-relay-equiv
+ci: bench bench-eco-released test-model part-place check-floorplan early check-relay-equiv
 
 clean-part:
 	rm -rf $(PART)
@@ -259,6 +259,7 @@ include flow/timing_checks.mk
 include flow/results.mk
 include flow/eco.mk
 include flow/eco_gds.mk
+include flow/eco_checks.mk
 
 # ---------------------------------------------------------------- full sign-off
 

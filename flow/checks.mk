@@ -2,20 +2,34 @@
 
 .PHONY: check-fourstate check-fourstate-rtl check-fourstate-netlist check-scan check-scan-part check-scan-chip
 
-check-fourstate-rtl:
-	$(PYTHON) scripts/check_fourstate.py
+# The netlist run reads the synthesized netlists. With CHECK_FOURSTATE_FILES=tests/fourstate/final_netlist.f it reads
+# the chip netlist that check-chip-views writes from a final database, so CHECK_FOURSTATE_INPUTS then names that target.
+CHECK_FOURSTATE_FILES ?= tests/fourstate/netlist.f
+CHECK_FOURSTATE_INPUTS ?= $(PART)/1_synth.v $(CHIP)/1_synth.v
+CHECK_FOURSTATE_WORK ?= $(BUILD)/fourstate
 
-check-fourstate-netlist: $(PART)/1_synth.v $(CHIP)/1_synth.v
-	$(PYTHON) scripts/check_fourstate.py --files tests/fourstate/netlist.f
+check-fourstate-rtl:
+	$(PYTHON) scripts/check_fourstate.py --work $(CHECK_FOURSTATE_WORK)
+
+check-fourstate-netlist: $(CHECK_FOURSTATE_INPUTS)
+	CHECK_CHIP_VIEWS=$(CHECK_CHIP_VIEWS) $(PYTHON) scripts/check_fourstate.py --files $(CHECK_FOURSTATE_FILES) \
+	  --work $(CHECK_FOURSTATE_WORK)
 
 check-fourstate: check-fourstate-rtl check-fourstate-netlist
 
 check-scan-part: $(PART)/4_place.odb
 	$(PYTHON) scripts/check_scan_shift.py $<
 
-# The chip run loads the placed partition for its four macros, so the partition chains are shifted from the pads too.
-check-scan-chip: $(CHIP)/4_place.odb $(PART)/4_place.odb
-	$(PYTHON) scripts/check_scan_shift.py $< --part-database $(PART)/4_place.odb
+# The chip run loads the partition for its four macros, so the partition chains are shifted from the pads too.
+# Both databases can be final ones. CHECK_SCAN_INPUTS are the files that make brings up to date first.
+CHECK_SCAN_DATABASE ?= $(CHIP)/4_place.odb
+CHECK_SCAN_PART_DATABASE ?= $(PART)/4_place.odb
+CHECK_SCAN_INPUTS ?= $(CHECK_SCAN_DATABASE) $(CHECK_SCAN_PART_DATABASE)
+CHECK_SCAN_WORK ?= $(BUILD)/scan/cbg_chip
+
+check-scan-chip: $(CHECK_SCAN_INPUTS)
+	$(PYTHON) scripts/check_scan_shift.py $(CHECK_SCAN_DATABASE) --part-database $(CHECK_SCAN_PART_DATABASE) \
+	  --work $(CHECK_SCAN_WORK)
 
 check-scan: check-scan-part check-scan-chip
 

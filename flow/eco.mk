@@ -106,6 +106,17 @@ eco-image: $(ECO)/final.png
 bench-eco: $(ECO_SRC)/design.json
 	signoff run signoff/cbg_chip_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/cbg_chip_eco.function
 
+# The patched bench on the released RTL: the QEVENT run must fail there, and every other run pass
+ECO_RELEASED := $(BUILD)/eco_released
+.PHONY: bench-eco-released
+bench-eco-released: $(ECO_SRC)/design.json
+	$(PYTHON) flow/eco/source.py --out $(ECO_RELEASED) eco/cr1_bench.patch
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/cbg_chip_eco.toml -D eco_source=$(ECO_RELEASED) --only bench \
+	  --out $(BUILD)/signoff/cbg_chip_eco.released > $(BUILD)/signoff/cbg_chip_eco.released.log 2>&1; \
+	  status=$$?; cat $(BUILD)/signoff/cbg_chip_eco.released.log; \
+	  $(PYTHON) flow/eco/released_bench.py --status $$status $(BUILD)/signoff/cbg_chip_eco.released/report.json
+
 # The model's tests, released and patched
 .PHONY: test-model
 test-model: $(ECO_SRC)/design.json

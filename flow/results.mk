@@ -3,16 +3,22 @@
 RESULTS := $(BUILD)/results
 RESET_CHIP_RUN ?= $(BUILD)/signoff/cbg_chip.full
 RESET_PART_RUN ?= $(BUILD)/signoff/cbg_part.full
+RESET_CHIP_DATABASE ?= $(CHIP)/6_final.odb
+RESET_CHIP_SPEF ?= $(CHIP)/6_final_{corner}.spef
+RESET_CHIP_SDC ?= $(CHIP_SDC)
+RESET_INPUTS ?= $(CHIP)/6_final_slow.spef $(CHIP)/6_final_fast.spef
 BENCH_TRACE_MONITOR ?= scripts/spi_monitor.sv
 
 .PHONY: reset-slack bench-trace bench-trace-netlist
 
 # Read recovery and removal from both sign-off runs, then report the partition reset's release in OpenSTA, on the
 # extraction of the final database (the ECO reroutes nets after the extraction of the routed one).
-reset-slack: $(CHIP)/6_final_slow.spef $(CHIP)/6_final_fast.spef
+# RESET_INPUTS are the files that make brings up to date first.
+reset-slack: $(RESET_INPUTS)
 	$(PYTHON) scripts/reset_slack.py --chip-run $(RESET_CHIP_RUN) --part-run $(RESET_PART_RUN) \
-	  --chip-database $(CHIP)/6_final.odb --chip-spef '$(CHIP)/6_final_{corner}.spef' --part-database $(PART)/final.odb \
-	  --part-spef '$(PART)/final_{corner}.spef' --part-lib '$(PART)/cbg_part_{corner}.lib' --work $(RESULTS)/reset_slack
+	  --chip-database $(RESET_CHIP_DATABASE) --chip-spef '$(RESET_CHIP_SPEF)' --chip-sdc $(RESET_CHIP_SDC) \
+	  --part-database $(PART)/final.odb --part-spef '$(PART)/final_{corner}.spef' --part-lib '$(PART)/cbg_part_{corner}.lib' \
+	  --work $(RESULTS)/reset_slack
 
 # Run restart, resets and standby with an SPI monitor at the pins, on the RTL or on the final netlists.
 bench-trace:

@@ -20,11 +20,13 @@ def fail(message):
     sys.exit(1)
 
 
-parser = argparse.ArgumentParser(description="check the pins and global routes in the chip's centre channels")
+parser = argparse.ArgumentParser(description="check the pins and the routes in the chip's centre channels")
 parser.add_argument("--database", default="build/cbg_chip/5_2_grt.odb")
+parser.add_argument("--routes", choices=("guides", "wires"), default="guides",
+                    help="count the global-route guides, or the routed wires of a final database")
 arguments = parser.parse_args()
 
-# Read the globally routed chip
+# Read the chip
 path = os.path.join(ROOT, arguments.database)
 if not os.path.isfile(path):
     fail(f"{arguments.database} is missing")
@@ -49,10 +51,48 @@ parts = {name: block.findInst(name) for name in ("u_part0", "u_part1", "u_part2"
 if None in parts.values():
     fail("the chip does not hold the four partitions")
 boxes = {name: inst.getBBox() for name, inst in parts.items()}
-guides = [(net, guide) for net in block.getNets() if not net.isSpecial() for guide in net.getGuides()]
-if not guides:
-    fail(f"{arguments.database} holds no global routes")
 tech = database.getTech()
+
+
+def corners(box):
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def wire_segments(net):
+    """The straight pieces of a net's routed wire as (layer, box, direction), vias left out."""
+    segments = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        piece = odb.dbWirePathShape()
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                continue
+            box = corners(shape)
+            segments.append((piece.layer, box, "VERTICAL" if box[3] - box[1] > box[2] - box[0] else "HORIZONTAL"))
+    return segments
+
+
+# Collect the routes of every signal net, each as (net, layer, box, direction)
+# A guide takes its layer's direction. A wire piece takes its own, so that a jog across a cut is not a wire along it.
+routes = []
+if arguments.routes == "guides":
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        for guide in net.getGuides():
+            layer = guide.getLayer()
+            routes.append((net, layer, corners(guide.getBox()), layer.getDirection()))
+else:
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        routes += [(net, layer, box, direction) for layer, box, direction in wire_segments(net)]
+if not routes:
+    fail(f"{arguments.database} holds no {'global routes' if arguments.routes == 'guides' else 'routed wires'}")
+print(f"check_channels: counting {len(routes)} {'guides' if arguments.routes == 'guides' else 'wire pieces'}", flush=True)
 results = []
 
 
@@ -125,22 +165,20 @@ def capacity(direction, low, high, along_low, along_high):
     return total, detail
 
 
-# Count the nets whose guides cross a segment's middle, on the layers whose tracks the budget counts
+# Count the nets whose routes cross a segment's middle, on the layers whose tracks the budget counts
 # The top routes signals from Metal2 up, so a Metal1 guide is only a pin's access within one gcell. On chip-26
 # those of the cells in the gcell column at the middle counted 13 and 11 wires against no track.
 def segment(name, direction, low, high, along_low, along_high):
     cut = (along_low + along_high) // 2
     layers = {}
     access = set()
-    for net, guide in guides:
-        box = guide.getBox()
-        layer = guide.getLayer()
-        if layer.getDirection() != direction:
+    for net, layer, (x_min, y_min, x_max, y_max), route_direction in routes:
+        if route_direction != direction:
             continue
         if direction == "VERTICAL":
-            spans = box.yMin() < cut < box.yMax() and box.xMax() > low and box.xMin() < high
+            spans = y_min < cut < y_max and x_max > low and x_min < high
         else:
-            spans = box.xMin() < cut < box.xMax() and box.yMax() > low and box.yMin() < high
+            spans = x_min < cut < x_max and y_max > low and y_min < high
         if spans and layer.getName() in LAYER_ADJUSTMENT:
             layers.setdefault(layer.getName(), set()).add(net.getName())
         elif spans:
@@ -153,6 +191,9 @@ def segment(name, direction, low, high, along_low, along_high):
         count = sum(low - dbu(1.0) <= y <= high + dbu(1.0) and along_low <= x < along_high for x, y in pins)
     budget = math.floor(TRACK_SHARE * tracks)
     layer_text = ", ".join(f"{layer} {len(layers.get(layer, ()))}/{count_}" for layer, count_ in detail)
+    across = sorted(set(layers) - {layer for layer, _ in detail})
+    if across:
+        layer_text += "; against the layer's direction " + ", ".join(f"{layer} {len(layers[layer])}" for layer in across)
     if access:
         layer_text += f"; {len(access)} nets with pin access below Metal2, not counted"
     report(name, wires <= budget and count <= PIN_BUDGET,

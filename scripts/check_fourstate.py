@@ -59,6 +59,7 @@ def read_list(path):
 
 parser = argparse.ArgumentParser(description="Check that no control output of cbg_chip is unknown after reset.")
 parser.add_argument("--files", help="list of design files, default the RTL")
+parser.add_argument("--work", default="build/fourstate", help="folder for the compiled bench and logs")
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
 parser.add_argument("plusargs", nargs="*", help="bench settings such as +slots=3")
 arguments = parser.parse_args()
@@ -105,7 +106,7 @@ if missing:
     fail(f"missing {', '.join(os.path.relpath(path, ROOT) for path in missing)}")
 
 # Compile
-work = os.path.join(ROOT, "build", "fourstate", name)
+work = os.path.join(ROOT, arguments.work, name)
 os.makedirs(work, exist_ok=True)
 executable = os.path.join(work, f"{TOP}.vvp")
 if os.path.exists(executable):
@@ -114,7 +115,7 @@ print(f"check_fourstate: compiling {len(design)} design files ({name}) with the 
 status, _ = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", TOP, "-o", executable] + sources,
                 os.path.join(work, "compile.log"), arguments.timeout, show=lambda line: "error" in line.lower())
 if status != 0 or not os.path.exists(executable):
-    fail(f"iverilog stopped with status {status}, see build/fourstate/{name}/compile.log")
+    fail(f"iverilog stopped with status {status}, see {os.path.relpath(work, ROOT)}/compile.log")
 
 # Simulate
 print("check_fourstate: simulating reset release and the first slots")

@@ -32,7 +32,7 @@ def digest(path):
     return sha.hexdigest()
 
 
-def read_level(run_dir, name):
+def read_level(run_dir, name, database=None):
     """Worst drop per net from one sign-off run, after checking that it judged the current database."""
     path = os.path.join(run_dir, "report.json")
     if not os.path.isfile(path):
@@ -53,6 +53,13 @@ def read_level(run_dir, name):
             raise Failure(f"{name}: {input_path}, which the run judged, no longer exists")
         if digest(current) != recorded:
             raise Failure(f"{name}: {input_path} has changed since the run, so its IR figures are stale")
+
+    # Refuse a run that judged another database than the one checked
+    if database is not None:
+        if not os.path.isfile(database):
+            raise Failure(f"{name}: {relative(database)} is missing")
+        if digest(database) not in report.get("inputs", {}).values():
+            raise Failure(f"{name}: {relative(run_dir)} did not judge {relative(database)}")
 
     check = report.get("checks", {}).get("ir")
     if not check:
@@ -96,13 +103,15 @@ def main():
     parser = argparse.ArgumentParser(description="add the partition's and the chip's static IR drop per rail")
     parser.add_argument("--part-run", default="build/signoff/cbg_part.full")
     parser.add_argument("--chip-run", default="build/signoff/cbg_chip.full")
+    parser.add_argument("--chip-database", help="database that the chip run must have judged")
     arguments = parser.parse_args()
     part_run = os.path.join(ROOT, arguments.part_run)
     chip_run = os.path.join(ROOT, arguments.chip_run)
 
     try:
         part = read_level(part_run, "partition")
-        chip = read_level(chip_run, "chip")
+        chip_database = os.path.join(ROOT, arguments.chip_database) if arguments.chip_database else None
+        chip = read_level(chip_run, "chip", chip_database)
         if sorted(part) != sorted(chip):
             raise Failure(f"the levels report different rails, partition {sorted(part)}, chip {sorted(chip)}")
 

@@ -116,7 +116,7 @@ def cell_models(work, timeout):
     return models
 
 
-parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a placed database.")
+parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a placed or final database.")
 parser.add_argument("database", nargs="?", default="build/cbg_part/4_place.odb")
 parser.add_argument("--part-database", help="partition database, to check the partition chains from the chip pads")
 parser.add_argument("--netlist", help="simulate this netlist instead of the one written from the database")

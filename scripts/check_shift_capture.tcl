@@ -20,11 +20,18 @@ if {![file exists $database]} {
 if {![info exists ::env(CHIP_MODE)]} {
   set ::env(CHIP_MODE) shift
 }
+set constraints constraints/cbg_chip.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set constraints $::env(CHECK_SDC)
+}
+if {![file exists $constraints]} {
+  fail "$constraints is missing"
+}
 read_db $database
 source flow/chip/views.tcl
 set ::clock_tree_built 1
-read_constraints constraints/cbg_chip.sdc
-puts "check_shift_capture: read $database in mode $::env(CHIP_MODE)"
+read_constraints $constraints
+puts "check_shift_capture: read $database in mode $::env(CHIP_MODE) with $constraints"
 
 # Walk the three trees as the constraints do
 set total 0

@@ -37,6 +37,7 @@ def add_arguments(parser):
     parser.add_argument("--part-spef", default="build/cbg_part/final_{corner}.spef")
     parser.add_argument("--chip-views", default="build/checks/cbg_chip",
                         help="directory with cbg_chip.v and cbg_chip_{corner}.spef")
+    parser.add_argument("--sdc", default=CHIP_SDC, help="chip constraints")
     parser.add_argument("--work", default="build/checks")
     parser.add_argument("--timeout", type=int, default=1800)
 
@@ -49,6 +50,7 @@ def inputs(arguments, corner):
         "part_spef": require(os.path.join(ROOT, arguments.part_spef.format(corner=corner)), "partition SPEF"),
         "chip_netlist": require(os.path.join(chip_views, "cbg_chip.v"), "chip netlist"),
         "chip_spef": require(os.path.join(chip_views, f"cbg_chip_{corner}.spef"), "chip SPEF"),
+        "sdc": require(os.path.join(ROOT, arguments.sdc), "chip constraints"),
     }
 
 
@@ -81,7 +83,7 @@ def describe_views(arguments):
         return f"chip views in {arguments.chip_views}"
     with open(source) as handle:
         database, method = (handle.read().split("\n") + ["", ""])[:2]
-    text = f"chip views from {relative(database)}, parasitics {method or 'unknown'}"
+    text = f"chip views from {relative(database)}, parasitics {method or 'unknown'}, constraints {arguments.sdc}"
     part_netlist = os.path.join(ROOT, arguments.part_netlist)
     if os.path.isfile(database) and os.path.isfile(part_netlist) and \
             os.path.getmtime(part_netlist) > os.path.getmtime(database):
@@ -103,7 +105,7 @@ def load_script(files, corner, mode, constraints=""):
         "",
         f"set ::env(CHIP_MODE) {mode}",
         "set ::clock_tree_built 1",
-        f"read_sdc {CHIP_SDC}",
+        f"read_sdc {files['sdc']}",
         constraints,
         "",
         f"read_spef {files['chip_spef']}",
@@ -189,7 +191,8 @@ def write_chip_views(database, out_dir, timeout):
     # Keep views that are newer than the database they came from
     if all(os.path.isfile(path) for path in outputs + [source]):
         with open(source) as handle:
-            same = handle.readline().strip() == os.path.abspath(database)
+            recorded = (handle.read().split("\n") + ["", ""])[:2]
+        same = recorded[0] == os.path.abspath(database) and not recorded[1].startswith("read from")
         if same and min(os.path.getmtime(path) for path in outputs) > os.path.getmtime(database):
             print(f"views: {relative(out_dir)} is up to date with {relative(database)}", flush=True)
             return
@@ -228,11 +231,56 @@ if {{[design_is_routed]}} {{
     unit = re.search(r"^\*C_UNIT\s+1(\.0*)?\s+PF\s*$", text, re.MULTILINE)
     if unit is None:
         raise Failure(f"no *C_UNIT 1 PF line in {relative(nominal)}")
+    # Write each corner, and replace a link to another extraction rather than write through it
     for corner, scale in CAPACITANCE_SCALE.items():
         path = os.path.join(out_dir, f"cbg_chip_{corner}.spef")
+        if os.path.islink(path):
+            os.remove(path)
         with open(path, "w") as handle:
             handle.write(text[:unit.start()] + f"*C_UNIT {scale} PF" + text[unit.end():])
         print(f"views: wrote {relative(path)}", flush=True)
+    with open(source, "w") as handle:
+        handle.write(os.path.abspath(database) + "\n")
+        handle.write(method + "\n")
+
+
+def link_chip_views(database, spef, out_dir, timeout):
+    """Write the chip netlist from a chip database and link its own extraction of each corner beside it."""
+    require(database, "chip database")
+    corners = {corner: require(os.path.join(ROOT, spef.format(corner=corner)), "chip SPEF") for corner in CAPACITANCE_SCALE}
+    os.makedirs(out_dir, exist_ok=True)
+    netlist = os.path.join(out_dir, "cbg_chip.v")
+    source = os.path.join(out_dir, "cbg_chip.source")
+    method = f"read from {spef}"
+
+    # Write the netlist without fill, unless it is newer than its database
+    current = False
+    if os.path.isfile(netlist) and os.path.isfile(source):
+        with open(source) as handle:
+            current = (handle.read().split("\n") + ["", ""])[:2] == [os.path.abspath(database), method]
+        current = current and os.path.getmtime(netlist) > os.path.getmtime(database)
+    if current:
+        print(f"views: {relative(netlist)} is up to date with {relative(database)}", flush=True)
+    else:
+        if os.path.isfile(source):
+            os.remove(source)
+        script = f"""
+read_db {database}
+puts "flat: read {relative(database)}"
+write_verilog -remove_cells {{sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}} {netlist}
+puts "flat: wrote {relative(netlist)}"
+"""
+        log_path = os.path.join(out_dir, "views.log")
+        run_tool(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit"], script, log_path, timeout, "views")
+        require(netlist, "chip netlist")
+
+    # Link the extraction of each corner
+    for corner, path in corners.items():
+        link = os.path.join(out_dir, f"cbg_chip_{corner}.spef")
+        if os.path.lexists(link):
+            os.remove(link)
+        os.symlink(os.path.abspath(path), link)
+        print(f"views: {relative(link)} links {relative(path)}", flush=True)
     with open(source, "w") as handle:
         handle.write(os.path.abspath(database) + "\n")
         handle.write(method + "\n")
@@ -242,10 +290,16 @@ def main():
     parser = argparse.ArgumentParser(description="write the chip netlist and SPEF for the flat checks")
     parser.add_argument("database")
     parser.add_argument("out_dir")
+    parser.add_argument("--spef", help="the database's own extraction, as a path with {corner}, in place of a new one")
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
     try:
-        write_chip_views(os.path.join(ROOT, arguments.database), os.path.join(ROOT, arguments.out_dir), arguments.timeout)
+        if arguments.spef:
+            link_chip_views(os.path.join(ROOT, arguments.database), arguments.spef, os.path.join(ROOT, arguments.out_dir),
+                            arguments.timeout)
+        else:
+            write_chip_views(os.path.join(ROOT, arguments.database), os.path.join(ROOT, arguments.out_dir),
+                             arguments.timeout)
     except Failure as failure:
         print(f"flat_design: FAIL ({failure})")
         sys.exit(1)

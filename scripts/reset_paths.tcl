@@ -4,7 +4,7 @@ source flow/common/kit.tcl
 
 set level $::env(RESET_LEVEL)
 set corner $::env(RESET_CORNER)
-foreach variable {RESET_DATABASE RESET_SPEF} {
+foreach variable {RESET_DATABASE RESET_SPEF RESET_SDC} {
   if {![file exists $::env($variable)]} {
     puts "reset_paths: FAIL ($::env($variable) is missing)"
     exit 1
@@ -20,16 +20,14 @@ if {$level eq "chip"} {
 }
 read_db $::env(RESET_DATABASE)
 read_spef $::env(RESET_SPEF)
-puts "reset_paths: $level $corner: read $::env(RESET_DATABASE) and $::env(RESET_SPEF)"
+puts "reset_paths: $level $corner: read $::env(RESET_DATABASE), $::env(RESET_SPEF) and $::env(RESET_SDC)"
 
 # Constrain the functional mode as sign-off does
 set ::clock_tree_built 1
 if {$level eq "chip"} {
   set ::env(CHIP_MODE) func
-  read_sdc constraints/cbg_chip.sdc
-} else {
-  read_sdc constraints/cbg_part.func.sdc
 }
+read_sdc $::env(RESET_SDC)
 sta::set_recovery_removal_checks_enabled 1
 
 # Report the release at the partition's reset pin, or behind its synchronizer

@@ -119,10 +119,12 @@ def run_paths(level, corner, arguments):
     if level == "chip":
         environment.update(RESET_DATABASE=arguments.chip_database,
                            RESET_SPEF=arguments.chip_spef.format(corner=corner),
+                           RESET_SDC=arguments.chip_sdc,
                            RESET_PART_LIB=arguments.part_lib.format(corner=corner))
     else:
         environment.update(RESET_DATABASE=arguments.part_database,
-                           RESET_SPEF=arguments.part_spef.format(corner=corner))
+                           RESET_SPEF=arguments.part_spef.format(corner=corner),
+                           RESET_SDC="constraints/cbg_part.func.sdc")
     log_path = os.path.join(ROOT, arguments.work, f"{level}_{corner}.log")
     print(f"reset_slack: {level} {corner}: release paths in openroad, log {relative(log_path)}", flush=True)
     command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/reset_paths.tcl"]
@@ -166,6 +168,7 @@ def main():
     parser.add_argument("--part-run", default="build/signoff/cbg_part.full")
     parser.add_argument("--chip-database", default="build/cbg_chip/6_final.odb")
     parser.add_argument("--chip-spef", default="build/cbg_chip/5_4_{corner}.spef")
+    parser.add_argument("--chip-sdc", default="constraints/cbg_chip.sdc")
     parser.add_argument("--part-database", default="build/cbg_part/final.odb")
     parser.add_argument("--part-spef", default="build/cbg_part/final_{corner}.spef")
     parser.add_argument("--part-lib", default="build/cbg_part/cbg_part_{corner}.lib")

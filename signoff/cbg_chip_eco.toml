@@ -1,6 +1,11 @@
 # Ilvaite-CBG chip, release 1.1: change request CR-1 as an ECO on the release 1.0 database
 include = "signoff/cbg_chip_eco.limits.toml"
-design = "build/eco/design.json"
+design = "$eco_source/design.json"
+
+# The patched copy that make writes (make eco-source). make bench-eco-released sets it to a copy that holds the
+# patched bench beside the released RTL, on which the QEVENT run must fail.
+[vars]
+eco_source = "build/eco"
 
 # The patched RTL, bench and constraints are the copy that make writes to build/eco (make eco-source).
 [files]
@@ -15,6 +20,21 @@ start = "build/cbg_chip/6_final.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
 except = ["eco_cr1_*", "u_regs.qevent$_DFFE_PN0P_", "spare_*", "FILLER_*"]
 reason = "the ECO adds the CR-1 gates, diodes and fillers (eco_cr1_*), the QEVENT register (a new sink of a core-tree leaf) and the spare groups (spare_*), and removes the fillers (FILLER_*) in the sites that it takes, which build/cbg_chip_eco/reports/eco_fillers_removed.rpt lists; the goals below bound the counts"
+
+# Goals of the ECO stage
+# The stage moves and resizes no cell and removes only the fillers in the sites that it takes: 571 in its run from
+# the 1.0 database (build/cbg_chip_eco/reports/eco_summary.json, fillers_removed).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 571
 
 # Supply feed points
 # The chip has no supply ports: the core supply enters at its eight supply pads, so each rail is fed on the strap

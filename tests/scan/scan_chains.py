@@ -1,4 +1,4 @@
-# Scan chain trace from a placed database
+# Scan chain trace from a placed or final database
 
 import json
 import sys
@@ -23,6 +23,7 @@ LEVELS = {
 BUFFERS = ("sg13g2_buf", "sg13g2_clkbuf", "sg13g2_dlygate")
 INVERTERS = ("sg13g2_inv", "sg13g2_clkinv")
 CLOCK_GATES = ("sg13g2_slgcp", "sg13g2_lgcp")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 
 class TraceError(Exception):
@@ -42,6 +43,24 @@ def is_latch(inst):
 def is_plain_flop(inst):
     master = inst.getMaster()
     return master.findMTerm("CLK") is not None and master.findMTerm("D") is not None and not is_scan_flop(inst)
+
+
+def is_spare(inst):
+    """A register kept for a later metal change: every input tied through a tie cell, every output open."""
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.getIoType() == "OUTPUT":
+            if net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0):
+                return False
+            continue
+        if net is None:
+            return False
+        drivers = [other.getInst().getMaster().getName() for other in net.getITerms() if other.getIoType() == "OUTPUT"]
+        if not drivers or not drivers[0].startswith(TIE_CELLS):
+            return False
+    return True
 
 
 def input_net(inst, pin):
@@ -205,7 +224,14 @@ for name, scan_in, scan_out in level["chains"]:
           f"{kinds.count('latch')} latches, {kinds.count('macro')} macros")
 
 # Check that every register and latch lies on exactly one chain
+# Spare registers stay off the chains until a change puts them to use.
 registers = [inst for inst in block.getInsts() if is_scan_flop(inst) or is_latch(inst) or is_plain_flop(inst)]
+spares = {inst.getName() for inst in registers if is_spare(inst)}
+registers = [inst for inst in registers if inst.getName() not in spares]
+spares = sorted(spares)
+if spares:
+    print(f"scan: {len(spares)} spare register{'s' if len(spares) > 1 else ''} with tied inputs and open outputs, "
+          f"on no chain, for example {spares[0]}")
 on_chain = [element["name"] for chain in result["chains"] for element in chain["elements"] if element["kind"] != "macro"]
 missing = sorted({inst.getName() for inst in registers} - set(on_chain))
 plain = sorted(inst.getName() for inst in registers if is_plain_flop(inst))
@@ -216,6 +242,7 @@ if missing and not result["errors"]:
 if len(on_chain) != len(set(on_chain)):
     result["errors"].append("a register lies on two chains")
 result["registers"] = len(registers)
+result["spares"] = spares
 print(f"scan: {len(registers)} registers and latches in {top}, {len(on_chain)} on chains")
 
 # Keep a net that carries a port's name apart from its port

@@ -133,6 +133,20 @@ chip's on NUM_CORES, its detailed route and ECO on CHIP_ROUTE_CORES (8).
 `SIGNOFF_RECORD=--record` writes the runs' figures to runs/signoff.csv. It
 takes about four hours and runs outside CI.
 
+`make eco-checks` (flow/eco_checks.mk) runs the chip's own checks again on
+the ECO'd chip of release 1.1: `check-fourstate-netlist`, `check-scan-chip`,
+`own-checks` and `reset-slack`. They read the ECO's final database
+(build/cbg_chip_eco/6_final.odb), its own extraction, the patched constraints
+in build/eco and the ECO's sign-off run (`ECO_CHIP_RUN`, by default
+build/signoff/cbg_chip_eco.full), and write to build/checks_eco and
+build/results_eco, so the 1.0 results stay as they are. No flow stage is
+started, so you must build the ECO and run its sign-off first. On a final
+database the four-state check reads the chip netlist written without fill
+beside the partition's final netlist, the scan check shifts every chain
+through the final databases of both levels, and the channel check counts the
+routed wires, since the ECO has no global route of its own. The partition is
+unchanged, so its checks are not repeated.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off;
