@@ -222,6 +222,96 @@ Second review
        frame; OSC_EN must not fall and the core must restart from reset
        values.
 
+Review of the release 1.1 plan
+------------------------------
+
+The plan for change request CR-1 (QEVENT in STATUS and CHIP_ID revision 2, see
+the interface specification, Revision 2) as an ECO on the release 1.0 database
+was reviewed in the same way. The ECO is ``make eco`` (``flow/eco/cr1.py``) and
+its sign-off configuration ``signoff/cbg_chip_eco.toml``; the runs named below
+are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Copying the whole fan-in cones of the changed registers from the
+       resynthesized netlist needs 16 threshold compares for a set in the
+       cycle of entry and the whole read mux for the two CHIP_ID bits, far
+       more than a spare pool of about 2% holds, and a metal-only change is
+       impossible on a base without spares.
+     - High
+     - The patch is the difference only, at the existing D nets: one gate
+       in front of each of read-data bits 0 and 1 (cleared and set on a
+       read of address 0x00) and 14 (QEVENT on a read of address 0x02),
+       the decode of those two reads, the QEVENT register with an
+       OR of 16 rise terms (``quarantine`` against ``quarantine_previous``,
+       one cycle after the bit), its set and clear logic (set wins) and the
+       write-decode term with the held ``access_data[16]``. New cells go in
+       freed filler sites next to the register they feed, and spare groups
+       are added in the same stage for later metal-only changes.
+     - The ECO's report of new cells and their sites
+       (``reports/eco_cells.rpt``); sign-off's ``equiv`` against the
+       patched RTL's synthesis (``files.synth``) and ``rtl``; the bench run
+       ``qevent``, which fails on the released RTL (``make
+       bench-eco-released``); runs eco-2 and release-1.1
+   * - 16
+     - Antenna repair and the cleanup step of the 1.0 ECO put diodes into
+       filled rows and move cells from under the stripes, so a base cell
+       moves and ``[frozen]`` placement fails; rerouted neighbours change
+       the clock trunks' timing.
+     - High
+     - No step moves, removes or resizes a base cell: no cleanup move,
+       diodes only in sites that the ECO freed, only the touched nets
+       rerouted. The removed fillers and the added cells are listed under
+       ``[frozen]`` except with the reason, and the configuration's goals
+       bound ``cells_moved`` and ``cells_resized`` to 0 and
+       ``cells_removed`` to the fillers that the stage reports. Timing is
+       read again by the sign-off run on the ECO's own extraction.
+     - ``frozen`` and ``goals`` in the ECO's sign-off run (release-1.1)
+   * - 17
+     - The new register hung on the nearest clock or reset net: a ninth
+       sink on a leaf that the tree builder filled to 8 breaks the fanout
+       limit, and a trunk net near the centre clocks it about 1.7 ns ahead
+       of the guardian and the registers.
+     - Medium
+     - The script takes the nearest ``clk_core_regs`` leaf net with room
+       under the fanout limit of 8 and the reset from a net of the core
+       reset tree, and reports both.
+     - ``clocks``, ``electrical`` and ``slack`` (recovery and removal) in
+       the ECO's sign-off run; ``make eco-checks`` (``reset-slack`` and
+       ``check-clocks`` on the ECO database) in release-1.1
+   * - 18
+     - A hand edit of the new register's scan pins (SCD moved, SCE left
+       tied) breaks the core chain from that point, and nothing sees it:
+       the scan check reads the placed base and equivalence holds SCAN_EN
+       and TEST_MODE at 0.
+     - Medium
+     - The register joins the core chain between its two nearest chain
+       neighbours, with the chain's own SCE net. The scan shift check runs
+       on the ECO's final database, which tells the spare registers (inputs
+       tied, output open) from registers missing from a chain.
+     - ``make eco-checks`` (``check-scan-chip`` on the ECO's final
+       database, with ``tests/cases/spare_group.py`` as its failing case) in
+       release-1.1
+   * - 19
+     - Keeping 1.0 copies of modules beside the new RTL makes the base
+       synthesize and sign off against the wrong RTL, and a release run
+       that also signs off the base runs past six hours.
+     - Medium
+     - rtl/, constraints/, the 1.0 flow and ``signoff/cbg_chip.toml`` are
+       unchanged; every change of CR-1 is a patch in eco/ that make applies
+       to a copy in build/eco; the ECO has its own configuration with the
+       chip's locked limits; the release run signs off the partition and the
+       ECO'd chip only.
+     - The release 1.1 run (runs/release-1.1.rst)
+
 Findings from the implementation
 --------------------------------
 
@@ -395,3 +485,19 @@ went into the specification or the flow.
        strobe 30 ns after each rise (an output delay of 10 ns), derived in
        the design plan (Scan).
      - Sign-off's shift-mode output slack at the chip (run chip-25)
+   * - P18
+     - In mode func the core-ready bound (``set_max_delay -to
+       u_pads.u_pad_miso/c2p``) made the pad's input an endpoint, which cuts
+       every path through it, so the SCK-launched MISO path was never timed
+       against its 20 ns budget (release 1.0, found in the review of its
+       constraints).
+     - Medium
+     - The ECO's constraints patch (``eco/cr1_constraints.patch``) ends
+       the bound at the input where the core-ready bit meets the
+       SCK-launched bits (found by a walk from the register along the fan-in
+       of MISO), which no SCK-launched path passes, so those paths keep
+       MISO's 20 ns budget. A bound to the port does not serve: OpenSTA
+       subtracts the port's output delay (20 ns) from it, and the locked
+       longest bound is 8 ns.
+     - The func listing of the ECO's sign-off run shows MISO against 20 ns
+       (release-1.1)
