@@ -133,3 +133,15 @@ What was skipped or failed
 - Nothing else was skipped. The checks that sign-off left not applicable are ``frozen`` and
   ``rebuilt`` (nothing is listed for them), ``faults`` (no planted fault is listed) and
   ``record``, which sign-off left out here as in chip-27's run, both made with ``--record``.
+
+Found after the release
+-----------------------
+
+- MISO was not timed against its 20 ns budget in mode func. The 1.0 constraints bound the
+  core-ready route with ``set_max_delay -to u_pads.u_pad_miso/c2p``, which makes the pad's input an
+  endpoint and ends every path there, the SCK-launched shift data's too. A trial in OpenSTA on a
+  two-register netlist with the same pad and constraints showed it: with the bound at the pad's
+  input, the SCK path to the port gave "No paths found"; with the bound at the core-ready bit's own
+  input pin it was timed against the 20 ns output delay. The 1.0 sign-off run passed with that path
+  untimed. Release 1.1 closes it in its constraints patch (design review P18); the 1.0 constraints
+  stay as they were, so that make rebuilds the 1.0 database.
