@@ -140,8 +140,11 @@ Found after the release
 - MISO was not timed against its 20 ns budget in mode func. The 1.0 constraints bound the
   core-ready route with ``set_max_delay -to u_pads.u_pad_miso/c2p``, which makes the pad's input an
   endpoint and ends every path there, the SCK-launched shift data's too. A trial in OpenSTA on a
-  two-register netlist with the same pad and constraints showed it: with the bound at the pad's
-  input, the SCK path to the port gave "No paths found"; with the bound at the core-ready bit's own
-  input pin it was timed against the 20 ns output delay. The 1.0 sign-off run passed with that path
+  two-register netlist with the same pad and constraints (``sta -no_splash -exit
+  tests/cases/miso_bound/miso_bound.tcl``) shows it: with the bound at the pad's input the SCK
+  path to the port gives "No paths found"; with the bound at the port the core-ready path is
+  required at -12 ns, since the port's 20 ns output delay is subtracted; with the bound at the
+  core-ready bit's own input pin the SCK path is timed against the 20 ns output delay (slack
+  +75.17 ns in the trial). The 1.0 sign-off run passed with that path
   untimed. Release 1.1 closes it in its constraints patch (design review P18); the 1.0 constraints
   stay as they were, so that make rebuilds the 1.0 database.
