@@ -1142,3 +1142,99 @@ quarantine, and the midpoint with the offset and rate corrections. Run its
 tests with ``python3 tests/test_model.py``. The sync scenario for the
 testbench is generated with ``python3 model/make_sync_vectors.py`` into
 tests/cases/sync15.hex, whose format is given at the top of the generator.
+
+Release 1.1: change request CR-1 as an ECO
+------------------------------------------
+
+Release 1.1 makes interface revision 2 (QEVENT in STATUS and CHIP_ID
+0xCB600002, see "Ilvaite-CBG ports and registers") as an ECO on the routed
+release 1.0 database, not by a new run of the flow. rtl/, constraints/, the
+1.0 flow scripts and ``signoff/cbg_chip.toml`` stay as they are, so make
+rebuilds the 1.0 database exactly. Every change of CR-1 is a patch in eco/:
+``cr1_rtl.patch`` (RTL), ``cr1_bench.patch`` (bench and its run list),
+``cr1_model.patch`` (model and its tests) and ``cr1_constraints.patch`` (the
+MISO bound below). ``flow/eco/source.py`` copies the sources to build/eco
+and applies the patches there, and the ECO's sign-off configuration,
+``signoff/cbg_chip_eco.toml``, reads that copy. The partition is untouched;
+its 1.0 build and sign-off serve both configurations.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco`` runs ``flow/eco/cr1.py`` (Python on OpenDB) on
+build/cbg_chip/6_final.odb and writes build/cbg_chip_eco/6_final.odb. It adds
+the difference between revisions 1 and 2 at the existing D nets, not the
+resynthesized cones:
+
+- the decode of the two reads that change (address 0x00 and address 0x02,
+  each with the read strobe), from the address bits and strobe that the read
+  registers already use, taken through an existing buffered copy, or a new
+  buffer in front of one load, where a net would pass the fanout limit of 8;
+- one gate in front of each of read-data registers 0, 1 and 14: bit 0 is
+  cleared and bit 1 set on a read of 0x00, and bit 14 takes QEVENT on a read
+  of 0x02;
+- the QEVENT register (``u_regs.qevent$_DFFE_PN0P_``, the name that the
+  patched RTL's synthesis gives it), the 16 rise terms (a QUARANTINE bit high
+  whose ``quarantine_previous`` copy is low), their OR, the clear term (the
+  QUARANTINE_RELEASE write decode with the held ``access_data[16]``) and the
+  next state, set before clear.
+
+Each new gate goes into the free sites nearest the register that it feeds,
+with the fillers there removed (``flow/eco/sites.py``; sites under a
+TopMetal1 stripe and in the SRAM halos are not used). The register is a scan
+flop: its clock is the nearest leaf of the tree that clocks the read-data
+registers with fewer than 8 sinks, its reset the nearest net of the core
+reset tree with room, and it joins the core chain in front of a register on
+the same leaf, with that register's scan-enable tree. No base cell is moved,
+removed or resized. The stage destroys the wires of every net that gained or
+lost a pin, routes them incrementally (global, then detailed), puts diodes in
+freed sites next to the gates of any net over the antenna ratio and routes
+those again, and fills the free sites. Its reports list every new cell with
+its site (``eco_cells.rpt``), the removed fillers, the spare cells and their
+counts, and a summary (``eco_summary.json``).
+
+The patched RTL is synthesized alone (``make eco-synth``) as the netlist that
+sign-off's equivalence check compares with the ECO's final netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+The same stage adds spare groups for later changes in metal and via layers
+only (``flow/eco/spares.py``). A group is a NAND2, a NOR2, two inverters, an
+AND2, an OR2, a 2:1 mux, an XOR2, a scan flop with reset and an antenna
+diode, with every input tied low through tie cells (at most 8 inputs a tie)
+and every output open, all set dont_touch. The number of groups is 2% of
+the top's cells divided by the cells of a group. Half go along two lines in
+the band and half along the south edge channel, each into the free sites
+nearest its centre within its region and outside the SRAM halos. The west
+and east edge channels hold none: a TopMetal1 stripe pair runs down the
+middle of each and leaves 8.3 um of row either side, shorter than the 16.8 um
+scan flop. The crossing and the merge's strip in the horizontal channel lie
+in neither region. The top holds no output register of its own: the 32 TxD
+and TxEN_N registers sit inside the partitions beside their pins, and the
+partitions get no spares in this release.
+
+The MISO bound in mode func
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Status bit 7 drives MISO straight from the core-ready register before the
+first SCK edge of a frame. In release 1.0 that route was bounded to the pad's
+input, which made the pad's input an endpoint and left the SCK-launched shift
+data untimed against its 20 ns budget in mode func. The ECO's constraints end
+the bound (8 ns, the specification's longest) at the input pin where the
+core-ready bit meets the SCK-launched bits, found by a walk from the register
+along the fan-in of MISO. No SCK-launched path passes that pin, so those
+paths are timed to the port against the 20 ns budget. A bound to the port
+does not serve, since OpenSTA subtracts the port's output delay from it
+(``tests/cases/miso_bound``).
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/cbg_chip_eco.toml`` includes the locked
+``signoff/cbg_chip_eco.limits.toml`` (the chip's limits), reads build/eco and
+the ECO's final database, and compares it with the 1.0 database under
+``[frozen]``: ports, pins, outline, placement and clock tree are kept, with
+the new cells, the spares and the removed fillers listed under except. Its
+goals bound the cells moved and resized to 0 and the cells removed to the
+fillers that the stage removes.
