@@ -112,9 +112,9 @@ ECO_RELEASED := $(BUILD)/eco_released
 bench-eco-released: $(ECO_SRC)/design.json
 	$(PYTHON) flow/eco/source.py --out $(ECO_RELEASED) eco/cr1_bench.patch
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/cbg_chip_eco.toml -D eco_source=$(ECO_RELEASED) --only bench \
-	  --out $(BUILD)/signoff/cbg_chip_eco.released > $(BUILD)/signoff/cbg_chip_eco.released.log 2>&1; \
-	  status=$$?; cat $(BUILD)/signoff/cbg_chip_eco.released.log; \
+	status=0; signoff run signoff/cbg_chip_eco.toml -D eco_source=$(ECO_RELEASED) --only bench \
+	  --out $(BUILD)/signoff/cbg_chip_eco.released > $(BUILD)/signoff/cbg_chip_eco.released.log 2>&1 || status=$$?; \
+	  cat $(BUILD)/signoff/cbg_chip_eco.released.log; \
 	  $(PYTHON) flow/eco/released_bench.py --status $$status $(BUILD)/signoff/cbg_chip_eco.released/report.json
 
 # The model's tests, released and patched
