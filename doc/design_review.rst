@@ -269,11 +269,14 @@ are recorded in runs/.
      - High
      - No step moves, removes or resizes a base cell: no cleanup move,
        diodes only in sites that the ECO freed, only the touched nets
-       rerouted. The removed fillers and the added cells are listed under
-       ``[frozen]`` except with the reason, and the configuration's goals
-       bound ``cells_moved`` and ``cells_resized`` to 0 and
-       ``cells_removed`` to the fillers that the stage reports. Timing is
-       read again by the sign-off run on the ECO's own extraction.
+       rerouted. The registers that add clock pins (QEVENT and the spare
+       flops) are listed under ``[frozen]`` except with the reason; the
+       sign-off command counts no added cell or removed filler as a change
+       of placement, and fails an except entry that matches no change. The
+       configuration's goals bound ``cells_moved``, ``cells_resized`` and
+       ``cells_removed`` (which leaves fillers out) to 0, and the stage
+       reports the fillers that it removes. Timing is read again by the
+       sign-off run on the ECO's own extraction.
      - ``frozen`` and ``goals`` in the ECO's sign-off run (release-1.1)
    * - 17
      - The new register hung on the nearest clock or reset net: a ninth

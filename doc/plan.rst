@@ -1234,7 +1234,10 @@ Sign-off of the ECO
 ``signoff/cbg_chip_eco.toml`` includes the locked
 ``signoff/cbg_chip_eco.limits.toml`` (the chip's limits), reads build/eco and
 the ECO's final database, and compares it with the 1.0 database under
-``[frozen]``: ports, pins, outline, placement and clock tree are kept, with
-the new cells, the spares and the removed fillers listed under except. Its
-goals bound the cells moved and resized to 0 and the cells removed to the
-fillers that the stage removes.
+``[frozen]``: ports, pins, outline, placement and clock tree are kept. The
+sign-off command counts neither an added cell nor a removed filler as a change
+of placement, and it fails an except entry that matches no change, so except
+lists only the registers that add clock pins: the QEVENT register and the
+spare groups' flops, whose clock pins are tied. Its goals bound the cells
+moved, resized and removed to 0, since the sign-off command's count of
+removed cells leaves fillers out; the stage reports the fillers it removes.

@@ -20,6 +20,7 @@ LIMITS = {
     "CLK_WAKE": (3.5, 0.5),
 }
 OUTPUT_SKEW = 0.35
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 # A register on the inverted clock sees its active edge as a fall, so each pin takes the earlier of its rise and fall arrivals.
 SINKS_TCL = """
@@ -28,12 +29,19 @@ foreach pin [all_registers -clock_pins] {
   foreach clock [get_property $pin clocks] {
     lappend names [get_name $clock]
   }
+  # An unclocked pin is listed with the cell that drives its net, so that a spare register's tie is seen
+  set source -
   if {$names eq ""} {
     set names none
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set source [get_property [get_cells -of_objects $other] ref_name]
+      }
+    }
   }
   set late [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
   set master [get_property [get_cells -of_objects $pin] ref_name]
-  puts "SINK [get_full_name $pin] [join $names ,] [format %.4f $late] $master"
+  puts "SINK [get_full_name $pin] [join $names ,] [format %.4f $late] $master $source"
 }
 puts "flat: clock pins listed"
 
@@ -67,8 +75,18 @@ def run_session(arguments, corner):
     if "flat: done" not in output:
         raise Failure(f"{tag}: the clock report did not finish, see {relative(log_path)}")
     sinks = {}
-    for name, clocks, late, master in flat_design.results(output, "SINK"):
+    tied = []
+    for fields in flat_design.results(output, "SINK"):
+        if len(fields) != 5:
+            raise Failure(f"{tag}: cannot read the clock pin line {' '.join(fields)}, see {relative(log_path)}")
+        name, clocks, late, master, source = fields
+        # A spare register (flow/eco/spares.py) has its clock pin on a tie cell: it is counted apart, not as a sink
+        if clocks == "none" and source.startswith(TIE_CELLS):
+            tied.append(name)
+            continue
         sinks[name] = (clocks, float(late), master)
+    print(f"check_clocks: {tag}: {len(sinks)} clock pins, {len(tied)} tied to a tie cell (spare registers)"
+          f"{', for example ' + tied[0] if tied else ''}", flush=True)
     outputs = {port: pin for port, pin in flat_design.results(output, "OUTPUT")}
     return sinks, outputs
 

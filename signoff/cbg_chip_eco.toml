@@ -14,16 +14,19 @@ odb = "build/cbg_chip_eco/6_final.odb"
 gds = "build/cbg_chip_eco/6_final.gds"
 
 # Frozen base
-# The ECO adds cells only: no base cell is moved, removed or resized, except the fillers that made room.
+# The ECO adds cells only: no base cell is moved, removed or resized, except the fillers that made room. The
+# sign-off command counts neither the added cells nor the removed fillers as changes to placement, so only the
+# registers that join a clock are excepted; the goals below bound the added, removed and resized cells.
 [frozen]
 start = "build/cbg_chip/6_final.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-except = ["eco_cr1_*", "u_regs.qevent$_DFFE_PN0P_", "spare_*", "FILLER_*"]
-reason = "the ECO adds the CR-1 gates, diodes and fillers (eco_cr1_*), the QEVENT register (a new sink of a core-tree leaf) and the spare groups (spare_*), and removes the fillers (FILLER_*) in the sites that it takes, which build/cbg_chip_eco/reports/eco_fillers_removed.rpt lists; the goals below bound the counts"
+except = ["u_regs.qevent$_DFFE_PN0P_", "spare_*"]
+reason = "the QEVENT register of CR-1 is a new sink of a core-tree leaf, and the flop of each spare group (spare_*) has its clock pin on a tie net; both add clock pins. The CR-1 gates and diodes (eco_cr1_*) and the fillers removed in the sites they take (build/cbg_chip_eco/reports/eco_fillers_removed.rpt) are bounded by the goals below"
 
 # Goals of the ECO stage
-# The stage moves and resizes no cell and removes only the fillers in the sites that it takes: 571 in its run from
-# the 1.0 database (build/cbg_chip_eco/reports/eco_summary.json, fillers_removed).
+# The stage moves and resizes no cell and removes only the fillers in the sites that it takes, which
+# build/cbg_chip_eco/reports/eco_summary.json counts (fillers_removed). The sign-off command's cells_removed leaves
+# fillers out, so the bound on it is 0.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -34,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 571
+max = 0
 
 # Supply feed points
 # The chip has no supply ports: the core supply enters at its eight supply pads, so each rail is fed on the strap

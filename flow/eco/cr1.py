@@ -217,14 +217,35 @@ def output_pin(master_name):
 
 # ---------------------------------------------------------------- address decode of the two read registers
 
+
+def meeting_point(nets):
+    """The pin of the nets whose cell lies nearest, summed over the nets, to a pin of each of them.
+
+    A gate that reads several base nets sits there, so that each base net gains a short branch, not a wire to the
+    read-data registers: a trial with the decode beside those registers made the address nets about 400 um longer
+    and cost 0.23 ns of setup on a path that reads reg_address[7] (runs/eco-3-4.rst)."""
+    places = {net.getName(): [centre(iterm.getInst()) for iterm in net.getITerms()] for net in nets}
+    points = [point for net_places in places.values() for point in net_places]
+
+    def cost(point):
+        return sum(min(abs(point[0] - x) + abs(point[1] - y) for x, y in net_places) for net_places in places.values())
+
+    return min(points, key=cost)
+
+
+# The decode gates sit among the address registers and drive their two outputs to the read-data registers.
+high_place = meeting_point(address[4:8])
 address_hi = new_net("address_hi_zero")
-add_cell("address_hi", "sg13g2_nor4_1", read_centre,
-         {"A": tap(address[4], 1, read_centre), "B": tap(address[5], 1, read_centre),
-          "C": tap(address[6], 1, read_centre), "D": tap(address[7], 1, read_centre), "Y": address_hi})
+add_cell("address_hi", "sg13g2_nor4_2", high_place,
+         {"A": tap(address[4], 1, high_place), "B": tap(address[5], 1, high_place),
+          "C": tap(address[6], 1, high_place), "D": tap(address[7], 1, high_place), "Y": address_hi})
+low_place = meeting_point([address[0], address[2], address[3]])
 address_023 = new_net("address_023_zero")
-add_cell("address_023", "sg13g2_nor3_1", read_centre,
-         {"A": tap(address[0], 1, read_centre), "B": tap(address[2], 1, read_centre),
-          "C": tap(address[3], 1, read_centre), "Y": address_023})
+add_cell("address_023", "sg13g2_nor3_2", low_place,
+         {"A": tap(address[0], 1, low_place), "B": tap(address[2], 1, low_place),
+          "C": tap(address[3], 1, low_place), "Y": address_023})
+log(f"eco: address decode at ({um(high_place[0]):.1f}, {um(high_place[1]):.1f}) and "
+    f"({um(low_place[0]):.1f}, {um(low_place[1]):.1f}) um, beside the address registers")
 address_bit1 = tap(address[1], 2, read_centre)
 strobe = tap(read_strobe, 2, read_centre)
 
@@ -430,6 +451,16 @@ tcl(f"filler_placement -prefix {PREFIX}_fill_ {{{FILL_MASTERS}}}")
 tcl("global_connect")
 tcl("check_placement -verbose")
 refill = sum(1 for inst in block.getInsts() if inst.getName().startswith(f"{PREFIX}_fill_"))
+
+# Every added cell's supply pins must be on VDD and VSS (global_connect passes over dont_touch cells)
+added = created + [inst for _, _, inst in spare_cells] + \
+    [inst for inst in block.getInsts() if inst.getName().startswith(f"{PREFIX}_fill_")]
+open_supplies = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in added for iterm in inst.getITerms()
+                 if iterm.getSigType() in ("POWER", "GROUND")
+                 and (iterm.getNet() is None or iterm.getNet().getName() != ("VDD" if iterm.getSigType() == "POWER" else "VSS"))]
+if open_supplies:
+    fail(f"{len(open_supplies)} supply pins of added cells are not on VDD or VSS, for example {open_supplies[0]}")
+log(f"eco: the supply pins of all {len(added)} added cells are on VDD and VSS")
 
 # Report every new cell with its site, the fillers removed and the spares by type and region
 with open(f"{report_dir}/eco_cells.rpt", "w") as handle:

@@ -73,6 +73,17 @@ def anchors(region_name, box, count):
     return [(int(x), int(y)) for x, y in points]
 
 
+def connect_supplies(block, inst):
+    """Join the cell's power and ground pins to VDD and VSS."""
+    for iterm in inst.getITerms():
+        kind = iterm.getSigType()
+        if kind in ("POWER", "GROUND"):
+            net = block.findNet("VDD" if kind == "POWER" else "VSS")
+            if net is None:
+                raise RuntimeError(f"no {'VDD' if kind == 'POWER' else 'VSS'} net for {inst.getName()}/{iterm.getMTerm().getName()}")
+            iterm.connect(net)
+
+
 def add_groups(block, sites, top_cells, log):
     """Place spare groups, about SHARE of the top's cells, half in the band and half along the south channel."""
     db = block.getDb()
@@ -112,7 +123,9 @@ def add_groups(block, sites, top_cells, log):
                 cells.append((tie, ()))
                 placed.append((region_name, "tie", tie))
 
-            # Keep the group as it is from now on
+            # Join the supply pins, then keep the group as it is from now on
+            # global_connect passes over dont_touch cells, so the pins are joined here.
             for inst, pins in cells:
+                connect_supplies(block, inst)
                 inst.setDoNotTouch(True)
     return placed
