@@ -541,6 +541,18 @@ input is listed in its own row.
      - ``RELAY_PATCH=tests/cases/cbg_relay_highest_pick.patch``, a merge
        that picks the highest index
      - No proof. Message of commit bc70792
+   * - ``check_clocks.py``, spare registers (``check-clocks``)
+     - The ECO'd chip of run eco-4, with ``--spare-prefix nothing_``, so
+       that no register counts as a spare
+     - 23 clock pins see no clock at slow and at fast (the spare flops'),
+       2 misses. Record of runs eco-3 and eco-4, and below
+   * - ``check_gds_layers.py`` (``check-gds-layers``)
+     - The ECO GDS of run eco-4 with a 10 um square added on TopMetal1 and
+       one on Metal3 (``tests/cases/gds_topmetal_change.py``, given as
+       ``CHECK_GDS_ECO``)
+     - TopMetal1.drawing differs outside the allowed layers, Metal3 is
+       allowed. Below. The real ECO GDS of runs eco-3 and eco-4 also failed,
+       on the diode cell's layers, before they were allowed
    * - ``flow/chip/handoff.py`` (``chip-views``)
      - ``tests/cases/cbg_chip_pin_off_pad.lef``, a die abstract with RST_N on
        TopMetal1 and no SCAN_EN pin, in place of ``cbg_chip.lef`` in a copy
@@ -593,6 +605,16 @@ variable.
     handoff: cbg_chip.lef has no pin for SCAN_EN
     handoff: cbg_chip.lef pins not on TopMetal2 alone: RST_N (TopMetal1)
     handoff: FAIL (2 problems)
+
+The two ECO rows were run on the build of run eco-4 with the scripts of
+commit 6b49af9 and its successor, which added ``--spare-prefix``::
+
+    check_clocks: miss: slow: 23 clock pins see no clock, for example spare_00_flop/CLK
+    check_clocks: miss: fast: 23 clock pins see no clock, for example spare_00_flop/CLK
+    check_clocks: FAIL (2 misses)
+
+    TopMetal1.drawing    126/0            1       0        100.000  (50.000,50.000;60.000,60.000)              differs, NOT ALLOWED
+    check_gds_layers: FAIL (1 of 58 layers differ outside --allow: TopMetal1.drawing 126/0)
 
 On the same inputs without the defect each of these checks passed at the
 time: the partition floorplan (8 checks), four-state reset on the RTL, the

@@ -72,12 +72,22 @@ part-13  part   sign-off run (PASS)            +0.275     0.000      +0.059     
 chip-26  chip   GDS, sign-off run (FAIL)       -0.119     -0.601     +0.070     0 (2D)          0    301,043        commits ba12303, 919e622, e1e57a5
 chip-27  chip   GDS, sign-off run (FAIL)       +0.211     0.000      +0.069     0 (2D)          0    301,169        commits ba12303, 919e622, dad8602
 rel-1.0  both   make signoff, clean build      +0.185     0.000      +0.071     0 (2D)          0    301,392        commit 987d0d5 (clone made at 3ea9ba2)
+eco-1    chip   ECO, sign-off run stopped      --         --         --         --              --   not recorded   uncommitted working tree
+eco-2    chip   ECO, sign-off run lost         --         --         --         --              --   not recorded   commit 4ac9996
+eco-3    both   make signoff, clean build      not read   not read   not read   --              --   not read       commit 3f0dbda
+eco-4    both   make signoff, clean build      -0.230     -0.929     +0.072     --              0    305,710        commit 9aeedac
+eco-5    chip   ECO and sign-off on eco-4      +0.106     0.000      +0.071     --              0    305,705        commit 6b49af9
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
 worst CLK_CORE path was -3.78 ns in chip-3, -4.52 ns in chip-4 and -0.48 ns in
 chip-6. Chip-5 changed only the channel supply stripes of chip-4, and its WNS is
 the same. Chip-12 is the chip placement of record.
+
+Runs eco-1 to eco-5 and rel-1.1 apply the CR-1 ECO of release 1.1 to the
+routed release 1.0 chip. Their timing and DRC figures are the ECO's sign-off
+run's, their area is the top's cell area after the ECO, and overflow has no
+entry, since the ECO routes only the nets that it touches.
 
 Records
 -------
@@ -179,3 +189,15 @@ Records
      - One ``make signoff`` from a clean build: SIGNOFF PASS for the
        partition and the chip, and every own check but the two scan-shift
        checks, whose netlist writer was then corrected.
+   * - `eco-1 and eco-2 <eco-1-2.rst>`_
+     - The CR-1 ECO's new nets are named apart from its cells, and its
+       counts bound the ECO configuration's goals.
+   * - `eco-3 and eco-4 <eco-3-4.rst>`_
+     - Release 1.1 candidates that failed: the address decode goes among
+       the address registers, the spare cells' supply pins are joined
+       before dont_touch, ``[frozen]`` except names only the registers that
+       add clock pins, and two own checks learn the spares and the diode
+       cell's layers.
+   * - `eco-5 <eco-5.rst>`_
+     - Those fixes pass the ECO's sign-off run but its record, and the
+       release 1.1 run starts from commit 6b49af9.

@@ -80,8 +80,9 @@ def run_session(arguments, corner):
         if len(fields) != 5:
             raise Failure(f"{tag}: cannot read the clock pin line {' '.join(fields)}, see {relative(log_path)}")
         name, clocks, late, master, source = fields
-        # A spare register (flow/eco/spares.py) has its clock pin on a tie cell: it is counted apart, not as a sink
-        if clocks == "none" and source.startswith(TIE_CELLS):
+        # A spare register (flow/eco/spares.py, named spare_*) has its clock pin on a tie cell: it is counted apart,
+        # not as a sink. Any other register without a clock stays a miss, tied or not.
+        if clocks == "none" and source.startswith(TIE_CELLS) and name.startswith(arguments.spare_prefix):
             tied.append(name)
             continue
         sinks[name] = (clocks, float(late), master)
@@ -106,6 +107,8 @@ def main():
     parser = argparse.ArgumentParser(description="measure clock insertion and skew over both levels")
     flat_design.add_arguments(parser)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name prefix of the spare registers, whose clock pins may be tied to a tie cell")
     arguments = parser.parse_args()
     print(f"check_clocks: {flat_design.describe_views(arguments)}", flush=True)
 
