@@ -13,13 +13,82 @@ registers", the design in "Ilvaite-CBG design plan", and the measured stop,
 restart and reset behaviour in "Ilvaite-CBG stop, restart and reset results".
 
 Both levels are signed off by release 1.0, one ``make signoff`` from a clean
-checkout of commit 987d0d5 (run record runs/release-1.0.rst). Every figure
+checkout of commit 987d0d5 (run record runs/release-1.0.rst), and the ECO'd
+chip of release 1.1 by one ``make signoff`` from a clean checkout of commit
+6b49af9 (runs/release-1.1.rst); section Release 1.1 gives what changed. Every figure
 below names the run that measured it. Most come from run chip-27 (RTL of
 commit ba12303, scripts of commit 919e622 up to the route, ECO of commit
 dad8602) and part-13, the partition's (partition flow of commit 03f6b55).
 The release rebuilt both from scratch and gave the same partition and the
 same chip up to the ECO, whose antenna rounds then differed. The release's
 own figures are in its record and the README.
+
+Release 1.1 (revision 2)
+------------------------
+
+Release 1.1 is change request CR-1, made as an ECO on the routed release 1.0
+chip (run record runs/release-1.1.rst). The partition is release 1.0's, and
+the pads, pinout, die, supplies, clocks and port budgets are unchanged. What
+changes for you:
+
+- STATUS (0x02) bit 14 is QEVENT. It is set a cycle after any QUARANTINE bit
+  rises and held until you write QUARANTINE_RELEASE (0x04) with bit 16 set;
+  "Ilvaite-CBG ports and registers" (Registers, QEVENT) gives the whole
+  behaviour. In revision 1 the bit reads 0.
+- CHIP_ID reads 0xCB600002. Revision 1 reads 0xCB600001, so read CHIP_ID to
+  tell the two apart.
+- MISO is timed against its 20 ns budget in mode func too (see Port
+  budgets), and the route of the core-ready bit to MISO keeps its 8 ns bound.
+- The top holds 23 spare groups for a later change in the metal and via
+  layers only: 12 in the north band and 11 in the south edge channel, each
+  with a NAND2, a NOR2, two inverters, an AND2, an OR2, a 2:1 mux, an XOR2, a
+  scan flop with reset (``sg13g2_sdfrbpq_1``), an antenna diode and three
+  tie cells (299 cells). Their inputs are tied low and their outputs open.
+  The spare flops are on no scan chain, and their clock pins are tied, so
+  they are in no clock tree.
+- The hand-off views (``make chip-views``) are those of the ECO'd chip.
+
+The ECO added 34 gates and the QEVENT register, 10 antenna diodes and the
+spare groups, in sites where it removed 566 fillers. It moved, removed and
+resized no other cell, and sign-off's ``frozen`` check finds the ports, pins,
+outline, placement and clock tree of release 1.0 unchanged, but for the
+QEVENT register's clock pin on a core-tree leaf and the spare flops' tied
+clock pins. The GDS differs from release 1.0's only on the layers of the
+standard cells and on Metal1 to Metal5 with their vias
+(``make check-gds-layers``). Release 1.1's figures, from the ECO's sign-off
+run and own checks in the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Figure
+     - Release 1.1 (release 1.0)
+     - Source
+   * - Setup at slow, func, standby, shift
+     - +0.106, +1.570, +0.799 ns (+0.185, +1.570, +0.799)
+     - Sign-off run, release-1.1
+   * - Hold at fast, func, standby, shift
+     - +0.071, +0.112, +0.071 ns (+0.071, +0.113, +0.071)
+     - Sign-off run, release-1.1
+   * - MISO at slow, mode func, 20 ns budget
+     - +17.803 ns (not timed in func)
+     - Sign-off run, release-1.1
+   * - Core-ready route to MISO, 8 ns bound
+     - met by +7.351 ns
+     - Sign-off run, release-1.1
+   * - Power, workload run, typical corner
+     - 99.1 mW (99.1 mW)
+     - Sign-off run, release-1.1
+   * - Static IR drop, chip share, worst rail
+     - 0.502% (0.502%)
+     - Sign-off run, release-1.1
+   * - Cell area of the top
+     - 305,705 um² (301,392 um²)
+     - Sign-off run, release-1.1
+   * - CLK_CORE insertion and skew, slow
+     - 4.186 ns, 0.299 ns (4.186 ns, 0.299 ns)
+     - check_clocks, release-1.1
 
 Pads and supplies
 -----------------
@@ -255,7 +324,8 @@ Port budgets
    * - MISO
      - Launched on SCK fall, at the pin 20 ns before the next rise
      - +17.798 ns slow, +23.153 ns fast in mode standby (sign-off run
-       chip-27). Mode func does not time this path, see Known limits.
+       chip-27). In mode func, +17.803 ns slow in release 1.1 (sign-off run,
+       release-1.1); release 1.0 did not time it in func, see Known limits.
    * - RxD[15:0], RST_N
      - Asynchronous, each into a synchronizer
      - Bounded by 8 ns, met by +5.844 ns (RST_N) and +5.956 ns (RxD[11])
@@ -340,7 +410,13 @@ in ``build/handoff/``: the chip GDS, a LEF abstract of the die with its bond
 pads as pins, the chip netlist beside the partition's, the SPEF of both levels
 for each corner and one SDC per mode. For run chip-27 it wrote all 19 files
 of the set, the partition's views included, and its checks of the die
-abstract, the netlist and the GDS passed.
+abstract, the netlist and the GDS passed. From release 1.1 on the chip's
+views come from the ECO'd chip (``build/cbg_chip_eco/6_final.odb``, its GDS
+and its own extraction) and its SDC from the patched constraints in
+``build/eco``; ``make HANDOFF_BUILD=build/cbg_chip
+HANDOFF_SDC=constraints/cbg_chip.sdc chip-views`` writes release 1.0's views
+from the same build. In the release 1.1 run it wrote all 19 files and its
+checks passed.
 
 The chip constraints are one file, ``constraints/cbg_chip.sdc``, whose mode is
 chosen by the variable ``CHIP_MODE`` (func, standby or shift). In func and
@@ -368,16 +444,25 @@ and the hand-off check of ``make chip-views``, has been seen failing on a bad
 input, as listed in "Ilvaite-CBG stop, restart and reset results" (Own
 checks).
 
+Release 1.1's run gives SIGNOFF PASS for the partition and for the ECO'd
+chip (``signoff/cbg_chip_eco.toml``, with the patched RTL, bench and
+constraints), whose bench adds the directed ``qevent`` run; that run fails on
+the released RTL (``make bench-eco-released``). The own checks were run again
+on the ECO'd chip's final database and extraction (``make eco-checks``), with
+the GDS comparison against release 1.0, and all pass (runs/release-1.1.rst).
+
 Known limits
 ------------
 
-- In mode func the constraints bound the core-ready route to the MISO pad
-  (``set_max_delay -to u_pads.u_pad_miso/c2p``, met by +5.730 ns at slow),
-  and that internal endpoint cuts every path through the pad input. The
-  SCK-launched MISO path is therefore not timed against its 20 ns budget in
-  that mode, and chip-27's listing for mode func holds no MISO check. The
-  same path meets the budget by 17.798 ns in mode standby, whose SCK tree is
-  the same.
+- Release 1.0 only: in mode func its constraints bound the core-ready route
+  to the MISO pad (``set_max_delay -to u_pads.u_pad_miso/c2p``, met by
+  +5.730 ns at slow), and that internal endpoint cuts every path through the
+  pad input. The SCK-launched MISO path is therefore not timed against its
+  20 ns budget in that mode, and chip-27's listing for mode func holds no
+  MISO check. The same path meets the budget by 17.798 ns in mode standby,
+  whose SCK tree is the same. Release 1.1 ends the bound at the gate input
+  where the core-ready bit meets the SCK-launched bits, and times MISO in
+  mode func (see Release 1.1).
 - The TxD and TxEN_N pads drive the 10 pF board load above the capacitance
   limit in their Liberty (2.6 pF slow to 9.7 pF fast). Their tables are
   characterized to 30 pF, and the pins are held to the tables' range.

@@ -55,7 +55,11 @@ Own checks
 ``make chip-views``: PASS. ``check_fourstate`` (final netlists): PASS. ``check_scan_shift`` (final databases):
 PASS, core chain 3,236 bits, always_on 5,007 bits, each partition 2,723 bits, 0 mismatches.
 ``check_flat_timing``: PASS. ``check_clocks``: PASS, with the 23 spare flops' tied clock pins counted apart.
-The other checks of the third make are in the record of the release run, which repeats them on a build of its own.
+``check_output_window``: PASS. ``check_ir_sum``: PASS. ``check_floorplan_chip``: PASS (13 checks).
+``check_signal_layers``: PASS. ``check_shift_capture``: PASS (2,631 of 2,631 SCE pins at 1). ``check_channels``:
+PASS (37 of 37). ``reset_slack``: PASS. ``check_gds_layers``: PASS, 25 of 58 layers differ, all allowed (the
+front-end layers and fill of the added cells, Metal1 to Metal5 with their vias and fill, TEXT.drawing and
+Recog.diode). The third make exited 0. The partition's ``check_floorplan`` was not run in this run.
 
 What this run decided
 ---------------------

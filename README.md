@@ -119,19 +119,24 @@ mode (func, standby, shift), beside the partition's views from
 `make part-views`. `make pinout PINOUT_RUN=chip-N` writes doc/pinout.rst
 from the chip's final database.
 
-`make signoff` rebuilds both levels, runs the sign-off command at each (the
-partition's beside the chip's flow), writes the hand-off views and then runs
-the project's own checks: `check-floorplan`, `check-fourstate`, `check-scan`
-(flow/checks.mk) and `own-checks` (flat timing, clock insertion and skew,
-the TxD/TxEN_N window, the summed IR drop, the chip floorplan and pinout, the
-chip's signal wiring layers, the shift-mode capture proof behind the shift
-constraints' hold exception, and the centre channels' pin and track budgets,
-flow/timing_checks.mk), and last `make reset-slack`, `make bench-trace` and
-`make bench-trace-netlist` (flow/results.mk), which make the figures of
-doc/results.rst. The partition's stages run on PART_CORES threads (8) and the
-chip's on NUM_CORES, its detailed route and ECO on CHIP_ROUTE_CORES (8).
-`SIGNOFF_RECORD=--record` writes the runs' figures to runs/signoff.csv. It
-takes about four hours and runs outside CI.
+`make signoff` makes release 1.1 from an empty build folder, as three makes
+in turn (Makefile). The first rebuilds release 1.0 to the chip's GDS
+(`make chip-gds`) beside the partition's sign-off run (`make signoff-part`).
+The second applies the CR-1 ECO to the 1.0 chip's final database
+(`make eco`, flow/eco.mk) and runs the sign-off command on the ECO'd chip
+(`make eco-signoff`, signoff/cbg_chip_eco.toml). The third writes the
+hand-off views of the ECO'd chip (`make chip-views`), then runs the
+project's own checks: `check-floorplan` on the partition, `eco-checks` on
+the ECO'd chip (below) and `check-gds-layers`, which compares the ECO's GDS
+with the 1.0 GDS layer by layer and fails on a change outside the layers
+that the ECO claims (flow/eco_gds.mk). The 1.0 chip's own sign-off run is
+not repeated (`make chip-signoff` runs it). The partition's stages run on
+PART_CORES threads (8) and the chip's on NUM_CORES, its detailed route and
+ECO on CHIP_ROUTE_CORES (8). `SIGNOFF_RECORD=--record` writes the runs'
+figures to runs/signoff.csv. With NUM_CORES=6 it took 1 h 54 min in run
+eco-4 (runs/eco-3-4.rst) and runs outside CI. `make reset-slack`,
+`make bench-trace` and `make bench-trace-netlist` (flow/results.mk) make the
+figures of doc/results.rst from the 1.0 build.
 
 `make eco-checks` (flow/eco_checks.mk) runs the chip's own checks again on
 the ECO'd chip of release 1.1: `check-fourstate-netlist`, `check-scan-chip`,
