@@ -40,8 +40,8 @@ def cell_boxes(report):
 marks = (("patch", cells_report, 0xd00000), ("spares", spares_report, 0x0050ff))
 for label, report, colour in marks:
     index = layout.layer(pya.LayerInfo(1000 + len(label), 0, label))
-    for box in cell_boxes(report):
-        centre = box.center()
+    for cell_box in cell_boxes(report):
+        centre = cell_box.center()
         top.shapes(index).insert(pya.DBox(centre.x - 9.0, centre.y - 9.0, centre.x + 9.0, centre.y + 9.0))
     properties = pya.LayerPropertiesNode()
     properties.source = f"{1000 + len(label)}/0"
@@ -51,7 +51,7 @@ for label, report, colour in marks:
     view.insert_layer(view.end_layers(), properties)
     print(f"image: {label} marked from {report}")
 
-# Draw every level on a white background
+# Draw every level on a white background, the whole die or the box given as -rd box=x1,y1,x2,y2 (um)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
