@@ -1180,8 +1180,15 @@ resynthesized cones:
   next state, set before clear.
 
 Each new gate goes into the free sites nearest the register that it feeds,
-with the fillers there removed (``flow/eco/sites.py``; sites under a
-TopMetal1 stripe and in the SRAM halos are not used). The register is a scan
+with the fillers there removed, but for the two address decode gates (a NOR4
+of address bits 7:4 and a NOR3 of bits 3, 2 and 0). They read base nets
+only, so they stand at the pin of those nets nearest to all of them, among
+the address registers, and their outputs run to the read-data registers: so
+each address net gains a short branch. Placed beside the read-data registers,
+they made the address nets about 400 um longer and missed setup by 0.230 ns
+at ``reg_address[7]`` (runs eco-3 and eco-4). Free sites are found by
+``flow/eco/sites.py``; sites under a TopMetal1 stripe and in the SRAM halos
+are not used. The register is a scan
 flop: its clock is the nearest leaf of the tree that clocks the read-data
 registers with fewer than 8 sinks, its reset the nearest net of the core
 reset tree with room, and it joins the core chain in front of a register on

@@ -460,6 +460,41 @@ byte read 0x00 from the first poll on, and it ran at 3.6 us of simulated time
 a second. The pads are given models of their own, since Verilator does not
 take the kit's inout pad pins.
 
+Release 1.1
+-----------
+
+Release 1.1 (revision 2) changes the top by the CR-1 ECO and leaves the
+partition as it is. The figures above are those of chip-27 and part-13. For
+the ECO'd chip, the release 1.1 run (runs/release-1.1.rst, commit 6b49af9)
+gave these, from the ECO's sign-off run on the patched RTL, bench and
+constraints and from ``make eco-checks``:
+
+- The sign-off bench's figures on the patched RTL and netlists are those of
+  release 1.0: no frame lost in the other partitions at a restart
+  (``restart_frames_lost`` 0), the core released 1,005 CLK_WAKE cycles after
+  a wakeup at worst (``wake_release_cycles``), and a relay latency of 6
+  cycles.
+- The directed ``qevent`` run of the patched bench sets QEVENT by a
+  quarantine, holds it across further faults, clears it by a
+  QUARANTINE_RELEASE write with bit 16, leaves it by a write without bit 16,
+  keeps it set when a set and a clear meet in one cycle, and sees it at 0
+  after a core reset, a standby exit and a partition restart. In the
+  release run it ended ``BENCH PASS``; after the wakeup by a host frame it
+  read QEVENT 0 and CHIP_ID 0xCB600002. The same run fails on the released
+  RTL: ``make bench-eco-released``, part of ``make ci``, passes only when
+  the ``qevent`` run fails there, and it passed in the CI run of commit
+  c55e623.
+- ``make reset-slack`` on the ECO'd chip: every release meets recovery and
+  removal at slow and fast. The worst release in the chip is again the core
+  reset into ``u_timebase.offset_owed[4]`` (+2.339 ns at slow, among 2,157
+  ends, one more than in release 1.0: the QEVENT register), the worst
+  removal that of the free-running reset into ``u_clkrst.u_gate_sync.stage1``
+  (+0.256 ns at fast), and the partition releases at ``u_partN/rst_n`` keep
+  +5.718 ns of setup and +0.393 ns of hold at worst. Inside the partition the
+  figures are part-13's (+1.817 ns at slow).
+- ``make bench-trace`` and ``make bench-trace-netlist`` were not run on
+  revision 2.
+
 Own checks
 ----------
 

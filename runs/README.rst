@@ -77,6 +77,7 @@ eco-2    chip   ECO, sign-off run lost         --         --         --         
 eco-3    both   make signoff, clean build      not read   not read   not read   --              --   not read       commit 3f0dbda
 eco-4    both   make signoff, clean build      -0.230     -0.929     +0.072     --              0    305,710        commit 9aeedac
 eco-5    chip   ECO and sign-off on eco-4      +0.106     0.000      +0.071     --              0    305,705        commit 6b49af9
+rel-1.1  both   make signoff, clean build      +0.106     0.000      +0.071     --              0    305,705        commit 6b49af9
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -201,3 +202,7 @@ Records
    * - `eco-5 <eco-5.rst>`_
      - Those fixes pass the ECO's sign-off run but its record, and the
        release 1.1 run starts from commit 6b49af9.
+   * - `release-1.1 <release-1.1.rst>`_
+     - One ``make signoff`` from a clean build of commit 6b49af9: SIGNOFF
+       PASS for the partition and the ECO'd chip, ``frozen`` included, and
+       every own check on the ECO'd chip passes.

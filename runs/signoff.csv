@@ -17,6 +17,24 @@ cbg_chip,setup_slack_ns,0.184873
 cbg_chip,synth_cells,11432
 cbg_chip,timed_endpoints,15339
 cbg_chip,wire_length_um,1.50034e+06
+cbg_chip_eco,bench_cycles,285242
+cbg_chip_eco,bench_frames_lost,0
+cbg_chip_eco,bench_relay_latency_cycles,6
+cbg_chip_eco,bench_restart_frames_lost,0
+cbg_chip_eco,bench_wake_release_cycles,1005
+cbg_chip_eco,cell_area_um2,305705
+cbg_chip_eco,core_area_um2,3.9791e+06
+cbg_chip_eco,die_area_um2,7.41545e+06
+cbg_chip_eco,excepted_endpoints,1100
+cbg_chip_eco,exceptions,20
+cbg_chip_eco,hold_slack_ns,0.071126
+cbg_chip_eco,max_delays_ns,8
+cbg_chip_eco,period_ns,8.333
+cbg_chip_eco,power_mw,99.0887
+cbg_chip_eco,setup_slack_ns,0.106153
+cbg_chip_eco,synth_cells,11447
+cbg_chip_eco,timed_endpoints,15345
+cbg_chip_eco,wire_length_um,1.5084e+06
 cbg_part,bench_cycles,285242
 cbg_part,bench_frames_lost,0
 cbg_part,bench_relay_latency_cycles,6

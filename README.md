@@ -12,6 +12,8 @@ wakeup pattern on any branch or by a host transfer.
 
 ![Routed chip (release 1.0): pad ring, north band with four SRAMs, mirrored 2x2 partitions](runs/images/release-1.0-small.png)
 
+![Release 1.1: the CR-1 patch (red) and the spare groups (blue) on the 1.0 chip](runs/images/release-1.1-eco.png)
+
 The specification is in doc/plan.rst (design, floorplan, clocking) and
 doc/interface.rst (ports, registers, protocols). doc/integration.rst is for
 board and chip integration, doc/pinout.rst lists every pad (generated from
@@ -21,55 +23,78 @@ run that decided something.
 
 ## Status
 
-Release 1.0 is **signed off at both levels**. One `make signoff` in a fresh
-clone, built from the files of commit 987d0d5 in a build folder that started
-empty, gave SIGNOFF PASS for the partition (`cbg_part`, 27 checks) and for
-the chip (`cbg_chip`, 30 checks), with nothing pending. The clone was made
-at commit 3ea9ba2 and moved to 987d0d5 before the chip's ECO, the only stage
-whose script differs between the two. The run is recorded in
-runs/release-1.0.rst, and every figure below is that run's. Every one of
-the project's own checks passed in the run but the two scan-shift checks,
-whose own netlist joined a port with a register net of the same name; with
-that fixed (commit 66d287d) both pass on the release's databases.
+Release 1.1 (revision 2) is **signed off**. It is change request CR-1
+(STATUS[14] QEVENT, CHIP_ID 0xCB600002, the MISO bound in mode func and 23
+spare-cell groups), made as an ECO on the routed release 1.0 chip. One
+`make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` in a fresh clone of
+commit 6b49af9, with an empty build folder and the lock reachable from the
+start, rebuilt release 1.0 to GDS, applied the ECO, and gave SIGNOFF PASS
+for the partition (`cbg_part`, 28 checks) and for the ECO'd chip
+(`cbg_chip_eco`, 31 checks, `frozen` among them), with nothing pending and
+every own check passing on the ECO'd chip. It took 2 hours 3 minutes. The
+run is recorded in runs/release-1.1.rst, and every figure below is that
+run's.
+
+Release 1.0 (revision 1) stands signed off by its own run
+(runs/release-1.0.rst).
+
+## Revisions and how to build them
+
+- A build of this commit gives revision 2. `make signoff` first rebuilds the
+  release 1.0 chip (build/cbg_chip/6_final.odb, revision 1, CHIP_ID
+  0xCB600001), then applies CR-1 to a copy (build/cbg_chip_eco/6_final.odb,
+  revision 2). The patched RTL, bench, model and constraints are written to
+  build/eco from the patches in eco/; rtl/, constraints/ and the 1.0 flow
+  stay as released. `make chip-views` writes revision 2's hand-off views.
+- Release 1.0: check out commit fb15f05 (its record) and run
+  `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` in an empty build
+  folder, which rebuilds both levels and signs off the 1.0 chip. From this
+  commit, `make chip-gds chip-signoff` rebuilds and signs off the same 1.0
+  database, and `make HANDOFF_BUILD=build/cbg_chip
+  HANDOFF_SDC=constraints/cbg_chip.sdc chip-views` writes its views. The
+  1.0 chip rebuilt here differs from the released one from its ECO's antenna
+  rounds on (runs/release-1.1.rst, Stages).
 
 ## Targets and results
 
-Figures are from the release run (runs/release-1.0.rst), built from commit
-987d0d5.
+Figures are from the release 1.1 run (runs/release-1.1.rst), built from
+commit 6b49af9: the partition's sign-off run and the ECO'd chip's.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.275 ns; chip func +0.185 ns, standby +1.570 ns, shift +0.799 ns (outputs included) | sign-off runs, release 1.0 |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.059 ns at fast; chip at fast func +0.071 ns, standby +0.113 ns, shift +0.071 ns | sign-off runs, release 1.0 |
-| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 1.0 |
-| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 1.0 |
-| Placed WNS at the slow corner | >= -0.42 ns | partition +0.279 ns, chip +0.720 ns (ideal clocks) | placement logs, release 1.0 |
-| Global-route overflow before the detailed route | 0 | 0 | chip global-route log, release 1.0 |
-| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.186 ns slow, 1.717 ns fast | check_clocks, release 1.0 |
-| CLK_CORE skew chip-wide | < 0.7 ns | 0.299 ns slow, 0.112 ns fast | check_clocks, release 1.0 |
-| SCK insertion and skew | < 3.5 ns, < 0.5 ns | 2.091 ns, 0.450 ns | check_clocks, release 1.0 |
-| CLK_WAKE insertion and skew | < 3.5 ns, < 0.5 ns | 2.323 ns, 0.207 ns | check_clocks, release 1.0 |
-| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.163 ns (fast) to 9.559 ns (slow) | check_output_window, release 1.0 |
-| TxD/TxEN_N spread, late against early | <= 2 ns | 1.561 ns slow, 0.913 ns fast | check_output_window, release 1.0 |
-| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | bench run workload, release 1.0 |
-| Frames lost under sustained load | 0 | 0 | bench run workload, release 1.0 |
-| Frames lost in other partitions at a restart | 0 | 0 | bench run restart, release 1.0 |
-| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | bench run standby, release 1.0 |
-| Die area | <= 7,416,000 um² | 7,415,453 um² (2,928.0 x 2,532.6 um) | chip sign-off run, release 1.0 |
-| Partition starting utilization | 56% | 55.8% | check_floorplan_chip, release 1.0 |
-| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 1.0 |
-| Channel track budget per 100 um segment | <= 90% of the tracks | 83 wires for 90 at most, on the routing layers | check_channels, release 1.0 |
-| Static IR drop, partition share | <= 1.0% | 0.040% | partition sign-off run, release 1.0 |
-| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.404% (VDD), 0.502% (VSS); sum 0.439% and 0.473% | chip sign-off run with the pads as feed points, check_ir_sum, release 1.0 |
-| Power, workload at 120 MHz, typical corner | none set | 99.1 mW (each partition 19.6 mW) | sign-off runs, release 1.0 |
-| Cells, first synthesis | about 78,000 in total | 52,032 (4 x 10,150 + 11,432) at FAULT_LOG_DEPTH 8 | sign-off runs, release 1.0 |
-| Line and branch coverage | >= 90% | chip 96.6% and 96.6%, partition 94.9% and 95.1% | sign-off runs, release 1.0 |
-| Mutants caught | >= 85% | partition 26 of 30, chip 26 of 30 | sign-off runs, release 1.0 |
-| Testbench run time, all runs | < 40 s | 37.8 s for the ten runs in the chip sign-off run, 38.5 s in the partition's, as each run reports | sign-off runs, release 1.0 |
+| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.275 ns; chip func +0.106 ns, standby +1.570 ns, shift +0.799 ns (outputs included) | sign-off runs, release 1.1 |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.059 ns at fast; chip at fast func +0.071 ns, standby +0.112 ns, shift +0.071 ns | sign-off runs, release 1.1 |
+| MISO in mode func, launched on SCK fall | 20 ns budget | +17.803 ns slow, +23.154 ns fast; core-ready route bounded by 8 ns, met by +7.351 ns | chip sign-off run, release 1.1 |
+| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 1.1 |
+| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 1.1 |
+| ECO: base cells moved, resized, removed | 0 | 0, 0, 0 (310 cells added; 566 fillers gave way) | chip sign-off run (frozen, goals), release 1.1 |
+| ECO: GDS layers changed | only those the ECO claims | 25 of 58 layers, all claimed; no TopMetal, pad or SRAM layer | check_gds_layers, release 1.1 |
+| Spare cells | about 2% of the top | 299 cells in 23 groups (band 12, south channel 11) | ECO stage report, release 1.1 |
+| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.186 ns slow, 1.717 ns fast | check_clocks, release 1.1 |
+| CLK_CORE skew chip-wide | < 0.7 ns | 0.299 ns slow, 0.112 ns fast | check_clocks, release 1.1 |
+| SCK insertion and skew | < 3.5 ns, < 0.5 ns | 2.091 ns, 0.450 ns | check_clocks, release 1.1 |
+| CLK_WAKE insertion and skew | < 3.5 ns, < 0.5 ns | 2.329 ns, 0.212 ns | check_clocks, release 1.1 |
+| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.163 ns (fast) to 9.559 ns (slow) | check_output_window, release 1.1 |
+| TxD/TxEN_N spread, late against early | <= 2 ns | 1.561 ns slow, 0.913 ns fast | check_output_window, release 1.1 |
+| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | bench run workload, release 1.1 |
+| Frames lost under sustained load | 0 | 0 | bench run workload, release 1.1 |
+| Frames lost in other partitions at a restart | 0 | 0 | bench run restart, release 1.1 |
+| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | bench run standby, release 1.1 |
+| Die area | <= 7,416,000 um² | 7,415,453 um² (2,928.0 x 2,532.6 um) | chip sign-off run, release 1.1 |
+| Partition starting utilization | 56% | 55.8% | check_floorplan_chip, release 1.1 |
+| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 1.1 |
+| Channel track budget per 100 um segment | <= 90% of the tracks | 37 of 37 segments within budget, on the routed wires | check_channels, release 1.1 |
+| Static IR drop, partition share | <= 1.0% | 0.040% | partition sign-off run, release 1.1 |
+| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.502% at worst; sum 0.439% (VDD) and 0.473% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 1.1 |
+| Power, workload at 120 MHz, typical corner | none set | 99.1 mW (each partition 19.6 mW) | sign-off runs, release 1.1 |
+| Cells, first synthesis | about 78,000 in total | 52,047 (4 x 10,150 + 11,447) at FAULT_LOG_DEPTH 8 | sign-off runs, release 1.1 |
+| Line and branch coverage | >= 90% | chip 96.6% and 96.6%, partition 94.9% and 95.1% | sign-off runs, release 1.1 |
+| Mutants caught | >= 85% | partition 26 of 30, chip 26 of 30 | sign-off runs, release 1.1 |
 
 Chip figures from check_clocks and check_output_window come from one flat
 session per corner with every level's netlist and extracted parasitics. The
-chip's core utilization is 86%.
+placement and global-route figures of the 1.0 flow (placed WNS, overflow)
+and the testbench's run time are in the release 1.0 record.
 
 ## RTL freeze
 
@@ -133,8 +158,8 @@ that the ECO claims (flow/eco_gds.mk). The 1.0 chip's own sign-off run is
 not repeated (`make chip-signoff` runs it). The partition's stages run on
 PART_CORES threads (8) and the chip's on NUM_CORES, its detailed route and
 ECO on CHIP_ROUTE_CORES (8). `SIGNOFF_RECORD=--record` writes the runs'
-figures to runs/signoff.csv. With NUM_CORES=6 it took 1 h 54 min in run
-eco-4 (runs/eco-3-4.rst) and runs outside CI. `make reset-slack`,
+figures to runs/signoff.csv. With NUM_CORES=6 it took 2 h 3 min in the
+release 1.1 run (runs/release-1.1.rst) and runs outside CI. `make reset-slack`,
 `make bench-trace` and `make bench-trace-netlist` (flow/results.mk) make the
 figures of doc/results.rst from the 1.0 build.
 
@@ -161,9 +186,13 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
 
 ## Open
 
-- Nothing stands in signoff/pending. The scan-shift checks' fix (commit
-  66d287d) came after the release run, which ran them with the earlier
-  script and failed them; the record gives both results.
+- Nothing stands in signoff/pending.
+- The 1.0 chip rebuilt by this commit is not the released 1.0 database bit
+  for bit: from the 1.0 ECO's antenna rounds on it differs (35 and 7 diodes
+  against 58 and 10), and its own sign-off run was not repeated in the
+  release 1.1 run, which signs off the ECO'd chip as a whole.
+- `make bench-trace` and `make bench-trace-netlist` (doc/results.rst) were
+  not run on revision 2.
 - Capture in test mode is not timed (no constraint mode for it), and the
   other limits that the chip's user must know are in doc/integration.rst
   (Known limits).
