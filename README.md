@@ -119,7 +119,10 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the flow through global placement and detailed placement of
+levels and for the ECO configuration (`make bench-eco`, on the patched copy
+in build/eco), the patched bench's `qevent` run on the released RTL, which
+must fail there (`make bench-eco-released`), the model's tests
+(`make test-model`), the flow through global placement and detailed placement of
 `cbg_part`, the floorplan and scan check, `signoff run --early` at both
 levels and the merge's equivalence proof (`make check-relay-equiv`).
 
@@ -162,6 +165,10 @@ figures to runs/signoff.csv. With NUM_CORES=6 it took 2 h 3 min in the
 release 1.1 run (runs/release-1.1.rst) and runs outside CI. `make reset-slack`,
 `make bench-trace` and `make bench-trace-netlist` (flow/results.mk) make the
 figures of doc/results.rst from the 1.0 build.
+
+`make eco-image` draws the ECO'd chip with the patch in red and the spare
+groups in blue (build/cbg_chip_eco/final.png; `-rd box=x1,y1,x2,y2` in its
+klayout line zooms in).
 
 `make eco-checks` (flow/eco_checks.mk) runs the chip's own checks again on
 the ECO'd chip of release 1.1: `check-fourstate-netlist`, `check-scan-chip`,
