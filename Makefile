@@ -260,6 +260,7 @@ include flow/results.mk
 include flow/eco.mk
 include flow/eco_gds.mk
 include flow/eco_checks.mk
+include flow/eco2.mk
 
 # ---------------------------------------------------------------- full sign-off
 
