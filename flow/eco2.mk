@@ -39,3 +39,9 @@ eco2-synth: $(ECO2)/1_synth.v
 .PHONY: bench-eco2
 bench-eco2: $(ECO2_SRC)/design.json
 	signoff run signoff/cbg_chip_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/cbg_chip_eco2.function
+
+# ---------------------------------------------------------------- model of the CR-2 patched RTL
+
+.PHONY: test-model-eco2
+test-model-eco2: $(ECO2_SRC)/design.json
+	$(PYTHON) $(ECO2_SRC)/tests/test_model.py
