@@ -7,11 +7,13 @@ the ports of ``cbg_part``. This document gives all of them fully enough to
 verify from. The design itself is described in "Ilvaite-CBG design plan",
 and the pad order of every side in "Ilvaite-CBG pinout".
 
-This is revision 2 of the interface, built by release 1.1 as an ECO on the
-release 1.0 database. Revision 2 adds the QEVENT bit of STATUS and its clear
-in QUARANTINE_RELEASE, and reads 0xCB600002 as CHIP_ID. Every other port,
-register and protocol is the same in revision 1 (release 1.0). The register
-tables mark what is new.
+This is revision 3 of the interface, built by release 1.2 as a metal-only
+ECO on the release 1.1 database. Revision 3 lets a write to STATUS with bit 14
+set clear QEVENT, keeps the clear in QUARANTINE_RELEASE, and reads 0xCB600003
+as CHIP_ID. Revision 2 (release 1.1, an ECO on the release 1.0 database) adds
+the QEVENT bit of STATUS with its clear in QUARANTINE_RELEASE and reads
+0xCB600002. Every other port, register and protocol is the same in revision 1
+(release 1.0). The register tables mark what is new.
 
 Chip ports
 ----------
@@ -278,8 +280,9 @@ Chip registers
    * - 0x00
      - CHIP_ID
      - RO
-     - 0xCB600002
-     - Revision 2. Revision 1 (release 1.0) reads 0xCB600001.
+     - 0xCB600003
+     - Revision 3. Revision 2 (release 1.1) reads 0xCB600002 and revision 1
+       (release 1.0) 0xCB600001.
    * - 0x01
      - CONTROL
      - RW
@@ -289,11 +292,12 @@ Chip registers
        write 0x1F1 to request standby with every partition running.
    * - 0x02
      - STATUS
-     - RO
+     - RO, W1C
      -
      - [3:0] ``part_ready``, [5:4] timebase state (0 UNSYNC, 1 INTEGRATING,
-       2 SYNC), [13:8] cycle, [14] QEVENT (revision 2, see below),
-       [26:16] slot (0 in the symbol window and NIT)
+       2 SYNC), [13:8] cycle, [14] QEVENT (revision 2, write 1 to clear from
+       revision 3, see below), [26:16] slot (0 in the symbol window and NIT).
+       A write changes no other bit.
    * - 0x03
      - QUARANTINE
      - RO
@@ -382,12 +386,22 @@ QEVENT (STATUS[14], revision 2) tells the host that a branch has been
 quarantined since it last looked. It is set in the cycle after any QUARANTINE
 bit goes from 0 to 1, that is when ``quarantine`` has a bit set that
 ``quarantine_previous`` does not have. It then stays set through further
-faults and quarantines until the host writes QUARANTINE_RELEASE with bit 16
-set, which the register block takes from the bridge's held
-``access_data[16]``. A write without bit 16 leaves QEVENT as it is, and bits
-15:0 of the write release branches as before. The core reset clears QEVENT,
-so it reads 0 after RST_N, after every standby exit and whenever the core
-reset is asserted. Revision 1 reads STATUS[14] as 0.
+faults and quarantines until the host clears it with either of two writes:
+
+- A write to STATUS with bit 14 set (revision 3), for example 0x00004000.
+  The other bits of the write are ignored, as they are for every write to
+  STATUS, so no other field or register changes. A write to STATUS with bit
+  14 clear changes nothing.
+- A write to QUARANTINE_RELEASE with bit 16 set (revision 2), which the
+  register block takes from the bridge's held ``access_data[16]``. A write
+  without bit 16 leaves QEVENT as it is, and bits 15:0 of the write release
+  branches as before. Revision 3 keeps this clear, so a driver written for
+  revision 2 works unchanged.
+
+A new quarantine in the cycle of either clear wins, and QEVENT stays set. The
+core reset clears QEVENT, so it reads 0 after RST_N, after every standby exit
+and whenever the core reset is asserted. Revision 1 reads STATUS[14] as 0, and
+revisions 1 and 2 ignore every write to STATUS, bit 14 included.
 
 The defaults give a 5 ms cycle of 5,000 macroticks of 1 us: a static segment
 of 60 x 50 macroticks, a dynamic segment of 200 x 5 macroticks, a symbol window
@@ -872,6 +886,22 @@ Where requests meet
        cleared only by writing 1 to it.
    * - Fault and clear of the fault log in one cycle
      - The fault is kept as entry 0 and the count reads 1.
-   * - New quarantine and QEVENT clear in one cycle (revision 2)
-     - The set wins: QEVENT stays 1, so no quarantine goes unreported. The
-       host must read STATUS again after its clear to see a later event.
+   * - New quarantine and a QEVENT clear in one cycle
+     - The set wins over either clear, the STATUS write with bit 14 set
+       (revision 3) and the QUARANTINE_RELEASE write with bit 16 set
+       (revision 2). QEVENT stays 1, so no quarantine goes unreported. Read
+       STATUS again after a clear to see a later event.
+   * - STATUS clear and QUARANTINE_RELEASE clear in one cycle (revision 3)
+     - Cannot happen. The register block receives at most one write a cycle
+       and a write has one address, so the two clears always fall in
+       different cycles and each takes effect in its own.
+   * - STATUS write with bit 14 clear and a new quarantine in one cycle
+       (revision 3)
+     - The write changes nothing, so the quarantine sets QEVENT as it would
+       without it.
+   * - Register write and the core reset in one cycle
+     - The reset wins. It holds the bridge and the register block in reset,
+       so the write is not performed, and QEVENT reads 0 after the reset
+       whether a quarantine, a clear or both fell in that cycle. The reset
+       clears the guardian's quarantine as well, so no event is set for the
+       branches it released.
