@@ -261,6 +261,7 @@ include flow/eco.mk
 include flow/eco_gds.mk
 include flow/eco_checks.mk
 include flow/eco2.mk
+include flow/base.mk
 
 # ---------------------------------------------------------------- full sign-off
 
