@@ -45,3 +45,16 @@ bench-eco2: $(ECO2_SRC)/design.json
 .PHONY: test-model-eco2
 test-model-eco2: $(ECO2_SRC)/design.json
 	$(PYTHON) $(ECO2_SRC)/tests/test_model.py
+
+# ---------------------------------------------------------------- CR-2 bench on the revision 2 RTL
+
+# The CR-2 bench beside the revision 2 RTL: the qevent and qevent_w1c runs must fail there, and every other run pass
+ECO2_RELEASED := $(BUILD)/eco2_released
+.PHONY: bench-eco2-released
+bench-eco2-released:
+	$(PYTHON) flow/eco/source.py --out $(ECO2_RELEASED) $(ECO_PATCHES) eco/cr2/cr2_bench.patch
+	@mkdir -p $(BUILD)/signoff
+	status=0; signoff run signoff/cbg_chip_eco2.toml -D eco_source=$(ECO2_RELEASED) --only bench -j $(NUM_CORES) \
+	  --out $(BUILD)/signoff/cbg_chip_eco2.released > $(BUILD)/signoff/cbg_chip_eco2.released.log 2>&1 || status=$$?; \
+	  cat $(BUILD)/signoff/cbg_chip_eco2.released.log; \
+	  $(PYTHON) flow/eco2/released_bench.py --status $$status $(BUILD)/signoff/cbg_chip_eco2.released/report.json
