@@ -14,6 +14,8 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MONITOR = "scripts/spi_monitor.sv"
+DESIGN = "design.json"
+PACKAGE = "cbg_pkg.sv"
 NOTE = re.compile(r"^\[\s*([\d.]+) us\] (\w+): (.*)$")
 FRAME = re.compile(r"^SPI \[\s*([\d.]+) us\] status ([0-9a-f]{2}) command ([0-9a-f]{2}) address ([0-9a-f]{4}) "
                    r"rises (\d+) words (\d+):((?: [0-9a-f]{8})*)$")
@@ -84,8 +86,12 @@ def cell_models(work, timeout):
 
 def build(arguments, work):
     """Build the chip testbench with the SPI monitor, on the RTL or on the netlists."""
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    design_path = os.path.join(ROOT, arguments.design)
+    if not os.path.isfile(design_path):
+        raise Failure(f"missing design description {arguments.design}")
+    with open(design_path) as handle:
         design = json.load(handle)
+    print(f"bench_trace: design {relative(design_path)}", flush=True)
     kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
     pads = os.path.join(work, "pads.sv")
     with open(pads, "w") as handle:
@@ -96,12 +102,22 @@ def build(arguments, work):
                os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
                os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
     if arguments.netlist:
-        sources += [os.path.join(ROOT, path) for path in arguments.netlist + ["rtl/cbg_pkg.sv"]]
+        # The netlists need the package of their own revision
+        packages = [path for path in design["files"] if os.path.basename(path) == PACKAGE]
+        if len(packages) != 1:
+            raise Failure(f"{arguments.design} lists {len(packages)} files named {PACKAGE}, not one")
+        sources += [os.path.join(ROOT, path) for path in arguments.netlist + packages]
     else:
         sources += [os.path.join(ROOT, path) for path in design["files"]]
     sources += [os.path.join(ROOT, path) for path in design["bench"]["files"]]
     if arguments.monitor:
         sources.append(os.path.join(ROOT, arguments.monitor))
+    # Include folders of the design's bench and RTL
+    folders = []
+    for path in design["bench"]["files"] + design["files"]:
+        folder = os.path.dirname(path) or "."
+        if folder not in folders:
+            folders.append(folder)
     missing = [relative(path) for path in sources if not os.path.isfile(path)]
     if missing:
         raise Failure(f"missing {', '.join(missing)}")
@@ -117,7 +133,8 @@ def build(arguments, work):
                "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--cc", "--main", "--exe", "--build",
                "-j", str(arguments.jobs), "--Mdir", os.path.join(work, "obj"), "--prefix", "Vbench",
                "--top-module", design["bench"]["top"], "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
-               "--output-groups", "4", "--output-split-cfuncs", "1000", "-Itb", "-Irtl", "-I."] + sources
+               "--output-groups", "4", "--output-split-cfuncs", "1000"] \
+        + [f"-I{folder}" for folder in folders] + ["-I."] + sources
     status, _ = run(command, os.path.join(work, "build.log"), arguments.timeout)
     if status != 0 or not os.path.exists(executable):
         raise Failure(f"verilator stopped with status {status}, see {relative(os.path.join(work, 'build.log'))}")
@@ -217,6 +234,8 @@ def trace(test, lines):
 def main():
     parser = argparse.ArgumentParser(description="trace the SPI transfers of the stop, restart and reset runs")
     parser.add_argument("--tests", nargs="+", default=list(FIGURES), choices=list(FIGURES))
+    parser.add_argument("--design", default=DESIGN,
+                        help="design description whose RTL, package and bench are built, relative to the project root")
     parser.add_argument("--netlist", nargs="+", help="chip and partition netlists in place of the RTL")
     parser.add_argument("--monitor", default=MONITOR, help="SPI monitor bound into the bench, empty for none")
     parser.add_argument("--work", default="build/bench_trace")
