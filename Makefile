@@ -278,7 +278,7 @@ include flow/eco2_checks.mk
 # Each step is a make of its own, which reads the rules as the step starts. -k shows every failure in one run.
 .PHONY: signoff
 signoff:
-	levels=0; $(MAKE) -k -j 2 signoff-part chip-gds eco-gds || levels=$$?; \
+	levels=0; $(MAKE) -k -j 2 signoff-part chip-gds || levels=$$?; \
 	$(MAKE) -k -j 2 eco2-signoff eco2-slack eco2-image || levels=$$?; \
 	checks=0; $(MAKE) -k chip-views check-floorplan eco2-checks check-gds-layers-eco2 bench-trace-eco2 || checks=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0

@@ -315,6 +315,105 @@ are recorded in runs/.
        ECO'd chip only.
      - The release 1.1 run (runs/release-1.1.rst)
 
+Review of the release 1.2 plan
+------------------------------
+
+The plan for change request CR-2 (STATUS[14] write one to clear and CHIP_ID
+revision 3, see the interface specification, Revision 3) as a metal-only ECO
+on the release 1.1 database was reviewed in the same way. The ECO is ``make
+eco2`` (``flow/eco2/cr2.py``), its sign-off configuration
+``signoff/cbg_chip_eco2.toml``, and the base that it keeps is compared with
+its committed digest by ``make check-base`` (``flow/base.mk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - ``[frozen]`` ``layers`` naming the layers that the ECO changes
+       (Metal1 to Metal5, Via1 to Via4): the command compares what
+       ``layers`` names with the start, so the first new wire fails it,
+       while TopMetal1 and TopMetal2, which must not change, go unchecked.
+     - High
+     - ``layers`` names TopVia1, TopMetal1, TopVia2 and TopMetal2. The
+       routing layers stay out of it, ``base_layers`` keeps every cell and
+       filler in its place, and the GDS comparison of 1.2 against 1.1
+       allows Metal1 to Metal5 and Via1 to Via4 only, so every front-end
+       layer is guarded.
+     - ``frozen`` in the sign-off run of ``cbg_chip_eco2``;
+       ``make check-gds-layers-eco2``, which fails on a copy with one Activ
+       square more (``tests/cases/gds_base_layer_change.py``); release-1.2
+   * - 21
+     - A digest of each release that make enforces: release 1.0's database
+       was never kept, so it has none, and if removing a cause of difference
+       changes the rebuilt 1.1, the rebuild differs from 1.1's digest by
+       construction and ``make signoff`` can never finish. Both release runs
+       used the same command, so the cause may lie in the installed tools.
+     - High
+     - Make enforces the digest of the base that 1.2 is built on
+       (``runs/base-1.2.json``), made by a recorded run on a recorded
+       machine, with the versions of OpenROAD, Yosys and KLayout and the
+       kit's content, compared versions first. GDS layers are hashed by
+       geometry, not as files. The release 1.0 and 1.1 records say that
+       their databases were not kept. The 1.1 release run's kept build is
+       compared and reported, not enforced.
+     - ``make check-base``, which fails on a chip database with one cell
+       moved by a site (``tests/cases/base_moved_cell.py``); the release
+       1.2 record
+   * - 22
+     - The router's repair passes rip up the nets at each violation, not
+       only the touched ones (591 violations after the CR-1 route's first
+       pass). In eco-4, 225 um more wire on ``reg_address[7]`` took the worst
+       path from +0.185 to -0.230 ns. The 1.2 taps sit among the address
+       registers, beside ``reg_address[6]`` at +0.106 ns, and a rerouted
+       neighbour also breaks the ``nets_rerouted`` goal.
+     - Medium
+     - Every net that the change does not touch is made special for the
+       route, with its own shapes as special wires, and its wire is attached
+       again unchanged afterwards. A tapped net keeps its wire and gains a
+       branch, routed from a pin cut into its nearest segment. The stage
+       compares every net's routing statements before and after and stops
+       if a net that it did not touch changed. The decode is built in the
+       spare group beside QEVENT, away from the ``reg_address`` nets, which
+       gain no load.
+     - The stage's report of changed nets (``reports/eco2_nets.rpt``); the
+       ``nets_rerouted`` goal and setup in the sign-off run of
+       ``cbg_chip_eco2``; release-1.2
+   * - 23
+     - CR-2 patches placed in eco/ beside CR-1's: the 1.1 rules apply every
+       ``eco/*.patch`` to build/eco, which ``cbg_chip_eco.toml`` and its
+       synthesis read, so the 1.1 equivalence fails at
+       ``reg_read_data[0]`` and ``u_regs.qevent``, and CI's ECO bench tests
+       revision 3 under the 1.1 configuration.
+     - Medium
+     - CR-2's patches live in eco/cr2/, which the 1.1 rules never read. The
+       1.2 rules apply CR-1's and then CR-2's to build/eco2, which
+       ``cbg_chip_eco2.toml`` reads. ``make signoff`` runs the 1.2 sign-off
+       in place of the 1.1 one.
+     - CI's 1.1 and 1.2 bench runs (``bench-eco``, ``bench-eco2``,
+       ``bench-eco-released``, ``bench-eco2-released``); equivalence in
+       the sign-off run of ``cbg_chip_eco2``
+   * - 24
+     - Antenna repair with no new cell: the STATUS write term needs a long
+       net to QEVENT's clear logic, the shape of ``eco_cr1_net_qevent``,
+       which took diodes in 1.1. Base nets that gain a load and are rerouted
+       whole repeat the 1.1 cases, and one diode at the failing gate moved
+       the miss to another gate of the same net in chip-27.
+     - Medium
+     - Base nets keep their wires and only the new branch is routed. The
+       long branches rise to Metal4 and Metal5, and the stage runs
+       ``check_antennas`` and stops with the list of nets over the ratio. A
+       miss would be repaired by a layer change near the gate or by the
+       group's own diode (``spare_01_diode``), never by a new cell, or stay
+       pending with its attempts.
+     - The antenna check in the ECO stage and ``antenna`` in the sign-off
+       run of ``cbg_chip_eco2`` (no net over the ratio); release-1.2
+
 Findings from the implementation
 --------------------------------
 

@@ -52,6 +52,11 @@ cell counts), and the chip gave chip-27's at every point compared up to its ECO'
 (the router's violation count after each pass, the extracted slacks before and after each
 repair, and the list of sized drivers).
 
+The diode counts of the finishing pass's antenna rounds (58 and 10) are those of both of its steps, the repair of
+the pins over the ratio and the diodes beside the other gates of the same nets: every later rebuild gives 23 + 35
+and 3 + 7 (runs/release-1.1.rst). This run's build folder, logs and databases were not kept, so no digest of the release 1.0 database exists. Later
+rebuilds are compared with this record's figures only (runs/release-1.1.rst).
+
 Figures
 -------
 

@@ -39,7 +39,7 @@ Stages
    "Partition sign-off run, 6 cores","17:43","SIGNOFF PASS, setup +0.275 ns, hold +0.059 ns"
    "Chip detailed route","17:50",""
    "1.0 ECO, buffering pass","17:57","23 buffers in 20 nets, 2 cells resized"
-   "1.0 ECO, finishing pass","18:23","14 drivers sized, 2 antenna rounds (12 nets, 35 diodes; 2 nets, 7 diodes), 2 cleanup rounds"
+   "1.0 ECO, finishing pass","18:23","14 drivers sized, 2 antenna rounds (12 nets, 23 + 35 diodes; 2 nets, 3 + 7 diodes), 2 cleanup rounds"
    "1.0 GDS","18:24",""
    "Patched synthesis (``files.synth``)","18:24","11,455 cells (the flow's count; sign-off counts 11,447)"
    "CR-1 ECO stage","18:29","34 patch cells, 10 diodes, 299 spare cells in 23 groups, 566 fillers removed and 564 added, 152 nets routed, no net over the antenna ratio"
@@ -48,11 +48,30 @@ Stages
    "Views and own checks","19:09","every own check passes"
 
 The rebuilt 1.0 chip followed release 1.0's record through the 1.0 ECO's buffering pass (23 buffers in 20 nets,
-2 cells resized) and its sizing, and differed from its antenna rounds on: release 1.0 put 58 and then 10 diodes on
-12 and 2 nets, this run 35 and 7. No flow script of release 1.0 changed (``git diff fb15f05`` over rtl/,
-constraints/ and the partition, chip and common flow holds only the hand-off rules), so the difference lies in the
-router's results on this machine; run eco-4, on the same machine, gave the same 35 and 7. The 1.0 chip's own
-sign-off run is not repeated in the release run, and the ECO's sign-off judges the whole ECO'd chip.
+2 cells resized) and its sizing. This record first gave its antenna rounds as 35 and 7 diodes against release
+1.0's 58 and 10, and took that for a difference of the router's results. It is not one. Each round of the
+finishing pass puts diodes in two steps, and the log prints each count apart (build/cbg_chip/logs/5_7_finish.log):
+
+::
+
+    eco: antenna round 1 for 12 nets
+    [INFO GRT-0015] Inserted 23 diodes.
+    eco: 35 diodes beside the gates of 12 nets
+    ...
+    eco: antenna round 2 for 2 nets
+    [INFO GRT-0015] Inserted 3 diodes.
+    eco: 7 diodes beside the gates of 2 nets
+
+Both steps together give release 1.0's counts exactly (23 + 35 = 58, 3 + 7 = 10), so its record counted both
+steps, and this record only the second. Run chip-27,
+before the second step existed, recorded the same 23 diodes on 12 nets for the first step. The figures that the
+sign-off command gives for this build's 1.0 chip (``signoff run signoff/cbg_chip.toml --only placement,routing``
+on the kept build, read afterwards) equal release 1.0's recorded ones at their recorded precision: cell area
+301,391.8 um² (301,392), wire length 1,500,338.5 um (1.50034e+06), die 7,415,452.8 um². Release 1.0's own logs,
+reports and database were not kept, so the diode sites of that run cannot be compared, and no digest of the release
+1.0 database can be made. This run's build was kept on its machine after the run, and the base digest of release
+1.2 (runs/release-1.2.rst) compares it with a later rebuild. The 1.0 chip's own sign-off run is not repeated in the
+release run, and the ECO's sign-off judges the whole ECO'd chip.
 
 ECO
 ---

@@ -41,6 +41,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The stage's own count of nets whose wires changed (build/cbg_chip_eco2/reports/eco2_summary.json): 6 new nets,
+# 6 tapped nets with a new branch, the release clear that moved to the new OR, the CHIP_ID bit 0 net that lost its
+# load, and the group's two tie nets
+[[goal]]
+figure = "nets_rerouted"
+max = 16
+
 # Supply feed points
 # The chip has no supply ports: the core supply enters at its eight supply pads, so each rail is fed on the strap
 # that leaves each pad's core-side pin (flow/chip/pdn.tcl), one point a pad.

@@ -153,14 +153,28 @@ log(f"eco2: {len(before)} signal nets read, {sum(1 for statements in before.valu
 
 # ---------------------------------------------------------------- taps
 
-# The STATUS write decode takes the 1.1 patch's address decode (bits 7:4 and bits 3, 2 and 0 zero), bit 1 from the
-# read-data side's buffered copy, the write strobe and write data bit 14 from their registers. None is a reg_address
-# net, which carry the 1.1 worst path.
+# The STATUS write decode takes the 1.1 patch's address decode (bits 7:4 and bits 3, 2 and 0 zero), the read-data
+# side's decode of bits 1:0 (low for 2), the write strobe and write data bit 14 from their registers. None is a
+# reg_address net, which carry the 1.1 worst path, and none reaches the fanout limit of 8 with its new load (the
+# buffered bit 1, place5340/X, has 8 loads already).
 address_hi = net_named("eco_cr1_net_address_hi_zero")
 address_023 = net_named("eco_cr1_net_address_023_zero")
-address_bit1 = pin_net(instance("place5340"), "X")
-if pin_net(instance("place5340"), "A").getName() != "reg_address[1]":
-    fail("place5340 no longer buffers reg_address[1]")
+low_bits = instance("_12619_")
+low_bits_n = pin_net(low_bits, "Y")
+
+
+def buffered(net):
+    """The net that a buffer chain carries, back to its first driver that is no buffer."""
+    while True:
+        source = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if source is None or not source.getInst().getMaster().getName().startswith("sg13g2_buf"):
+            return net.getName()
+        net = source.getInst().findITerm("A").getNet()
+
+
+if low_bits.getMaster().getName() != "sg13g2_nand2b_1" or buffered(pin_net(low_bits, "A_N")) != "reg_address[0]" \
+        or buffered(pin_net(low_bits, "B")) != "reg_address[1]":
+    fail("_12619_ is no longer NAND(NOT reg_address[0], reg_address[1])")
 write_strobe = pin_net(instance("reg_write$_DFF_PN0_"), "Q")
 write_bit14 = pin_net(instance("reg_write_data[14]$_DFFE_PN0P_"), "Q")
 release_clear = pin_net(instance("eco_cr1_clear"), "X")
@@ -192,7 +206,7 @@ def tap_distance(net, point):
 
 def group_cost(cells):
     point = centre(cells["nand2"])
-    return sum(tap_distance(net, point) for net in (address_hi, address_023, address_bit1, write_strobe, write_bit14,
+    return sum(tap_distance(net, point) for net in (address_hi, address_023, low_bits_n, write_strobe, write_bit14,
                                                      release_clear)) + distance(centre(hold), point)
 
 
@@ -253,14 +267,16 @@ def use(kind, pins):
 # STATUS write with bit 14: word address 0x02, reg_write and reg_write_data[14]
 address_low = new_net("address_low")
 use("and2", {"A": address_hi, "B": address_023, "X": address_low})
-write_bit1 = new_net("write_bit1_n")
-use("nand2", {"A": address_bit1, "B": write_strobe, "Y": write_bit1})
-bit14_n = new_net("bit14_n")
-use("inv_0", {"A": write_bit14, "Y": bit14_n})
-write_one = new_net("write_one")
-use("nor2", {"A": write_bit1, "B": bit14_n, "Y": write_one})
+write_n = new_net("write_n")
+use("inv_1", {"A": write_strobe, "Y": write_n})
+write_low_bits = new_net("write_low_bits")
+use("nor2", {"A": low_bits_n, "B": write_n, "Y": write_low_bits})
+write_one_n = new_net("write_one_n")
+use("nand2", {"A": write_low_bits, "B": write_bit14, "Y": write_one_n})
+
+# The mux passes the address decode while the active-low write term is asserted; its A1 input stays tied low
 status_clear = new_net("status_clear")
-use("mux2", {"S": address_low, "A1": write_one, "X": status_clear})
+use("mux2", {"S": write_one_n, "A0": address_low, "X": status_clear})
 
 # Either clear into QEVENT's hold term; a new quarantine still wins in eco_cr1_next
 clear_any = new_net("clear_any")
