@@ -588,6 +588,18 @@ input is listed in its own row.
      - TopMetal1.drawing differs outside the allowed layers, Metal3 is
        allowed. Below. The real ECO GDS of runs eco-3 and eco-4 also failed,
        on the diode cell's layers, before they were allowed
+   * - ``base_digest.py`` (``check-base``)
+     - The 1.1 chip's final database with one inverter moved by one site
+       (``tests/cases/base_moved_cell.py``, given as
+       ``BASE_CHIP_DATABASE``), against the committed digest
+       ``runs/base-1.2.json``
+     - The chip database's instance hash differs, the partition and the 58
+       GDS layers are the same. Below
+   * - ``check_gds_layers.py``, metal-only change (``check-gds-layers-eco2``)
+     - The 1.2 GDS with a 10 um square added on Activ
+       (``tests/cases/gds_base_layer_change.py``), against the 1.1 GDS with
+       only Metal1 to Metal5 and Via1 to Via4 allowed
+     - Activ.drawing differs outside the allowed layers. Below
    * - ``flow/chip/handoff.py`` (``chip-views``)
      - ``tests/cases/cbg_chip_pin_off_pad.lef``, a die abstract with RST_N on
        TopMetal1 and no SCAN_EN pin, in place of ``cbg_chip.lef`` in a copy
@@ -650,6 +662,30 @@ commit 6b49af9 and its successor, which added ``--spare-prefix``::
 
     TopMetal1.drawing    126/0            1       0        100.000  (50.000,50.000;60.000,60.000)              differs, NOT ALLOWED
     check_gds_layers: FAIL (1 of 58 layers differ outside --allow: TopMetal1.drawing 126/0)
+
+The two rows of release 1.2 were run on the kept build of the release 1.1
+run, with the scripts of commit 118b89b (the digest) and 4e1a9ff (the GDS
+comparison)::
+
+    base_moved_cell: moved _08560_ (sg13g2_inv_1) from (1441440, 1050840) to (1441920, 1050840), one CoreSite site
+    chip database (build/base_case/6_final.odb): differs
+      hashes that differ: instances
+      the reference digest's names cannot be listed: its table runs/base-1.2.chip.json.gz is not there
+    partition database (build/cbg_part/final.odb): same
+    gds (build/cbg_chip_eco/6_final.gds): same
+    base_digest: FAIL (the base differs from runs/base-1.2.json in chip)
+
+    gds_base_layer_change: added Activ 1/0 square (50,50;60,60)
+    check_gds_layers: FAIL (1 of 58 layers differ outside --allow: Activ.drawing 1/0)
+
+The digest names the cell when the reference's name tables lie beside it, as
+they do for a digest written on the same machine; the committed digest has
+no tables, so a rebuild elsewhere is told that its base differs and in which
+hash. Compared with the same digest written beside its tables (run base-1's,
+outside the repository), the same input gave::
+
+    instances that differ: 1 (1 changed, 0 only in the reference, 0 only in the fresh database)
+      _08560_: sg13g2_inv_1, location (1441440, 1050840) -> (1441920, 1050840), moved by (0.480, 0.000) um
 
 On the same inputs without the defect each of these checks passed at the
 time: the partition floorplan (8 checks), four-state reset on the RTL, the

@@ -78,6 +78,12 @@ eco-3    both   make signoff, clean build      not read   not read   not read   
 eco-4    both   make signoff, clean build      -0.230     -0.929     +0.072     --              0    305,710        commit 9aeedac
 eco-5    chip   ECO and sign-off on eco-4      +0.106     0.000      +0.071     --              0    305,705        commit 6b49af9
 rel-1.1  both   make signoff, clean build      +0.106     0.000      +0.071     --              0    305,705        commit 6b49af9
+eco2-1   chip   metal ECO, stopped             --         --         --         --              --   not recorded   uncommitted working tree
+eco2-2   chip   metal ECO                      not timed  not timed  not timed  --              2    305,705        uncommitted working tree
+eco2-3   chip   metal ECO, routing check       not timed  not timed  not timed  --              0    305,705        uncommitted working tree
+eco2-4   chip   metal ECO, sign-off run        +0.105     0.000      +0.071     --              0    305,705        commit 4e1a9ff
+eco2-5   chip   metal ECO, sign-off run        +0.087     0.000      +0.072     --              0    305,705        commits dc46333, 9270244
+base-1   both   1.1 base, clean build          --         --         --         --              --   305,705        commit 9966351
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -89,6 +95,13 @@ Runs eco-1 to eco-5 and rel-1.1 apply the CR-1 ECO of release 1.1 to the
 routed release 1.0 chip. Their timing and DRC figures are the ECO's sign-off
 run's, their area is the top's cell area after the ECO, and overflow has no
 entry, since the ECO routes only the nets that it touches.
+
+Runs eco2-1 to eco2-5 apply the metal-only CR-2 ECO of release 1.2 to a
+copy of the release 1.1 run's kept build, with the same conventions; eco2-2's
+DRC entry is the router's count against held nets. Run base-1 rebuilt the
+1.1 base from a clean clone on the same machine for its digest
+(runs/base-1.2.json), and equals the release 1.1 run's build in every hash
+(runs/release-1.2.rst).
 
 Records
 -------
@@ -206,3 +219,12 @@ Records
      - One ``make signoff`` from a clean build of commit 6b49af9: SIGNOFF
        PASS for the partition and the ECO'd chip, ``frozen`` included, and
        every own check on the ECO'd chip passes.
+   * - `eco2-1 to eco2-4 <eco2-1-4.rst>`_
+     - The metal-only stage for CR-2: every untouched net held as special
+       wires, tapped nets keep their wires and gain routed branches, patches
+       read from the DEF; the first layout fails only the fanout limit at the
+       buffered address bit 1.
+   * - `eco2-5 <eco2-5.rst>`_
+     - The decode from the read-data side passes sign-off but its record;
+       keep-outs beside the address nets win back the 19 ps that a new
+       wire's coupling took from the worst path.

@@ -61,8 +61,8 @@ command's routing check, run on the joined database (``--only routing,antenna``)
 eco2-4: sign-off of the first layout
 ------------------------------------
 
-``make eco2-signoff`` (10 cores, no ``--record``) on the stage of commit 4e1a9ff gave SIGNOFF FAIL with 30 checks
-passed:
+``make eco2-signoff`` (10 cores, no ``--record``) on the stage of commit 4e1a9ff, with two changes to its reports
+that commit dc46333 holds, gave SIGNOFF FAIL with 30 checks passed:
 
 ::
 

@@ -40,20 +40,32 @@ Release 1.0 (revision 1) stands signed off by its own run
 
 ## Revisions and how to build them
 
-- A build of this commit gives revision 2. `make signoff` first rebuilds the
+- A build of this commit gives revision 3. `make signoff` rebuilds the
   release 1.0 chip (build/cbg_chip/6_final.odb, revision 1, CHIP_ID
-  0xCB600001), then applies CR-1 to a copy (build/cbg_chip_eco/6_final.odb,
-  revision 2). The patched RTL, bench, model and constraints are written to
-  build/eco from the patches in eco/; rtl/, constraints/ and the 1.0 flow
-  stay as released. `make chip-views` writes revision 2's hand-off views.
-- Release 1.0: check out commit fb15f05 (its record) and run
+  0xCB600001), applies CR-1 to it (build/cbg_chip_eco/6_final.odb, revision
+  2), checks that this 1.1 base equals its committed digest
+  (runs/base-1.2.json, `make check-base`), and applies CR-2 in metal only
+  (build/cbg_chip_eco2/6_final.odb, revision 3, CHIP_ID 0xCB600003). The CR-1
+  patches in eco/ and the CR-2 patches in eco/cr2/ are applied to copies in
+  build/eco and build/eco2; rtl/, constraints/, the 1.0 flow and the 1.1 ECO
+  stay as released. `make chip-views` writes revision 3's hand-off views.
+- Release 1.1 (revision 2): from this commit, `make eco-gds eco-signoff`
+  rebuilds and signs off the 1.1 chip, whose base the digest fixes, and
+  `make HANDOFF_BUILD=build/cbg_chip_eco
+  HANDOFF_SDC=build/eco/constraints/cbg_chip.sdc chip-views` writes its
+  views. Its own release run is that of commit 6b49af9
+  (runs/release-1.1.rst): check it out and run
   `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` in an empty build
-  folder, which rebuilds both levels and signs off the 1.0 chip. From this
-  commit, `make chip-gds chip-signoff` rebuilds and signs off the same 1.0
-  database, and `make HANDOFF_BUILD=build/cbg_chip
+  folder.
+- Release 1.0 (revision 1): check out commit fb15f05 (its record) and run
+  `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` in an empty build
+  folder. From this commit, `make chip-gds chip-signoff` rebuilds and signs
+  off the same 1.0 database, and `make HANDOFF_BUILD=build/cbg_chip
   HANDOFF_SDC=constraints/cbg_chip.sdc chip-views` writes its views. The
-  1.0 chip rebuilt here differs from the released one from its ECO's antenna
-  rounds on (runs/release-1.1.rst, Stages).
+  database of the release 1.0 run was not kept, so no digest of it exists.
+  The 1.0 chip rebuilt here gives release 1.0's recorded sign-off figures
+  (cell area, wire length, die), and the two records' antenna counts differ
+  only in what they count (runs/release-1.1.rst, Stages).
 
 ## Targets and results
 
@@ -119,12 +131,16 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels and for the ECO configuration (`make bench-eco`, on the patched copy
-in build/eco), the patched bench's `qevent` run on the released RTL, which
-must fail there (`make bench-eco-released`), the model's tests
-(`make test-model`), the flow through global placement and detailed placement of
-`cbg_part`, the floorplan and scan check, `signoff run --early` at both
-levels and the merge's equivalence proof (`make check-relay-equiv`).
+levels and for both ECO configurations (`make bench-eco` on the CR-1 copy in
+build/eco, `make bench-eco2` on the CR-2 copy in build/eco2), the CR-1
+bench's `qevent` run on the revision 1 RTL, which must fail there
+(`make bench-eco-released`), the CR-2 bench on the revision 2 RTL, where
+exactly its `qevent` and `qevent_w1c` runs must fail
+(`make bench-eco2-released`), the model's tests of all three revisions
+(`make test-model test-model-eco2`), the flow through global placement and
+detailed placement of `cbg_part`, the floorplan and scan check,
+`signoff run --early` at both levels and the merge's equivalence proof
+(`make check-relay-equiv`).
 
 The full flow is `make part-views` (partition to its hand-off views: GDS,
 LEF, one Liberty per corner, netlist, SPEF, SDC) and `make chip-gds` (chip to
@@ -147,24 +163,42 @@ mode (func, standby, shift), beside the partition's views from
 `make part-views`. `make pinout PINOUT_RUN=chip-N` writes doc/pinout.rst
 from the chip's final database.
 
-`make signoff` makes release 1.1 from an empty build folder, as three makes
+`make signoff` makes release 1.2 from an empty build folder, as three makes
 in turn (Makefile). The first rebuilds release 1.0 to the chip's GDS
 (`make chip-gds`) beside the partition's sign-off run (`make signoff-part`).
-The second applies the CR-1 ECO to the 1.0 chip's final database
-(`make eco`, flow/eco.mk) and runs the sign-off command on the ECO'd chip
-(`make eco-signoff`, signoff/cbg_chip_eco.toml). The third writes the
-hand-off views of the ECO'd chip (`make chip-views`), then runs the
-project's own checks: `check-floorplan` on the partition, `eco-checks` on
-the ECO'd chip (below) and `check-gds-layers`, which compares the ECO's GDS
-with the 1.0 GDS layer by layer and fails on a change outside the layers
-that the ECO claims (flow/eco_gds.mk). The 1.0 chip's own sign-off run is
-not repeated (`make chip-signoff` runs it). The partition's stages run on
-PART_CORES threads (8) and the chip's on NUM_CORES, its detailed route and
-ECO on CHIP_ROUTE_CORES (8). `SIGNOFF_RECORD=--record` writes the runs'
-figures to runs/signoff.csv. With NUM_CORES=6 it took 2 h 3 min in the
-release 1.1 run (runs/release-1.1.rst) and runs outside CI. `make reset-slack`,
-`make bench-trace` and `make bench-trace-netlist` (flow/results.mk) make the
-figures of doc/results.rst from the 1.0 build.
+The second applies CR-1 (`make eco`, flow/eco.mk) and streams the 1.1 chip,
+writes the digest of this base and stops unless it equals runs/base-1.2.json
+(flow/base.mk), applies CR-2 in metal (`make eco2`, flow/eco2_layout.mk),
+streams the 1.2 chip and runs the sign-off command on it (`make
+eco2-signoff`, signoff/cbg_chip_eco2.toml), with the slack through the new
+nets (`make eco2-slack`) and the picture (`make eco2-image`). The third
+writes the hand-off views of the 1.2 chip (`make chip-views`), then runs the
+project's own checks: `check-floorplan` on the partition, `eco2-checks` on
+the 1.2 chip, `check-gds-layers-eco2`, which compares the 1.2 GDS with the
+1.1 GDS layer by layer and fails on a change outside Metal1 to Metal5 and
+Via1 to Via4 (flow/eco2_checks.mk), and `bench-trace-eco2`. The 1.0 and 1.1
+chips' own sign-off runs are not repeated (`make chip-signoff` and
+`make eco-signoff` run them). The partition's stages run on PART_CORES
+threads (8) and the chip's on NUM_CORES, its detailed route and ECOs on
+CHIP_ROUTE_CORES, ECO_CORES and ECO2_CORES (8 each). `SIGNOFF_RECORD=--record`
+writes the runs' figures to runs/signoff.csv. It runs outside CI.
+`make reset-slack`, `make bench-trace` and `make bench-trace-netlist`
+(flow/results.mk) make the figures of doc/results.rst from the 1.0 build,
+and `make bench-trace-eco2` and `make bench-trace-netlist-eco2` from
+revision 3.
+
+The CR-2 stage (flow/eco2/cr2.py) adds, removes, moves and resizes no cell.
+It takes six gates of the spare group beside QEVENT off their tie nets, and
+turns CHIP_ID bit 0 back to its 1.0 net. For the route every net that the
+change does not touch is made special, with its own wires as special wires,
+and gets its wire back unchanged afterwards. A tapped net keeps its wire and
+gains a routed branch. The stage compares every net's routing statements
+before and after, stops on a change to a net that it did not touch or on a
+net over the antenna ratio, and reports the new nets, the spares used and
+left (build/cbg_chip_eco2/reports) and the nets that changed
+(`nets_rerouted`, which the sign-off configuration bounds). The 1.2 GDS keeps
+the 1.1 metal fill outside the fill tiles that the new wires cross
+(flow/eco2/refill.py).
 
 `make eco-image` draws the ECO'd chip with the patch in red and the spare
 groups in blue (build/cbg_chip_eco/final.png; `-rd box=x1,y1,x2,y2` in its
@@ -183,6 +217,13 @@ beside the partition's final netlist, the scan check shifts every chain
 through the final databases of both levels, and the channel check counts the
 routed wires, since the ECO has no global route of its own. The partition is
 unchanged, so its checks are not repeated.
+
+`make eco2-checks` (flow/eco2_checks.mk) runs the same checks on the 1.2
+chip, from its final database, its extraction, the constraints in build/eco2
+and its sign-off run (`ECO2_CHIP_RUN`, by default
+build/signoff/cbg_chip_eco2.full), and writes to build/checks_eco2 and
+build/results_eco2. `make eco2-image` draws the 1.2 chip with the spares used
+in red and those left in blue (build/cbg_chip_eco2/final.png).
 
 ## Tools
 
