@@ -370,7 +370,6 @@ TAP_MARGIN = int(1.0 * dbu)
 TAP_GAP = int(0.5 * dbu)
 branches = []
 parents = {}
-branch_holes = []
 
 
 def site_clear(shapes, shape, point, hole):
@@ -444,29 +443,10 @@ for number, (name, pins) in enumerate(sorted(branch_pins.items())):
     odb.dbBox_create(bpin, block.getTech().findLayer(layer_name), *pin_box)
     bpin.setPlacementStatus("FIRM")
     held[name] = hold_net(net, (layer_name, hole))
-    branch_holes.append(hole)
     branches.append((net, branch, bterm, pins))
     parents[branch.getName()] = name
     log(f"eco2: {name} branches off on {layer_name} at ({um(point[0]):.2f}, {um(point[1]):.2f}) um toward "
         f"{pins[0].getInst().getName()}/{pins[0].getMTerm().getName()}")
-
-# Keep the new wires a track away from the address nets, which carry the worst path, except around branch pins
-# In eco2-5 a branch beside reg_address[6] added 3.1 fF of coupling to it and took 19 ps from the worst path.
-QUIET_NETS = re.compile(r"reg_address\[\d\]")
-QUIET_MARGIN = int(0.5 * dbu)
-quiet = []
-for name in held:
-    if QUIET_NETS.fullmatch(name):
-        for shape in wire_shapes(held[name]):
-            if shape[0] == "segment" and shape[1] != "Metal1":
-                x1, y1, x2, y2 = shape[2:6]
-                box = (x1 - QUIET_MARGIN, y1 - QUIET_MARGIN, x2 + QUIET_MARGIN, y2 + QUIET_MARGIN)
-                if any(box[0] < hole[2] + dbu and box[2] > hole[0] - dbu and box[1] < hole[3] + dbu and box[3] > hole[1] - dbu
-                       for hole in branch_holes):
-                    continue
-                quiet.append(odb.dbObstruction_create(block, shape[6], x1 - QUIET_MARGIN, y1 - QUIET_MARGIN,
-                                                      x2 + QUIET_MARGIN, y2 + QUIET_MARGIN))
-log(f"eco2: {len(quiet)} keep-outs beside the reg_address nets")
 
 # Drop the 1.1 route's guides, which reach TopMetal1, and the rerouted nets' wires
 for net in block.getNets():
@@ -498,9 +478,6 @@ tcl(f"detailed_route -output_drc {report_dir}/eco2_route_drc.rpt -droute_end_ite
 # Read the routed branches' patches while the held nets are still special
 tcl(f"write_def {report_dir}/eco2_routed.def")
 routed = def_routes(f"{report_dir}/eco2_routed.def")
-
-for obstruction in quiet:
-    odb.dbObstruction_destroy(obstruction)
 
 for name, wire in held.items():
     net = net_named(name)

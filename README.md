@@ -235,12 +235,19 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
 ## Open
 
 - Nothing stands in signoff/pending.
-- The 1.0 chip rebuilt by this commit is not the released 1.0 database bit
-  for bit: from the 1.0 ECO's antenna rounds on it differs (35 and 7 diodes
-  against 58 and 10), and its own sign-off run was not repeated in the
-  release 1.1 run, which signs off the ECO'd chip as a whole.
-- `make bench-trace` and `make bench-trace-netlist` (doc/results.rst) were
-  not run on revision 2.
+- `make bench-trace` was not run on revision 2 (release 1.1). It was run on
+  revisions 1 and 3.
+- The kit has no commit record (no version control data or version file in
+  $PDK_ROOT/ihp-sg13g2), so the base digest names it by a hash of its 1,091
+  files and says so, and the flow platform likewise.
+- The CR-2 stage reports the setup slack through each new net but no hold
+  slack: OpenSTA stopped with a segmentation fault on the hold query through
+  those pins in the stage's report session. Hold on every path is judged by
+  the sign-off run.
+- The router's last report of the CR-2 route holds one spacing entry between
+  the new branch of `_00720_` at `reg_read_data[0]/D` and the held scan
+  enable `net5629`. The router saw that net as special wires; the sign-off
+  command's routing check on the joined database finds no violation there.
 - Capture in test mode is not timed (no constraint mode for it), and the
   other limits that the chip's user must know are in doc/integration.rst
   (Known limits).
