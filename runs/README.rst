@@ -82,8 +82,9 @@ eco2-1   chip   metal ECO, stopped             --         --         --         
 eco2-2   chip   metal ECO                      not timed  not timed  not timed  --              2    305,705        uncommitted working tree
 eco2-3   chip   metal ECO, routing check       not timed  not timed  not timed  --              0    305,705        uncommitted working tree
 eco2-4   chip   metal ECO, sign-off run        +0.105     0.000      +0.071     --              0    305,705        commit 4e1a9ff
-eco2-5   chip   metal ECO, sign-off run        +0.087     0.000      +0.072     --              0    305,705        commits dc46333, 9270244
+eco2-5   chip   metal ECO, sign-off run        +0.087     0.000      +0.072     --              0    305,705        commit dc46333
 base-1   both   1.1 base, clean build          --         --         --         --              --   305,705        commit 9966351
+rel-1.2a both   make signoff, stopped          not read   not read   not read   --              2    305,705        commit 9270244
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -225,6 +226,7 @@ Records
        read from the DEF; the first layout fails only the fanout limit at the
        buffered address bit 1.
    * - `eco2-5 <eco2-5.rst>`_
-     - The decode from the read-data side passes sign-off but its record;
-       keep-outs beside the address nets win back the 19 ps that a new
-       wire's coupling took from the worst path.
+     - The decode from the read-data side passes sign-off but its record.
+       A new wire's coupling takes 19 ps from the worst path; keep-outs
+       beside the address nets win them back but fail the first release
+       candidate's routing check, and are taken out.

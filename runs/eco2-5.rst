@@ -37,7 +37,10 @@ views) gave:
    "eco2-5 with the keep-outs","+0.1039"
 
 The first try of the keep-outs covered the branch pin of ``_07886_`` and left a short to the keep-out and a
-minimum-area miss at that pin, so keep-outs within a micron of a branch pin are left out.
+minimum-area miss at that pin, so keep-outs within a micron of a branch pin were left out. The router then reported
+nothing but the one entry at ``reg_read_data[0]/D``. The first release 1.2 candidate, with the keep-outs, failed
+sign-off's routing check where the branch of ``_07886_`` detoured round them (runs/release-1.2.rst), and they were
+taken out again: release 1.2 has eco2-5's layout, with setup +0.087 ns.
 
 Own checks on the build of eco2-5
 ---------------------------------
