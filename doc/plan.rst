@@ -1248,3 +1248,83 @@ lists only the registers that add clock pins: the QEVENT register and the
 spare groups' flops, whose clock pins are tied. Its goals bound the cells
 moved, resized and removed to 0, since the sign-off command's count of
 removed cells leaves fillers out; the stage reports the fillers it removes.
+
+Release 1.2: change request CR-2 in metal only
+----------------------------------------------
+
+Release 1.2 makes interface revision 3 (a STATUS write with bit 14 set
+clears QEVENT, CHIP_ID 0xCB600003) in the metal and via layers of the
+release 1.1 database. rtl/, constraints/, the 1.0 flow, the 1.1 ECO and its
+configuration stay as they are. CR-2's patches are in eco/cr2/, which the 1.1
+rules never read, and ``make eco2-source`` applies CR-1's and then CR-2's to
+build/eco2, which ``signoff/cbg_chip_eco2.toml`` reads.
+
+The base
+~~~~~~~~
+
+A metal-only change keeps the base layers of a known database, so make
+compares the rebuilt 1.1 chip, the partition's final database and the 1.1
+GDS with the committed digest ``runs/base-1.2.json`` before the stage starts
+(``flow/base.mk``, ``scripts/base_digest.py``). The digest holds the tool
+versions and the kit's content first, then hashes of each database's
+instances, ports, connections, wires (patches included) and grid, and of each
+GDS layer's merged geometry, never the files, which hold a time stamp.
+
+The metal-only stage
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco2`` runs ``flow/eco2/cr2.py`` on build/cbg_chip_eco/6_final.odb.
+No cell is added, removed, moved or resized. The stage takes six gates of
+the spare group beside QEVENT whose new wires to the taps are shortest
+(``spare_01`` in the band), clears dont_touch on those only, and reconnects
+their pins; every unused input stays on its tie net:
+
+- an AND2 of the 1.1 patch's address decode nets (bits 7:4 zero, bits 3, 2
+  and 0 zero);
+- an inverter of ``reg_write`` and a NOR2 of it with the read-data side's
+  decode of bits 1:0 (``_12619_/Y``, low for 2), then a NAND2 with write data
+  bit 14;
+- a mux that passes the address decode while that active-low term is
+  asserted (its A1 input stays tied low);
+- an OR2 of this STATUS clear and the 1.1 release clear into QEVENT's hold
+  term, so that a new quarantine still wins.
+
+CHIP_ID bit 0 goes back to its 1.0 net (``reg_read_data[0]/D`` to
+``_00720_``). No tap is a ``reg_address`` net, which carry the worst path, and
+none reaches the fanout limit of 8: the buffered address bit 1 already has 8
+loads.
+
+For the route, every net that the change does not touch is made special,
+with its own wire shapes (read from a DEF, which keeps the patches that the
+path iterator leaves out) as special wires, and its wire is detached and
+attached again afterwards, since the detailed router's repairs rip up any net
+near a violation. The stored pin access and the 1.1 guides are cleared first
+(DRT-0300, DRT-0155). A tapped net keeps its wire: its new pin moves for the
+route to a branch net whose other pin is cut into the nearest Metal2 to
+Metal5 segment of the old wire, and the branch's wire is then appended to the
+old one. The new nets, the branches, the release clear that moved to the OR2
+and the group's two tie nets are routed on Metal1 to Metal5. The stage
+compares every net's routing statements before and after, stops if a net
+that it did not touch changed or a tapped net lost part of its old wire, runs
+the antenna check and stops with any net over the ratio. Its reports give
+each new net and branch with its length (``eco2_nets.rpt``, with the slack
+from ``make eco2-slack``), the spares used and left by region and type, and
+a summary whose ``nets_rerouted`` the configuration's goal bounds.
+
+The GDS is streamed as before. The chip's fill script fills each 102.4 um
+tile from its own shapes, and ``flow/eco2/refill.py`` keeps the 1.1 metal
+fill outside the tiles that a changed wire reaches (with the 6 um border that
+a tile reads) and every other fill layer as released.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/cbg_chip_eco2.toml`` includes the locked
+``signoff/cbg_chip_eco2.limits.toml``, proves equivalence against the
+synthesis of the CR-2 patched RTL, and compares the 1.2 database with the 1.1
+one under ``[frozen]``: ports, pins, outline, placement, base layers and
+clock tree are kept, and ``layers`` names TopVia1, TopMetal1, TopVia2 and
+TopMetal2, which carry the grid. Its goals bound the cells added, removed,
+moved and resized to 0 and ``nets_rerouted`` to the stage's count (16).
+``make check-gds-layers-eco2`` allows the GDS to differ from 1.1's in Metal1
+to Metal5 and Via1 to Via4 only.
