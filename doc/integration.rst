@@ -15,13 +15,80 @@ restart and reset behaviour in "Ilvaite-CBG stop, restart and reset results".
 Both levels are signed off by release 1.0, one ``make signoff`` from a clean
 checkout of commit 987d0d5 (run record runs/release-1.0.rst), and the ECO'd
 chip of release 1.1 by one ``make signoff`` from a clean checkout of commit
-6b49af9 (runs/release-1.1.rst); section Release 1.1 gives what changed. Every figure
+6b49af9 (runs/release-1.1.rst), and the chip of release 1.2 by one ``make
+signoff`` from a clean checkout of commit 4394723 (runs/release-1.2.rst);
+sections Release 1.2 and Release 1.1 give what changed. Every figure
 below names the run that measured it. Most come from run chip-27 (RTL of
 commit ba12303, scripts of commit 919e622 up to the route, ECO of commit
 dad8602) and part-13, the partition's (partition flow of commit 03f6b55).
 The release rebuilt both from scratch and gave the same partition and the
 same chip up to the ECO, whose antenna rounds then differed. The release's
 own figures are in its record and the README.
+
+Release 1.2 (revision 3)
+------------------------
+
+Release 1.2 is change request CR-2, made in the metal and via layers of the
+release 1.1 chip (run record runs/release-1.2.rst). No cell was added,
+removed, moved or resized, so the base layers, the partition, pads, pinout,
+die, supplies, clocks and port budgets are those of release 1.1. What changes
+for you:
+
+- A write to STATUS (0x02) with bit 14 set clears QEVENT, and a write with
+  bit 14 clear changes nothing. The other bits of a STATUS write are ignored
+  as before. The QUARANTINE_RELEASE clear with bit 16 stays, so a revision 2
+  driver works unchanged, and a new quarantine still wins over either clear
+  in the same cycle. "Ilvaite-CBG ports and registers" (Registers, QEVENT)
+  gives the whole behaviour.
+- CHIP_ID reads 0xCB600003. Read CHIP_ID to tell the three revisions apart.
+- 293 spare cells remain for a later metal-only change. The change took six
+  gates of the group ``spare_01`` in the north band (an AND2, a NAND2, a NOR2,
+  an inverter, the mux and the OR2), whose unused inputs stay tied.
+- The hand-off views (``make chip-views``) are those of the 1.2 chip.
+
+The new logic decodes the STATUS write from the 1.1 patch's address decode,
+the read-data side's decode of address bits 1 and 0, the write strobe and
+write data bit 14, and ORs it into QEVENT's clear term. CHIP_ID bit 0 takes
+its release 1.0 net again. The change routed 6 new nets and a new branch on 6
+existing nets, rerouted the release clear and the group's two tie nets, and
+left every other net's wires as they were (16 nets changed in all). The GDS
+differs from release 1.1's only on Metal1 to Metal5, Via1 to Via4 and their
+fill, and the fill was redone only in the 15 fill tiles that the new wires
+cross (``make check-gds-layers-eco2``). Release 1.2's figures, from its
+sign-off run and own checks in the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Figure
+     - Release 1.2 (release 1.1)
+     - Source
+   * - Setup at slow, func, standby, shift
+     - +0.087, +1.570, +0.799 ns (+0.106, +1.570, +0.799 ns)
+     - Sign-off run, release-1.2
+   * - Hold at fast, func, standby, shift
+     - +0.072, +0.112, +0.072 ns (+0.071, +0.112, +0.071 ns)
+     - Sign-off run, release-1.2
+   * - MISO at slow, mode func, 20 ns budget
+     - +17.791 ns (+17.803 ns)
+     - Sign-off run, release-1.2
+   * - Power, workload run, typical corner
+     - 99.1 mW (99.1 mW)
+     - Sign-off run, release-1.2
+   * - Static IR drop, chip share, worst rail
+     - 0.502% (0.502%)
+     - Sign-off run, release-1.2
+   * - Cell area of the top
+     - 305,705 um² (305,705 um²)
+     - Sign-off run, release-1.2
+   * - CLK_CORE insertion and skew, slow
+     - 4.186 ns, 0.299 ns (4.186 ns, 0.299 ns)
+     - check_clocks, release-1.2
+
+The worst path is the same as in release 1.1 (``reg_address[6]`` to
+``minislot[2]``). It lost 19 ps, since a new wire beside ``reg_address[6]``
+adds 3.1 fF of coupling to it, although no wire of that path changed.
 
 Release 1.1 (revision 2)
 ------------------------
@@ -410,7 +477,10 @@ in ``build/handoff/``: the chip GDS, a LEF abstract of the die with its bond
 pads as pins, the chip netlist beside the partition's, the SPEF of both levels
 for each corner and one SDC per mode. For run chip-27 it wrote all 19 files
 of the set, the partition's views included, and its checks of the die
-abstract, the netlist and the GDS passed. From release 1.1 on the chip's
+abstract, the netlist and the GDS passed. In release 1.2 the chip's views come
+from the 1.2 chip (``build/cbg_chip_eco2/6_final.odb``, its GDS and its own
+extraction) and its SDC from the constraints in ``build/eco2``; the release
+1.2 run wrote all 19 files and its checks passed. In release 1.1 the chip's
 views come from the ECO'd chip (``build/cbg_chip_eco/6_final.odb``, its GDS
 and its own extraction) and its SDC from the patched constraints in
 ``build/eco``; ``make HANDOFF_BUILD=build/cbg_chip
@@ -450,6 +520,15 @@ constraints), whose bench adds the directed ``qevent`` run; that run fails on
 the released RTL (``make bench-eco-released``). The own checks were run again
 on the ECO'd chip's final database and extraction (``make eco-checks``), with
 the GDS comparison against release 1.0, and all pass (runs/release-1.1.rst).
+
+Release 1.2's run gives SIGNOFF PASS for the partition and for the 1.2 chip
+(``signoff/cbg_chip_eco2.toml``, with the CR-2 patched RTL, bench and
+constraints), whose bench adds the directed ``qevent_w1c`` run; that run
+fails on the revision 2 RTL (``make bench-eco2-released``). The base it was
+built on equals its committed digest (``make check-base``), and the own
+checks were run on the 1.2 chip (``make eco2-checks``), with the GDS
+comparison against release 1.1 and ``make bench-trace-eco2``, and all pass
+(runs/release-1.2.rst).
 
 Known limits
 ------------

@@ -493,7 +493,49 @@ constraints and from ``make eco-checks``:
   +5.718 ns of setup and +0.393 ns of hold at worst. Inside the partition the
   figures are part-13's (+1.817 ns at slow).
 - ``make bench-trace`` and ``make bench-trace-netlist`` were not run on
-  revision 2.
+  revision 2 (see Release 1.2 for revision 3).
+
+Release 1.2
+-----------
+
+Release 1.2 (revision 3) changes the top by the metal-only CR-2 ECO on the
+release 1.1 chip and leaves the partition as it is. The release 1.2 run
+(runs/release-1.2.rst, commit 4394723) gave these, from the sign-off run of
+the 1.2 chip on the CR-2 patched RTL, bench and constraints, from
+``make eco2-checks`` and from ``make bench-trace-eco2``:
+
+- The sign-off bench's figures on the revision 3 RTL and netlists are those
+  of releases 1.0 and 1.1: no frame lost in the other partitions at a
+  restart, the core released 1,005 CLK_WAKE cycles after a wakeup at worst,
+  and a relay latency of 6 cycles.
+- The directed ``qevent_w1c`` run clears QEVENT by a STATUS write with bit
+  14 set, leaves it by STATUS writes of 0 and of 0xFFFFBFFF, leaves it by bit
+  14 written to the 13 addresses one bit away from 0x02 and to
+  QUARANTINE_RELEASE, keeps it set when a quarantine and a STATUS clear meet
+  in one cycle, clears it by the revision 2 write to QUARANTINE_RELEASE with
+  bit 16, compares every STATUS field after each STATUS write, and reads
+  CHIP_ID 0xCB600003. It fails on the revision 2 RTL, with the ``qevent``
+  run, which expects the new CHIP_ID, and every other run passes there
+  (``make bench-eco2-released``, part of ``make ci``). The pins cannot show
+  a single cycle, so the set and clear are lined up by the delay at which a
+  read first sees the quarantine: clears one cycle early, late and in the
+  same cycle read QEVENT 1, 0 and 1.
+- ``make reset-slack`` on the 1.2 chip: every release meets recovery and
+  removal at slow and fast. The worst release is again the core reset into
+  ``u_timebase.offset_owed[4]`` (+2.338 ns at slow, among 2,157 ends), the
+  worst removal that of the free-running reset into
+  ``u_clkrst.u_gate_sync.stage1`` (+0.256 ns at fast), and the partition
+  releases at ``u_partN/rst_n`` keep +5.718 ns of setup and +0.394 ns of
+  hold at worst. Inside the partition the figures are part-13's (+1.817 ns at
+  slow).
+- ``make bench-trace-eco2`` on the revision 3 RTL: restart, resets and
+  standby traced at the pins, no frame lost at a restart, and the core ready
+  1,004.0 and 1,005.4 CLK_WAKE cycles after a wakeup by an RxD pattern and by
+  a host frame. In the runs made when the target was added (commit
+  2464633), its report differed from revision 1's only in the CHIP_ID read
+  (0xCB600003 for 0xCB600001). After the release run,
+  ``make bench-trace-netlist-eco2`` on the 1.2 chip's final netlist passed
+  with the same figures. ``make bench-trace`` was not run on revision 2.
 
 Own checks
 ----------

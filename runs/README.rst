@@ -85,6 +85,7 @@ eco2-4   chip   metal ECO, sign-off run        +0.105     0.000      +0.071     
 eco2-5   chip   metal ECO, sign-off run        +0.087     0.000      +0.072     --              0    305,705        commit dc46333
 base-1   both   1.1 base, clean build          --         --         --         --              --   305,705        commit 9966351
 rel-1.2a both   make signoff, stopped          not read   not read   not read   --              2    305,705        commit 9270244
+rel-1.2  both   make signoff, clean build      +0.087     0.000      +0.072     --              0    305,705        commit 4394723
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -230,3 +231,8 @@ Records
        A new wire's coupling takes 19 ps from the worst path; keep-outs
        beside the address nets win them back but fail the first release
        candidate's routing check, and are taken out.
+   * - `release-1.2 <release-1.2.rst>`_
+     - One ``make signoff`` from a clean build of commit 4394723: the base
+       equals its digest, SIGNOFF PASS for the partition and the 1.2 chip,
+       ``frozen`` with the base layers included, and every own check on the
+       1.2 chip passes; the first candidate's failure.

@@ -35,6 +35,24 @@ cbg_chip_eco,setup_slack_ns,0.106153
 cbg_chip_eco,synth_cells,11447
 cbg_chip_eco,timed_endpoints,15345
 cbg_chip_eco,wire_length_um,1.5084e+06
+cbg_chip_eco2,bench_cycles,285242
+cbg_chip_eco2,bench_frames_lost,0
+cbg_chip_eco2,bench_relay_latency_cycles,6
+cbg_chip_eco2,bench_restart_frames_lost,0
+cbg_chip_eco2,bench_wake_release_cycles,1005
+cbg_chip_eco2,cell_area_um2,305705
+cbg_chip_eco2,core_area_um2,3.9791e+06
+cbg_chip_eco2,die_area_um2,7.41545e+06
+cbg_chip_eco2,excepted_endpoints,1100
+cbg_chip_eco2,exceptions,20
+cbg_chip_eco2,hold_slack_ns,0.072483
+cbg_chip_eco2,max_delays_ns,8
+cbg_chip_eco2,period_ns,8.333
+cbg_chip_eco2,power_mw,99.0888
+cbg_chip_eco2,setup_slack_ns,0.087372
+cbg_chip_eco2,synth_cells,11399
+cbg_chip_eco2,timed_endpoints,15345
+cbg_chip_eco2,wire_length_um,1.50967e+06
 cbg_part,bench_cycles,285242
 cbg_part,bench_frames_lost,0
 cbg_part,bench_relay_latency_cycles,6

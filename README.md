@@ -14,6 +14,8 @@ wakeup pattern on any branch or by a host transfer.
 
 ![Release 1.1: the CR-1 patch (red) and the spare groups (blue) on the 1.0 chip](runs/images/release-1.1-eco.png)
 
+![Release 1.2: spare group spare_01 with the six gates that CR-2 uses (red) and the cells left (blue)](runs/images/release-1.2-eco2-band.png)
+
 The specification is in doc/plan.rst (design, floorplan, clocking) and
 doc/interface.rst (ports, registers, protocols). doc/integration.rst is for
 board and chip integration, doc/pinout.rst lists every pad (generated from
@@ -23,20 +25,22 @@ run that decided something.
 
 ## Status
 
-Release 1.1 (revision 2) is **signed off**. It is change request CR-1
-(STATUS[14] QEVENT, CHIP_ID 0xCB600002, the MISO bound in mode func and 23
-spare-cell groups), made as an ECO on the routed release 1.0 chip. One
-`make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` in a fresh clone of
-commit 6b49af9, with an empty build folder and the lock reachable from the
-start, rebuilt release 1.0 to GDS, applied the ECO, and gave SIGNOFF PASS
-for the partition (`cbg_part`, 28 checks) and for the ECO'd chip
-(`cbg_chip_eco`, 31 checks, `frozen` among them), with nothing pending and
-every own check passing on the ECO'd chip. It took 2 hours 3 minutes. The
-run is recorded in runs/release-1.1.rst, and every figure below is that
-run's.
+Release 1.2 (revision 3) is **signed off**. It is change request CR-2
+(STATUS[14] write one to clear, CHIP_ID 0xCB600003), made in the metal and
+via layers of the release 1.1 chip with six spare gates and no cell added,
+removed, moved or resized. One `make NUM_CORES=6 SIGNOFF_RECORD=--record
+signoff` in a fresh clone of commit 4394723, with an empty build folder and
+the lock reachable from the start, rebuilt releases 1.0 and 1.1, found the
+1.1 base equal to its committed digest (runs/base-1.2.json), applied CR-2,
+and gave SIGNOFF PASS for the partition (`cbg_part`, 28 checks) and for the
+1.2 chip (`cbg_chip_eco2`, 31 checks, `frozen` with the base layers among
+them), with nothing pending and every own check passing on the 1.2 chip. It
+took 2 hours 16 minutes. The run is recorded in runs/release-1.2.rst, and
+every figure below is that run's. An earlier candidate (commit 9270244)
+failed sign-off's routing check and is recorded there too.
 
-Release 1.0 (revision 1) stands signed off by its own run
-(runs/release-1.0.rst).
+Releases 1.1 (revision 2) and 1.0 (revision 1) stand signed off by their own
+runs (runs/release-1.1.rst, runs/release-1.0.rst).
 
 ## Revisions and how to build them
 
@@ -69,39 +73,39 @@ Release 1.0 (revision 1) stands signed off by its own run
 
 ## Targets and results
 
-Figures are from the release 1.1 run (runs/release-1.1.rst), built from
-commit 6b49af9: the partition's sign-off run and the ECO'd chip's.
+Figures are from the release 1.2 run (runs/release-1.2.rst), built from
+commit 4394723: the partition's sign-off run and the 1.2 chip's.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.275 ns; chip func +0.106 ns, standby +1.570 ns, shift +0.799 ns (outputs included) | sign-off runs, release 1.1 |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.059 ns at fast; chip at fast func +0.071 ns, standby +0.112 ns, shift +0.071 ns | sign-off runs, release 1.1 |
-| MISO in mode func, launched on SCK fall | 20 ns budget | +17.803 ns slow, +23.154 ns fast; core-ready route bounded by 8 ns, met by +7.351 ns | chip sign-off run, release 1.1 |
-| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 1.1 |
-| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 1.1 |
-| ECO: base cells moved, resized, removed | 0 | 0, 0, 0 (310 cells added; 566 fillers gave way) | chip sign-off run (frozen, goals), release 1.1 |
-| ECO: GDS layers changed | only those the ECO claims | 25 of 58 layers, all claimed; no TopMetal, pad or SRAM layer | check_gds_layers, release 1.1 |
-| Spare cells | about 2% of the top | 299 cells in 23 groups (band 12, south channel 11) | ECO stage report, release 1.1 |
-| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.186 ns slow, 1.717 ns fast | check_clocks, release 1.1 |
-| CLK_CORE skew chip-wide | < 0.7 ns | 0.299 ns slow, 0.112 ns fast | check_clocks, release 1.1 |
-| SCK insertion and skew | < 3.5 ns, < 0.5 ns | 2.091 ns, 0.450 ns | check_clocks, release 1.1 |
-| CLK_WAKE insertion and skew | < 3.5 ns, < 0.5 ns | 2.329 ns, 0.212 ns | check_clocks, release 1.1 |
-| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.163 ns (fast) to 9.559 ns (slow) | check_output_window, release 1.1 |
-| TxD/TxEN_N spread, late against early | <= 2 ns | 1.561 ns slow, 0.913 ns fast | check_output_window, release 1.1 |
-| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | bench run workload, release 1.1 |
-| Frames lost under sustained load | 0 | 0 | bench run workload, release 1.1 |
-| Frames lost in other partitions at a restart | 0 | 0 | bench run restart, release 1.1 |
-| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | bench run standby, release 1.1 |
-| Die area | <= 7,416,000 um² | 7,415,453 um² (2,928.0 x 2,532.6 um) | chip sign-off run, release 1.1 |
-| Partition starting utilization | 56% | 55.8% | check_floorplan_chip, release 1.1 |
-| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 1.1 |
-| Channel track budget per 100 um segment | <= 90% of the tracks | 37 of 37 segments within budget, on the routed wires | check_channels, release 1.1 |
-| Static IR drop, partition share | <= 1.0% | 0.040% | partition sign-off run, release 1.1 |
-| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.502% at worst; sum 0.439% (VDD) and 0.473% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 1.1 |
-| Power, workload at 120 MHz, typical corner | none set | 99.1 mW (each partition 19.6 mW) | sign-off runs, release 1.1 |
-| Cells, first synthesis | about 78,000 in total | 52,047 (4 x 10,150 + 11,447) at FAULT_LOG_DEPTH 8 | sign-off runs, release 1.1 |
-| Line and branch coverage | >= 90% | chip 96.6% and 96.6%, partition 94.9% and 95.1% | sign-off runs, release 1.1 |
-| Mutants caught | >= 85% | partition 26 of 30, chip 26 of 30 | sign-off runs, release 1.1 |
+| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.275 ns; chip func +0.087 ns, standby +1.570 ns, shift +0.799 ns (outputs included) | sign-off runs, release 1.2 |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.059 ns at fast; chip at fast func +0.072 ns, standby +0.112 ns, shift +0.072 ns | sign-off runs, release 1.2 |
+| MISO in mode func, launched on SCK fall | 20 ns budget | +17.791 ns slow, +23.151 ns fast; core-ready route bounded by 8 ns, met by +7.312 ns | chip sign-off run, release 1.2 |
+| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 1.2 |
+| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 1.2 |
+| Metal-only change: cells added, removed, moved, resized | 0 | 0, 0, 0, 0; base layers, placement, clock tree and TopVia1 to TopMetal2 unchanged | chip sign-off run (frozen, goals), release 1.2 |
+| Metal-only change: nets with changed wires | the stage's count | 16 (6 new, 6 with a new branch, 4 rerouted) | chip sign-off run (goals) and ECO stage report, release 1.2 |
+| Metal-only change: GDS layers changed | Metal1 to Metal5, Via1 to Via4 | 14 of 58 layers, all of them metal, via or their fill | check_gds_layers, release 1.2 |
+| Base of release 1.2 | equal to its digest | equal in tools, kit, both databases and 58 GDS layers | check-base, release 1.2 |
+| Spare cells | about 2% of the top | 299 cells in 23 groups; 6 used, 293 left | ECO stage report, release 1.2 |
+| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.186 ns slow, 1.717 ns fast | check_clocks, release 1.2 |
+| CLK_CORE skew chip-wide | < 0.7 ns | 0.299 ns slow, 0.112 ns fast | check_clocks, release 1.2 |
+| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.163 ns (fast) to 9.559 ns (slow) | check_output_window, release 1.2 |
+| TxD/TxEN_N spread, late against early | <= 2 ns | 1.561 ns slow, 0.913 ns fast | check_output_window, release 1.2 |
+| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | bench run workload, release 1.2 |
+| Frames lost under sustained load | 0 | 0 | bench run workload, release 1.2 |
+| Frames lost in other partitions at a restart | 0 | 0 | bench run restart, release 1.2 |
+| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | bench run standby, release 1.2 |
+| Die area | <= 7,416,000 um² | 7,415,453 um² (2,928.0 x 2,532.6 um) | chip sign-off run, release 1.2 |
+| Partition starting utilization | 56% | 55.8% | check_floorplan_chip, release 1.2 |
+| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 1.2 |
+| Channel track budget per 100 um segment | <= 90% of the tracks | 37 of 37 segments within budget, on the routed wires | check_channels, release 1.2 |
+| Static IR drop, partition share | <= 1.0% | 0.040% | partition sign-off run, release 1.2 |
+| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.502% at worst; sum 0.439% (VDD) and 0.473% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 1.2 |
+| Power, workload at 120 MHz, typical corner | none set | 99.1 mW (each partition 19.6 mW) | sign-off runs, release 1.2 |
+| Cells, first synthesis | about 78,000 in total | 51,999 (4 x 10,150 + 11,399) at FAULT_LOG_DEPTH 8 | sign-off runs, release 1.2 |
+| Line and branch coverage | >= 90% | chip 96.6% and 96.7%, partition 94.9% and 95.1% | sign-off runs, release 1.2 |
+| Mutants caught | >= 85% | partition 26 of 30, chip 26 of 30 | sign-off runs, release 1.2 |
 
 Chip figures from check_clocks and check_output_window come from one flat
 session per corner with every level's netlist and extracted parasitics. The
@@ -181,7 +185,8 @@ chips' own sign-off runs are not repeated (`make chip-signoff` and
 `make eco-signoff` run them). The partition's stages run on PART_CORES
 threads (8) and the chip's on NUM_CORES, its detailed route and ECOs on
 CHIP_ROUTE_CORES, ECO_CORES and ECO2_CORES (8 each). `SIGNOFF_RECORD=--record`
-writes the runs' figures to runs/signoff.csv. It runs outside CI.
+writes the runs' figures to runs/signoff.csv. It took 2 h 16 min with
+NUM_CORES=6 in the release 1.2 run (runs/release-1.2.rst) and runs outside CI.
 `make reset-slack`, `make bench-trace` and `make bench-trace-netlist`
 (flow/results.mk) make the figures of doc/results.rst from the 1.0 build,
 and `make bench-trace-eco2` and `make bench-trace-netlist-eco2` from
