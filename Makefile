@@ -225,7 +225,7 @@ signoff-part: $(PART_VIEWS)
 
 # ---------------------------------------------------------------- checks
 
-.PHONY: check-floorplan early early-part early-chip bench bench-part bench-chip bench-eco ci clean-part
+.PHONY: check-floorplan early early-part early-chip bench bench-part bench-chip test-model ci clean-part
 
 check-floorplan: $(PART)/4_place.odb $(PART)/1_synth.v
 	$(RUN_PYTHON) scripts/check_floorplan.py $(PART)/1_synth.v $(PART)/4_place.odb
@@ -237,7 +237,7 @@ bench-part:
 bench-chip:
 	signoff run signoff/cbg_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/cbg_chip.function
 
-bench: bench-part bench-chip bench-eco bench-eco2
+bench: bench-part bench-chip
 
 early-part: $(PART)/4_place.odb
 	signoff run signoff/cbg_part.toml --early $<
@@ -247,38 +247,27 @@ early-chip: $(CHIP)/1_synth.v
 
 early: early-part early-chip
 
-ci: bench bench-eco-released bench-eco2-released test-model test-model-eco2 part-place check-floorplan early check-relay-equiv
+test-model:
+	$(PYTHON) tests/test_model.py
+
+ci: bench test-model part-place check-floorplan early check-relay-equiv
 
 clean-part:
 	rm -rf $(PART)
-
-# Hand-off views of the current revision: release 1.2's chip (flow/eco2.mk) with its constraints
-HANDOFF_BUILD ?= $(BUILD)/cbg_chip_eco2
-HANDOFF_SDC ?= $(BUILD)/eco2/constraints/cbg_chip.sdc
 
 # Chip level and the project's own checks
 include flow/chip.mk
 include flow/checks.mk
 include flow/timing_checks.mk
 include flow/results.mk
-include flow/eco.mk
-include flow/eco_gds.mk
-include flow/eco_checks.mk
-include flow/base.mk
-include flow/eco2.mk
-include flow/eco2_layout.mk
-include flow/eco2_checks.mk
 
 # ---------------------------------------------------------------- full sign-off
 
-# Rebuild release 1.0 and the release 1.1 base to GDS, compare the base with its committed digest, apply CR-2 in
-# metal, run the sign-off command on the partition and on the 1.2 chip, write the hand-off views, then the own checks
-# on the 1.2 chip. The partition's sign-off runs beside the flow, which needs only its views. The 1.0 and 1.1 chips'
-# own sign-off runs stand in their records and are not repeated (make chip-signoff and make eco-signoff run them).
-# Each step is a make of its own, which reads the rules as the step starts. -k shows every failure in one run.
+# Rebuild both levels to GDS, run the sign-off command at each, write the hand-off views, then the own checks on the
+# chip. The partition's sign-off runs beside the chip's flow, which needs only its views. Each step is a make of its
+# own, which reads the rules as the step starts. -k shows every failure in one run.
 .PHONY: signoff
 signoff:
-	levels=0; $(MAKE) -k -j 2 signoff-part chip-gds || levels=$$?; \
-	$(MAKE) -k -j 2 eco2-signoff eco2-slack eco2-image || levels=$$?; \
-	checks=0; $(MAKE) -k chip-views check-floorplan eco2-checks check-gds-layers-eco2 bench-trace-eco2 || checks=$$?; \
+	levels=0; $(MAKE) -k -j 2 signoff-part chip-signoff || levels=$$?; \
+	checks=0; $(MAKE) -k chip-views check-floorplan check-fourstate check-scan own-checks reset-slack bench-trace bench-trace-netlist || checks=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0

@@ -45,7 +45,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=restart", "+test=standby", "+test=resets",
                  "+test=faults", "+test=sync", "+test=join", "+test=spi",
-                 "+test=scan", "+test=early"]
+                 "+test=scan", "+test=early", "+test=qevent", "+test=qevent_w1c"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cbg_model.py",

@@ -323,10 +323,8 @@ chip-signoff: $(CHIP)/6_final.gds
 
 HANDOFF := $(BUILD)/handoff
 
-# The views are those of the current revision: release 1.1 hands off the ECO'd chip of flow/eco.mk, with the patched
-# constraints. HANDOFF_BUILD=$(CHIP) HANDOFF_SDC=$(CHIP_SDC) writes release 1.0's views from the same database.
-HANDOFF_BUILD ?= $(BUILD)/cbg_chip_eco
-HANDOFF_SDC ?= $(BUILD)/eco/constraints/cbg_chip.sdc
+HANDOFF_BUILD ?= $(CHIP)
+HANDOFF_SDC ?= $(CHIP_SDC)
 CHIP_MODES := func standby shift
 HANDOFF_CORNERS := slow typ fast
 

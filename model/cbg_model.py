@@ -524,11 +524,14 @@ class Guardian:
     def __init__(self, threshold=3, window_cycles=2):
         self.threshold = threshold
         self.window_cycles = window_cycles
+        self.synchronized = True
+        self.reset()
+
+    def reset(self):
         self.counters = [0] * BRANCHES
         self.quarantine = [False] * BRANCHES
         self.window_remaining = 0
         self.openers = set()
-        self.synchronized = True
 
     def fu_window(self):
         return self.window_remaining > 0
@@ -558,6 +561,75 @@ class Guardian:
     def release(self, branch):
         self.quarantine[branch] = False
         self.counters[branch] = 0
+
+
+# Chip registers
+
+CHIP_ID = 0xCB600003
+REG_CHIP_ID = 0x00
+REG_STATUS = 0x02
+REG_QUARANTINE = 0x03
+REG_QUARANTINE_RELEASE = 0x04
+STATUS_QEVENT_BIT = 14
+RELEASE_QEVENT_BIT = 16
+
+
+class ChipRegisters:
+    """CHIP_ID, QUARANTINE and QEVENT (STATUS[14]) at CLK_CORE cycle level."""
+
+    def __init__(self, guardian):
+        self.guardian = guardian
+        self.reset()
+
+    def reset(self):
+        """Core reset, which clears the guardian's counters and quarantine as well."""
+        self.guardian.reset()
+        self.quarantine_previous = [False] * BRANCHES
+        self.qevent = False
+        self.release_mask = 0
+
+    def read(self, address):
+        if address == REG_CHIP_ID:
+            return CHIP_ID
+        if address == REG_STATUS:
+            # The model holds none of the other STATUS fields, so they read 0.
+            return int(self.qevent) << STATUS_QEVENT_BIT
+        if address == REG_QUARANTINE:
+            return sum(1 << branch for branch in range(BRANCHES) if self.guardian.quarantine[branch])
+        return 0
+
+    def step(self, write=None, faults=()):
+        """Advance one edge.
+
+        write is the host's (address, data) performed at the edge, faults the (branch, origin) reports that the
+        guardian counts at it.
+        """
+        quarantine = list(self.guardian.quarantine)
+        rise = any(now and not before for now, before in zip(quarantine, self.quarantine_previous))
+        clear = False
+        release_mask = 0
+        if write is not None and write[0] == REG_QUARANTINE_RELEASE:
+            clear = bool((write[1] >> RELEASE_QEVENT_BIT) & 1)
+            release_mask = write[1] & 0xFFFF
+        elif write is not None and write[0] == REG_STATUS:
+            clear = bool((write[1] >> STATUS_QEVENT_BIT) & 1)
+
+        # set on a new quarantine, which wins over a clear in the same cycle
+        if rise:
+            self.qevent = True
+        elif clear:
+            self.qevent = False
+        self.quarantine_previous = quarantine
+
+        # release the written branches one edge after the write
+        for branch in range(BRANCHES):
+            if (self.release_mask >> branch) & 1:
+                self.guardian.release(branch)
+        self.release_mask = release_mask
+
+        # count the reports
+        for branch, origin in faults:
+            self.guardian.fault(branch, origin)
 
 
 # Clock synchronization

@@ -259,6 +259,7 @@ module cbg_chip (
   logic [3:0]       offset_values;
   logic [3:0]       rate_values;
   logic [15:0]      quarantine;
+  logic             quarantine_rise;
   logic [15:0][3:0] orig_faults;
 
   cbg_regs u_regs (
@@ -268,6 +269,7 @@ module cbg_chip (
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
+    .write_data_bit16(sched_write_data[16]),
     .reg_read_data(reg_read_data),
     .standby_request(standby_request),
     .part_run(part_run),
@@ -293,6 +295,7 @@ module cbg_chip (
     .offset_values(offset_values),
     .rate_values(rate_values),
     .quarantine(quarantine),
+    .quarantine_rise(quarantine_rise),
     .orig_faults(orig_faults)
   );
 
@@ -445,6 +448,7 @@ module cbg_chip (
     .qwrite_pending(qwrite_pending),
     .fu_window(fu_window),
     .quarantine(quarantine),
+    .quarantine_rise(quarantine_rise),
     .orig_faults(orig_faults)
   );
 

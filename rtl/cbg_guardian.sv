@@ -33,6 +33,7 @@ module cbg_guardian
   // outputs
   output logic             fu_window,
   output logic [15:0]      quarantine,
+  output logic             quarantine_rise,
   output logic [15:0][3:0] orig_faults
 );
 
@@ -121,6 +122,8 @@ module cbg_guardian
       quarantine_previous <= quarantine;
     end
   end
+
+  assign quarantine_rise = |(quarantine & ~quarantine_previous);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin

@@ -82,7 +82,7 @@ package cbg_pkg;
   parameter logic [15:0] REG_SCHEDULE = 16'h1000;
   parameter logic [15:0] REG_PARTITION = 16'h8000;
 
-  parameter logic [31:0] CHIP_ID_VALUE = 32'hCB60_0001;
+  parameter logic [31:0] CHIP_ID_VALUE = 32'hCB60_0003;
 
   // SPI commands and status byte bits
   parameter logic [7:0] SPI_CMD_READ = 8'h03;

@@ -11,6 +11,7 @@ module cbg_regs
   input  logic             reg_write,
   input  logic [7:0]       reg_address,
   input  logic [15:0]      reg_write_data,
+  input  logic             write_data_bit16,
   output logic [31:0]      reg_read_data,
 
   // control
@@ -42,6 +43,7 @@ module cbg_regs
   input  logic [3:0]       offset_values,
   input  logic [3:0]       rate_values,
   input  logic [15:0]      quarantine,
+  input  logic             quarantine_rise,
   input  logic [15:0][3:0] orig_faults
 );
 
@@ -96,6 +98,21 @@ module cbg_regs
     end
   end
 
+  // quarantine event
+  // A new quarantine wins over a clear in the same cycle, so that no event is lost.
+  logic qevent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      qevent <= 1'b0;
+    end else if (quarantine_rise) begin
+      qevent <= 1'b1;
+    end else if (reg_write && (((word_address == REG_QUARANTINE_RELEASE) && write_data_bit16) ||
+                               ((word_address == REG_STATUS) && reg_write_data[14]))) begin
+      qevent <= 1'b0;
+    end
+  end
+
   // select read data
   logic [31:0] read_value;
 
@@ -104,7 +121,7 @@ module cbg_regs
     case (word_address)
       REG_CHIP_ID: read_value = CHIP_ID_VALUE;
       REG_CONTROL: read_value = {23'd0, guardian_enable, part_run, 4'd0};
-      REG_STATUS: read_value = {5'd0, slot, 2'd0, cycle, 2'd0, timebase_state, part_ready};
+      REG_STATUS: read_value = {5'd0, slot, 1'b0, qevent, cycle, 2'd0, timebase_state, part_ready};
       REG_QUARANTINE: read_value = {16'd0, quarantine};
       REG_FAULT_THRESHOLD: read_value = {28'd0, fault_threshold};
       REG_FU_WINDOW: read_value = {28'd0, fu_window_cycles};

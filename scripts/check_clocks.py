@@ -80,7 +80,7 @@ def run_session(arguments, corner):
         if len(fields) != 5:
             raise Failure(f"{tag}: cannot read the clock pin line {' '.join(fields)}, see {relative(log_path)}")
         name, clocks, late, master, source = fields
-        # A spare register (flow/eco/spares.py, named spare_*) has its clock pin on a tie cell: it is counted apart,
+        # A spare register (named spare_*) has its clock pin on a tie cell: it is counted apart,
         # not as a sink. Any other register without a clock stays a miss, tied or not.
         if clocks == "none" and source.startswith(TIE_CELLS) and name.startswith(arguments.spare_prefix):
             tied.append(name)

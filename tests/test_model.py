@@ -522,6 +522,204 @@ class GuardianTest(unittest.TestCase):
         self.assertEqual(guardian.counters[2], 0)
 
 
+class RegisterTest(unittest.TestCase):
+
+    CHIP_ID = 0x00
+    STATUS = 0x02
+    QUARANTINE = 0x03
+    QUARANTINE_RELEASE = 0x04
+    QEVENT = 1 << 14
+    CLEAR = 1 << 16
+
+    def quarantined(self, branch=4):
+        registers = model.ChipRegisters(model.Guardian(threshold=3))
+        registers.step()
+        self.quarantine(registers, branch)
+        return registers
+
+    def quarantine(self, registers, branch):
+        """Count three original faults, one a cycle, and stop at the edge that sets the branch's bit."""
+        registers.step(faults=[(branch, 0)])
+        registers.step(faults=[(branch, 0)])
+        registers.step(faults=[(branch, 0)])
+        self.assertTrue(registers.guardian.quarantine[branch])
+
+    def qevent(self, registers):
+        return registers.read(self.STATUS) & self.QEVENT
+
+    def test_chip_id_revision_3(self):
+        registers = model.ChipRegisters(model.Guardian())
+        self.assertEqual(registers.read(self.CHIP_ID), 0xCB600003)
+
+    def test_qevent_one_cycle_after_quarantine(self):
+        registers = self.quarantined()
+        self.assertEqual(registers.read(self.QUARANTINE), 1 << 4)
+        self.assertEqual(self.qevent(registers), 0)
+        registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+    def test_standing_quarantine_sets_no_event(self):
+        registers = self.quarantined()
+        registers.step()
+        registers.step((self.QUARANTINE_RELEASE, self.CLEAR))
+        for _ in range(5):
+            registers.step()
+        self.assertEqual(registers.read(self.QUARANTINE), 1 << 4)
+        self.assertEqual(self.qevent(registers), 0)
+
+    def test_qevent_held_until_clear(self):
+        registers = self.quarantined()
+        registers.step()
+
+        # hold through a further quarantine and a release without bit 16
+        self.quarantine(registers, 9)
+        registers.step()
+        registers.step((self.QUARANTINE_RELEASE, 1 << 4))
+        registers.step()
+        self.assertEqual(registers.read(self.QUARANTINE), 1 << 9)
+        for _ in range(20):
+            registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+        # clear with bit 16 alone, which releases no branch
+        registers.step((self.QUARANTINE_RELEASE, self.CLEAR))
+        self.assertEqual(self.qevent(registers), 0)
+        registers.step()
+        self.assertEqual(registers.read(self.QUARANTINE), 1 << 9)
+        self.assertEqual(self.qevent(registers), 0)
+
+    def test_release_with_clear(self):
+        registers = self.quarantined()
+        registers.step()
+        registers.step((self.QUARANTINE_RELEASE, self.CLEAR | (1 << 4)))
+        self.assertEqual(self.qevent(registers), 0)
+        self.assertEqual(registers.read(self.QUARANTINE), 1 << 4)
+        registers.step()
+        self.assertEqual(registers.read(self.QUARANTINE), 0)
+
+        # quarantine the released branch again
+        self.quarantine(registers, 4)
+        registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+    def test_set_wins_over_clear(self):
+        registers = self.quarantined()
+        registers.step((self.QUARANTINE_RELEASE, self.CLEAR))
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+        registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+        # clear, then meet a second quarantine with another clear
+        registers.step((self.QUARANTINE_RELEASE, self.CLEAR))
+        self.assertEqual(self.qevent(registers), 0)
+        self.quarantine(registers, 11)
+        registers.step((self.QUARANTINE_RELEASE, self.CLEAR))
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+    def test_core_reset_clears_qevent(self):
+        registers = self.quarantined()
+        registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+        registers.reset()
+        self.assertEqual(self.qevent(registers), 0)
+        self.assertEqual(registers.read(self.QUARANTINE), 0)
+        for _ in range(5):
+            registers.step()
+        self.assertEqual(self.qevent(registers), 0)
+        self.assertEqual(registers.read(self.CHIP_ID), 0xCB600003)
+
+        # count a quarantine after the reset as new
+        self.quarantine(registers, 4)
+        registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+    def test_reset_during_set(self):
+        registers = self.quarantined()
+        registers.reset()
+        registers.step()
+        self.assertEqual(self.qevent(registers), 0)
+
+    def test_status_write_clears_qevent(self):
+        registers = self.quarantined()
+        registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+        registers.step((self.STATUS, self.QEVENT))
+        self.assertEqual(self.qevent(registers), 0)
+
+        # keep the branch quarantined
+        for _ in range(5):
+            registers.step()
+        self.assertEqual(registers.read(self.QUARANTINE), 1 << 4)
+        self.assertEqual(self.qevent(registers), 0)
+
+    def test_status_write_without_bit_14(self):
+        registers = self.quarantined()
+        registers.step()
+        registers.step((self.STATUS, 0xFFFF & ~self.QEVENT))
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+        # bit 16 means nothing at STATUS
+        registers.step((self.STATUS, self.CLEAR))
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+        registers.step((self.STATUS, 0))
+        for _ in range(5):
+            registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+        self.assertEqual(registers.read(self.QUARANTINE), 1 << 4)
+
+    def test_status_write_ignores_other_bits(self):
+        registers = self.quarantined()
+        registers.step()
+        status = registers.read(self.STATUS)
+        registers.step((self.STATUS, 0xFFFF))
+        self.assertEqual(registers.read(self.STATUS), status & ~self.QEVENT)
+
+        # release no branch and leave the other registers alone
+        registers.step()
+        self.assertEqual(registers.read(self.QUARANTINE), 1 << 4)
+        self.assertEqual(registers.read(self.CHIP_ID), 0xCB600003)
+        self.assertEqual(registers.read(self.STATUS), status & ~self.QEVENT)
+
+    def test_set_wins_over_status_clear(self):
+        registers = self.quarantined()
+        registers.step((self.STATUS, self.QEVENT))
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+        registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+        # clear, then meet a second quarantine with another STATUS clear
+        registers.step((self.STATUS, 0xFFFF))
+        self.assertEqual(self.qevent(registers), 0)
+        self.quarantine(registers, 11)
+        registers.step((self.STATUS, 0xFFFF))
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+    def test_status_write_without_bit_14_at_set(self):
+        registers = self.quarantined()
+        registers.step((self.STATUS, 0xFFFF & ~self.QEVENT))
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+
+    def test_both_clears_after_revision_3(self):
+        registers = self.quarantined()
+        registers.step()
+
+        # clear the revision 2 way
+        registers.step((self.QUARANTINE_RELEASE, self.CLEAR))
+        self.assertEqual(self.qevent(registers), 0)
+
+        # set again, then clear the revision 3 way
+        self.quarantine(registers, 7)
+        registers.step()
+        self.assertEqual(self.qevent(registers), self.QEVENT)
+        registers.step((self.STATUS, self.QEVENT))
+        self.assertEqual(self.qevent(registers), 0)
+
+        # a clear of a clear event changes nothing
+        registers.step((self.QUARANTINE_RELEASE, self.CLEAR))
+        registers.step((self.STATUS, self.QEVENT))
+        self.assertEqual(self.qevent(registers), 0)
+        self.assertEqual(registers.read(self.QUARANTINE), (1 << 4) | (1 << 7))
+
 if __name__ == "__main__":
     print("Running reference model tests")
     program = unittest.main(verbosity=2, exit=False)
