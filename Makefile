@@ -260,6 +260,7 @@ include flow/chip.mk
 include flow/checks.mk
 include flow/timing_checks.mk
 include flow/results.mk
+include flow/gating.mk
 
 # ---------------------------------------------------------------- full sign-off
 

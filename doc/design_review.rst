@@ -323,7 +323,8 @@ revision 3, see the interface specification, Revision 3) as a metal-only ECO
 on the release 1.1 database was reviewed in the same way. The ECO is ``make
 eco2`` (``flow/eco2/cr2.py``), its sign-off configuration
 ``signoff/cbg_chip_eco2.toml``, and the base that it keeps is compared with
-its committed digest by ``make check-base`` (``flow/base.mk``).
+its committed digest by ``make check-base`` (``flow/base.mk``). These
+stages left main with release 2.0 and stand in commit 4394723.
 
 .. list-table::
    :header-rows: 1
@@ -413,6 +414,68 @@ its committed digest by ``make check-base`` (``flow/base.mk``).
        pending with its attempts.
      - The antenna check in the ECO stage and ``antenna`` in the sign-off
        run of ``cbg_chip_eco2`` (no net over the ratio); release-1.2
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan for release 2.0 (register clock gating, built again from RTL with the
+function of revision 3) was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The chip meets 0.7 ns of CLK_CORE skew only through the CTS step that
+       delays the top's early leaves (0.827 ns before it in chip-17 to 22,
+       0.299 ns in 1.2), and that step skips every leaf whose driver is not a
+       buffer. With about 85% of the top's registers behind a clock gate one
+       level above them, the early band leaves stay about 0.8 ns ahead of
+       the partition registers.
+     - High
+     - The leaf step treats a gate-driven leaf as a leaf and delays it at
+       the gate's clock input, so the gate and its group move together. Its
+       log lists the gated leaves it delayed.
+     - ``check_clocks`` on the routed 2.0 chip at slow and fast, over every
+       register; the CTS log
+   * - 26
+     - The partition's scan stitcher, run after global placement, stops when
+       the chain's registers hang on more than one clock net. Each gated
+       group hangs on its own gate's output, so the chain is never built and
+       the partition build stops there, in CI too.
+     - High
+     - One chain per partition across the gated branches of its one tree.
+       The stitcher traces each register's clock through the register gates
+       to the partition gate. Gates are open in shift, so no lockup latch is
+       needed, and shift hold is timed.
+     - Partition build through the stitch step (CI); scan shift simulation
+       on the 2.0 netlists; shift hold at the fast corner
+   * - 27
+     - An early-registered enable checked by a testbench assertion: the
+       locked testbench drives and reads only the chip's pins, and an early
+       copy with the wrong reset value disagrees with the load condition in
+       the first cycle after a restart, unseen.
+     - High
+     - The equality is an assertion inside the unit's RTL, and every unit
+       with an early copy has the equivalence proof, bounded from reset
+       through a partition restart at least.
+     - A fault that inverts an early copy's reset value, caught by the
+       assertion and by ``make check-gating-equiv``
+   * - 28
+     - Gating SCK registers: ``shift_in``, ``tx_shift`` and ``bit_count``
+       load on every SCK rise, and the rest save a few microwatts, while SCK
+       skew (0.450 ns against 0.5 ns in 1.2) has no room for another tree
+       level.
+     - Medium
+     - The SCK and CLK_WAKE domains stay ungated. Only CLK_CORE groups are
+       gated at the top.
+     - The gate report lists no gate on SCK or CLK_WAKE; ``check_clocks``
+       SCK skew under 0.5 ns
 
 Findings from the implementation
 --------------------------------

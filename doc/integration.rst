@@ -25,6 +25,16 @@ The release rebuilt both from scratch and gave the same partition and the
 same chip up to the ECO, whose antenna rounds then differed. The release's
 own figures are in its record and the README.
 
+Release 2.0
+-----------
+
+Release 2.0 has exactly the function of revision 3. It reads 0xCB600003 as
+CHIP_ID, and its register map and every behaviour at the ports are those of
+release 1.2, so a host cannot tell 2.0 from 1.2 by register and a driver
+written for 1.2 runs unchanged. Release 2.0 gates the register clocks inside
+both levels to save power and is built again from RTL, so its layout, views
+and timing figures are its own. It is not signed off yet.
+
 Release 1.2 (revision 3)
 ------------------------
 

@@ -7,13 +7,16 @@ the ports of ``cbg_part``. This document gives all of them fully enough to
 verify from. The design itself is described in "Ilvaite-CBG design plan",
 and the pad order of every side in "Ilvaite-CBG pinout".
 
-This is revision 3 of the interface, built by release 1.2 as a metal-only
-ECO on the release 1.1 database. Revision 3 lets a write to STATUS with bit 14
-set clear QEVENT, keeps the clear in QUARANTINE_RELEASE, and reads 0xCB600003
-as CHIP_ID. Revision 2 (release 1.1, an ECO on the release 1.0 database) adds
-the QEVENT bit of STATUS with its clear in QUARANTINE_RELEASE and reads
-0xCB600002. Every other port, register and protocol is the same in revision 1
-(release 1.0). The register tables mark what is new.
+This is revision 3 of the interface, which is the design in rtl/. Release
+2.0 builds it from RTL, and release 1.2 built it as a metal-only ECO on the
+release 1.1 database. Both read 0xCB600003 as CHIP_ID and behave the same at
+every port, so a host cannot tell them apart by register. Revision 3 lets a
+write to STATUS with bit 14 set clear QEVENT, keeps the clear in
+QUARANTINE_RELEASE, and reads 0xCB600003 as CHIP_ID. Revision 2 (release 1.1,
+an ECO on the release 1.0 database) adds the QEVENT bit of STATUS with its
+clear in QUARANTINE_RELEASE and reads 0xCB600002. Every other port, register
+and protocol is the same in revision 1 (release 1.0). The register tables
+mark what is new.
 
 Chip ports
 ----------

@@ -226,3 +226,8 @@ reason = "the SPI unit never issues such a write (write_forbidden decodes the sa
 module = "cbg_spi_bridge"
 text = ["!host_started && !part_open[access_part]", "else if (!part_active[access_part])"]
 reason = "part_active and part_open fall only after a CONTROL write that this bridge itself performs, and both have settled at least four CLK_CORE cycles before the bridge can decode its next access, so a partition access that passed BRIDGE_DECODE never meets a stopped partition in BRIDGE_SEND or BRIDGE_RESPONSE"
+
+# Power at the workload, typical corner, mode func: release 2.0 gates the register clocks (99.1 mW in release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 82.0

@@ -95,3 +95,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "reset request from the top, asserted asynchronously and released by the partition's reset synchronizer"
+
+# Power at the workload, typical corner, mode func: release 2.0 gates the register clocks (19.6 mW in release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 15.0

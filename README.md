@@ -25,51 +25,35 @@ run that decided something.
 
 ## Status
 
-Release 1.2 (revision 3) is **signed off**. It is change request CR-2
-(STATUS[14] write one to clear, CHIP_ID 0xCB600003), made in the metal and
-via layers of the release 1.1 chip with six spare gates and no cell added,
-removed, moved or resized. One `make NUM_CORES=6 SIGNOFF_RECORD=--record
-signoff` in a fresh clone of commit 4394723, with an empty build folder and
-the lock reachable from the start, rebuilt releases 1.0 and 1.1, found the
-1.1 base equal to its committed digest (runs/base-1.2.json), applied CR-2,
-and gave SIGNOFF PASS for the partition (`cbg_part`, 28 checks) and for the
-1.2 chip (`cbg_chip_eco2`, 31 checks, `frozen` with the base layers among
-them), with nothing pending and every own check passing on the 1.2 chip. It
-took 2 hours 16 minutes. The run is recorded in runs/release-1.2.rst, and
-every figure below is that run's. An earlier candidate (commit 9270244)
-failed sign-off's routing check and is recorded there too.
+Release 1.2 (revision 3) is **signed off** (runs/release-1.2.rst). Every
+figure in the table below is from that run.
 
-Releases 1.1 (revision 2) and 1.0 (revision 1) stand signed off by their own
-runs (runs/release-1.1.rst, runs/release-1.0.rst).
+Release 2.0 is in work. It has exactly the function of revision 3, and a
+host cannot tell it from release 1.2 by register (CHIP_ID stays 0xCB600003).
+It gates register clocks to save power, so both levels are built again from
+RTL with new base layers. CR-1 and CR-2 are folded into rtl/, constraints/,
+model/ and doc/interface.rst, and the testbench in tb/ is the revision 3
+bench. `make signoff` on this commit builds release 2.0. Its targets are a
+partition power of at most 15.0 mW and a chip power of at most 82.0 mW on the
+workload at the typical corner (goals in signoff/cbg_part.toml and
+signoff/cbg_chip.toml).
 
-## Revisions and how to build them
+## Releases and how to build them
 
-- A build of this commit gives revision 3. `make signoff` rebuilds the
-  release 1.0 chip (build/cbg_chip/6_final.odb, revision 1, CHIP_ID
-  0xCB600001), applies CR-1 to it (build/cbg_chip_eco/6_final.odb, revision
-  2), checks that this 1.1 base equals its committed digest
-  (runs/base-1.2.json, `make check-base`), and applies CR-2 in metal only
-  (build/cbg_chip_eco2/6_final.odb, revision 3, CHIP_ID 0xCB600003). The CR-1
-  patches in eco/ and the CR-2 patches in eco/cr2/ are applied to copies in
-  build/eco and build/eco2; rtl/, constraints/, the 1.0 flow and the 1.1 ECO
-  stay as released. `make chip-views` writes revision 3's hand-off views.
-- Release 1.1 (revision 2): from this commit, `make eco-gds eco-signoff`
-  rebuilds and signs off the 1.1 chip, whose base the digest fixes, and
-  `make HANDOFF_BUILD=build/cbg_chip_eco
-  HANDOFF_SDC=build/eco/constraints/cbg_chip.sdc chip-views` writes its
-  views. Its own release run is that of commit 6b49af9
-  (runs/release-1.1.rst): check it out and run
-  `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` in an empty build
-  folder.
-- Release 1.0 (revision 1): check out commit fb15f05 (its record) and run
-  `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` in an empty build
-  folder. From this commit, `make chip-gds chip-signoff` rebuilds and signs
-  off the same 1.0 database, and `make HANDOFF_BUILD=build/cbg_chip
-  HANDOFF_SDC=constraints/cbg_chip.sdc chip-views` writes its views. The
-  database of the release 1.0 run was not kept, so no digest of it exists.
-  The 1.0 chip rebuilt here gives release 1.0's recorded sign-off figures
-  (cell area, wire length, die), and the two records' antenna counts differ
-  only in what they count (runs/release-1.1.rst, Stages).
+Each earlier release is rebuilt from its own commit. Check the commit out
+into a fresh clone, keep the build folder empty, and run the command below.
+
+| Release | Revision | CHIP_ID | Commit | Record | Command |
+|---|---|---|---|---|---|
+| 1.0 | 1 | 0xCB600001 | fb15f05 (the run built 987d0d5, which differs only in records) | runs/release-1.0.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
+| 1.1 | 2 | 0xCB600002 | 6b49af9 (recorded at cdac462) | runs/release-1.1.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
+| 1.2 | 3 | 0xCB600003 | 4394723 (recorded at ee6f6bb) | runs/release-1.2.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
+
+Release 1.1 is CR-1 applied as an ECO to the 1.0 chip, and release 1.2 is
+CR-2 applied in metal only to the 1.1 chip, so each of those runs rebuilds
+the releases before it. The database of the release 1.0 run was not kept;
+the 1.0 chip rebuilt at 4394723 gives release 1.0's recorded sign-off figures
+and a base equal to the digest of release 1.2 (runs/base-1.2.json).
 
 ## Targets and results
 
@@ -135,16 +119,14 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels and for both ECO configurations (`make bench-eco` on the CR-1 copy in
-build/eco, `make bench-eco2` on the CR-2 copy in build/eco2), the CR-1
-bench's `qevent` run on the revision 1 RTL, which must fail there
-(`make bench-eco-released`), the CR-2 bench on the revision 2 RTL, where
-exactly its `qevent` and `qevent_w1c` runs must fail
-(`make bench-eco2-released`), the model's tests of all three revisions
-(`make test-model test-model-eco2`), the flow through global placement and
-detailed placement of `cbg_part`, the floorplan and scan check,
+levels, the model's tests (`make test-model`), the flow through global
+placement and detailed placement of `cbg_part`, the floorplan and scan check,
 `signoff run --early` at both levels and the merge's equivalence proof
 (`make check-relay-equiv`).
+
+`make check-gating-equiv` proves each unit whose registers gain clock gates
+equal to its revision 3 version at commit 1f4d9be (flow/gating.mk), one
+SymbiYosys proof per unit under tests/gating_equiv/.
 
 The full flow is `make part-views` (partition to its hand-off views: GDS,
 LEF, one Liberty per corner, netlist, SPEF, SDC) and `make chip-gds` (chip to
@@ -167,68 +149,17 @@ mode (func, standby, shift), beside the partition's views from
 `make part-views`. `make pinout PINOUT_RUN=chip-N` writes doc/pinout.rst
 from the chip's final database.
 
-`make signoff` makes release 1.2 from an empty build folder, as three makes
-in turn (Makefile). The first rebuilds release 1.0 to the chip's GDS
-(`make chip-gds`) beside the partition's sign-off run (`make signoff-part`).
-The second applies CR-1 (`make eco`, flow/eco.mk) and streams the 1.1 chip,
-writes the digest of this base and stops unless it equals runs/base-1.2.json
-(flow/base.mk), applies CR-2 in metal (`make eco2`, flow/eco2_layout.mk),
-streams the 1.2 chip and runs the sign-off command on it (`make
-eco2-signoff`, signoff/cbg_chip_eco2.toml), with the slack through the new
-nets (`make eco2-slack`) and the picture (`make eco2-image`). The third
-writes the hand-off views of the 1.2 chip (`make chip-views`), then runs the
-project's own checks: `check-floorplan` on the partition, `eco2-checks` on
-the 1.2 chip, `check-gds-layers-eco2`, which compares the 1.2 GDS with the
-1.1 GDS layer by layer and fails on a change outside Metal1 to Metal5 and
-Via1 to Via4 (flow/eco2_checks.mk), and `bench-trace-eco2`. The 1.0 and 1.1
-chips' own sign-off runs are not repeated (`make chip-signoff` and
-`make eco-signoff` run them). The partition's stages run on PART_CORES
-threads (8) and the chip's on NUM_CORES, its detailed route and ECOs on
-CHIP_ROUTE_CORES, ECO_CORES and ECO2_CORES (8 each). `SIGNOFF_RECORD=--record`
-writes the runs' figures to runs/signoff.csv. It took 2 h 16 min with
-NUM_CORES=6 in the release 1.2 run (runs/release-1.2.rst) and runs outside CI.
-`make reset-slack`, `make bench-trace` and `make bench-trace-netlist`
-(flow/results.mk) make the figures of doc/results.rst from the 1.0 build,
-and `make bench-trace-eco2` and `make bench-trace-netlist-eco2` from
-revision 3.
-
-The CR-2 stage (flow/eco2/cr2.py) adds, removes, moves and resizes no cell.
-It takes six gates of the spare group beside QEVENT off their tie nets, and
-turns CHIP_ID bit 0 back to its 1.0 net. For the route every net that the
-change does not touch is made special, with its own wires as special wires,
-and gets its wire back unchanged afterwards. A tapped net keeps its wire and
-gains a routed branch. The stage compares every net's routing statements
-before and after, stops on a change to a net that it did not touch or on a
-net over the antenna ratio, and reports the new nets, the spares used and
-left (build/cbg_chip_eco2/reports) and the nets that changed
-(`nets_rerouted`, which the sign-off configuration bounds). The 1.2 GDS keeps
-the 1.1 metal fill outside the fill tiles that the new wires cross
-(flow/eco2/refill.py).
-
-`make eco-image` draws the ECO'd chip with the patch in red and the spare
-groups in blue (build/cbg_chip_eco/final.png; `-rd box=x1,y1,x2,y2` in its
-klayout line zooms in).
-
-`make eco-checks` (flow/eco_checks.mk) runs the chip's own checks again on
-the ECO'd chip of release 1.1: `check-fourstate-netlist`, `check-scan-chip`,
-`own-checks` and `reset-slack`. They read the ECO's final database
-(build/cbg_chip_eco/6_final.odb), its own extraction, the patched constraints
-in build/eco and the ECO's sign-off run (`ECO_CHIP_RUN`, by default
-build/signoff/cbg_chip_eco.full), and write to build/checks_eco and
-build/results_eco, so the 1.0 results stay as they are. No flow stage is
-started, so you must build the ECO and run its sign-off first. On a final
-database the four-state check reads the chip netlist written without fill
-beside the partition's final netlist, the scan check shifts every chain
-through the final databases of both levels, and the channel check counts the
-routed wires, since the ECO has no global route of its own. The partition is
-unchanged, so its checks are not repeated.
-
-`make eco2-checks` (flow/eco2_checks.mk) runs the same checks on the 1.2
-chip, from its final database, its extraction, the constraints in build/eco2
-and its sign-off run (`ECO2_CHIP_RUN`, by default
-build/signoff/cbg_chip_eco2.full), and writes to build/checks_eco2 and
-build/results_eco2. `make eco2-image` draws the 1.2 chip with the spares used
-in red and those left in blue (build/cbg_chip_eco2/final.png).
+`make signoff` builds both levels from an empty build folder, as two makes in
+turn (Makefile). The first builds the chip to GDS and runs the sign-off
+command on it (`make chip-signoff`) beside the partition's sign-off run
+(`make signoff-part`). The second writes the hand-off views (`make
+chip-views`) and runs the project's own checks: `check-floorplan`,
+`check-fourstate`, `check-scan`, `own-checks` (flat timing, clocks, output
+window, IR sum, chip floorplan and pinout, signal layers, shift capture,
+channels), `reset-slack`, `bench-trace` and `bench-trace-netlist`. The
+partition's stages run on PART_CORES threads (8) and the chip's on NUM_CORES,
+its detailed route and ECO on CHIP_ROUTE_CORES (8). `SIGNOFF_RECORD=--record`
+writes the runs' figures to runs/signoff.csv. The run is outside CI.
 
 ## Tools
 
@@ -239,20 +170,14 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
 
 ## Open
 
-- Nothing stands in signoff/pending.
+- Release 2.0 has not been built or signed off yet. Its power goals stand in
+  the two sign-off configurations and are unmet until a 2.0 run meets them.
+- Nothing stands in signoff/pending or tb/pending.
 - `make bench-trace` was not run on revision 2 (release 1.1). It was run on
   revisions 1 and 3.
-- The kit has no commit record (no version control data or version file in
-  $PDK_ROOT/ihp-sg13g2), so the base digest names it by a hash of its 1,091
-  files and says so, and the flow platform likewise.
-- The CR-2 stage reports the setup slack through each new net but no hold
-  slack: OpenSTA stopped with a segmentation fault on the hold query through
-  those pins in the stage's report session. Hold on every path is judged by
-  the sign-off run.
-- The router's last report of the CR-2 route holds one spacing entry between
-  the new branch of `_00720_` at `reg_read_data[0]/D` and the held scan
-  enable `net5629`. The router saw that net as special wires; the sign-off
-  command's routing check on the joined database finds no violation there.
+- The points left open by release 1.2's metal-only stage (its hold report and
+  one router entry) are in runs/release-1.2.rst. They concern the 1.2
+  database only.
 - Capture in test mode is not timed (no constraint mode for it), and the
   other limits that the chip's user must know are in doc/integration.rst
   (Known limits).
