@@ -4,7 +4,10 @@ CHIP_SDC := constraints/cbg_chip.sdc
 CHIP_PART_ODB ?= $(PART)/4_place.odb
 CHIP_SCRIPTS := flow/chip/kit.tcl $(KIT_SCRIPTS)
 CHIP_LEFS = $(shell CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) tclsh flow/chip/lefs.tcl)
-CHIP_RUN = CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) THREADS=$(NUM_CORES)
+CHIP_RUN = CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) THREADS=$(NUM_CORES) DATA_MAX_TRANSITION=$(CHIP_DATA_MAX_TRANSITION)
+
+# Transition limit of the data nets in every repair stage, in ns: about an eighth of the CLK_CORE period
+CHIP_DATA_MAX_TRANSITION ?= 1.0
 
 # Partition views: the partition's own hand-off views, or for trials the abstracts below (CHIP_PART_VIEWS=$(CHIP)/part)
 CHIP_PART_VIEWS ?= $(PART)
@@ -82,8 +85,8 @@ chip-pdn: $(CHIP)/3_pdn.odb
 CHIP_PLACE_DENSITY ?= 0.65
 
 $(CHIP)/global.stamp: $(CHIP)/3_pdn.odb $(CHIP_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/global_place.tcl flow/chip/regions.py flow/chip/views.tcl flow/chip/scan.py $(CHIP_SCRIPTS) $(CHIP_SDC) \
-	  --value "$(CHIP_PLACE_DENSITY)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/global_place.tcl flow/chip/regions.py flow/chip/views.tcl flow/chip/scan.py \
+	  flow/chip/spares.py $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_PLACE_DENSITY)"
 
 $(CHIP)/4_1_global.odb: $(CHIP)/global.stamp
 	@mkdir -p $(CHIP)/reports
@@ -94,10 +97,15 @@ $(CHIP)/4_1_global.odb: $(CHIP)/global.stamp
 	$(CHIP_RUN) ODB_IN=$(CHIP)/4_1_global_unstitched.odb ODB_OUT=$(CHIP)/4_1_global_regions.odb \
 	  $(RUN_PYTHON) flow/chip/regions.py 2>&1 | tee $(CHIP)/logs/4_1_regions.log
 	@echo "scan: stitch chains by location"
-	$(CHIP_RUN) $(RUN_PYTHON) flow/chip/scan.py stitch $(CHIP)/4_1_global_regions.odb $@ 2>&1 | tee $(CHIP)/logs/4_1_stitch.log
+	$(CHIP_RUN) $(RUN_PYTHON) flow/chip/scan.py stitch $(CHIP)/4_1_global_regions.odb $(CHIP)/4_1_global_stitched.odb 2>&1 \
+	  | tee $(CHIP)/logs/4_1_stitch.log
+	@echo "spares: groups in the band and the south channel"
+	$(CHIP_RUN) ODB_IN=$(CHIP)/4_1_global_stitched.odb ODB_OUT=$@ REPORT_DIR=$(CHIP)/reports \
+	  $(RUN_PYTHON) flow/chip/spares.py 2>&1 | tee $(CHIP)/logs/4_1_spares.log
 
 $(CHIP)/place.stamp: $(CHIP)/4_1_global.odb FORCE
-	@$(STAMP) $@ $< flow/chip/place.tcl flow/chip/views.tcl flow/chip/timing.tcl $(CHIP_SCRIPTS) $(CHIP_SDC)
+	@$(STAMP) $@ $< flow/chip/place.tcl flow/chip/views.tcl flow/chip/timing.tcl flow/chip/slew.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) \
+	  --value "$(CHIP_DATA_MAX_TRANSITION)"
 
 $(CHIP)/4_place.odb: $(CHIP)/place.stamp
 	@echo "placement: cbg_chip"
@@ -134,18 +142,26 @@ chip-early: $(CHIP)/4_place.odb
 # was clocked 3.4 ns late (chip-23's first global route), so the merge runs without useful skew.
 CHIP_MERGE_CLOCK_DELAY ?= 0.0
 
+# How far the top's latest sink may end past the partition registers' latency, in ns at the slow corner
+# The steps after the tree builder only add delay, so a gated group that ends later takes its clock one tree level
+# up, and the top's chain stops before its latest sink passes this.
+CHIP_LATE_ALLOWANCE ?= 0.2
+
 $(CHIP)/cts.stamp: $(CHIP)/4_place.odb FORCE
-	@$(STAMP) $@ $< flow/chip/cts.tcl flow/chip/views.tcl $(CHIP_VIEWS) $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_MERGE_CLOCK_DELAY)"
+	@$(STAMP) $@ $< flow/chip/cts.tcl flow/chip/views.tcl flow/chip/slew.tcl $(CHIP_VIEWS) $(CHIP_SCRIPTS) $(CHIP_SDC) \
+	  --value "$(CHIP_MERGE_CLOCK_DELAY) $(CHIP_LATE_ALLOWANCE) $(CHIP_DATA_MAX_TRANSITION)"
 
 $(CHIP)/5_1_cts.odb: $(CHIP)/cts.stamp
 	@echo "clock trees: cbg_chip"
 	$(CHIP_RUN) ODB_IN=$(CHIP)/4_place.odb ODB_OUT=$@ SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports \
-	  MERGE_CLOCK_DELAY_NS=$(CHIP_MERGE_CLOCK_DELAY) $(RUN_TCL) flow/chip/cts.tcl 2>&1 | tee $(CHIP)/logs/5_1_cts.log
+	  MERGE_CLOCK_DELAY_NS=$(CHIP_MERGE_CLOCK_DELAY) LATE_ALLOWANCE_NS=$(CHIP_LATE_ALLOWANCE) \
+	  $(RUN_TCL) flow/chip/cts.tcl 2>&1 | tee $(CHIP)/logs/5_1_cts.log
 
 # ---------------------------------------------------------------- global route
 
 $(CHIP)/grt.stamp: $(CHIP)/5_1_cts.odb FORCE
-	@$(STAMP) $@ $< flow/chip/global_route.tcl flow/chip/channel_tracks.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC)
+	@$(STAMP) $@ $< flow/chip/global_route.tcl flow/chip/channel_tracks.tcl flow/chip/views.tcl flow/chip/slew.tcl $(CHIP_SCRIPTS) \
+	  $(CHIP_SDC) --value "$(CHIP_DATA_MAX_TRANSITION)"
 
 $(CHIP)/5_2_grt.odb: $(CHIP)/grt.stamp
 	@echo "global route: cbg_chip"
@@ -225,7 +241,7 @@ CHIP_ECO_SETUP_MARGIN ?= 0.2
 CHIP_FINISH_SETUP_MARGIN ?= 0.1
 
 CHIP_ECO_RUN = CHIP_BUILD=$(CHIP) CHIP_PART_VIEWS=$(CHIP_PART_VIEWS) THREADS=$(CHIP_ROUTE_CORES) ROUTE_END_ITERATION=$(CHIP_ECO_END_ITERATION) \
-  ECO_REPAIR=$(CHIP_ECO_REPAIR) SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports
+  ECO_REPAIR=$(CHIP_ECO_REPAIR) SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports DATA_MAX_TRANSITION=$(CHIP_DATA_MAX_TRANSITION)
 
 $(CHIP)/extract.stamp: $(CHIP)/5_3_route.odb FORCE
 	@$(STAMP) $@ $< flow/chip/extract.tcl $(CHIP_SCRIPTS)
@@ -237,8 +253,8 @@ $(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef: $(CHIP)/extract.stamp
 $(CHIP)/5_4_typ.spef: $(CHIP)/5_4_slow.spef ;
 
 $(CHIP)/eco.stamp: $(CHIP)/5_3_route.odb $(CHIP)/5_4_slow.spef $(CHIP)/5_4_fast.spef FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) \
-	  --value "buffer $(CHIP_ECO_END_ITERATION) $(CHIP_ECO_REPAIR) $(CHIP_ECO_SETUP_MARGIN)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl flow/chip/slew.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) \
+	  --value "buffer $(CHIP_ECO_END_ITERATION) $(CHIP_ECO_REPAIR) $(CHIP_ECO_SETUP_MARGIN) $(CHIP_DATA_MAX_TRANSITION)"
 
 $(CHIP)/5_5_eco.odb: $(CHIP)/eco.stamp
 	@echo "eco: cbg_chip, buffering pass on $(CHIP_ROUTE_CORES) threads"
@@ -255,8 +271,8 @@ $(CHIP)/5_6_slow.spef $(CHIP)/5_6_fast.spef: $(CHIP)/extract_eco.stamp
 	$(CHIP_RUN) ODB_IN=$(CHIP)/5_5_eco.odb STAGE=5_6 $(RUN_TCL) flow/chip/extract.tcl 2>&1 | tee $(CHIP)/logs/5_6_extract.log
 
 $(CHIP)/finish.stamp: $(CHIP)/5_5_eco.odb $(CHIP)/5_6_slow.spef $(CHIP)/5_6_fast.spef FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) \
-	  --value "size $(CHIP_ECO_END_ITERATION) $(CHIP_FINISH_CLEANUP_ROUNDS) $(CHIP_FINISH_ANTENNA_ROUNDS) $(CHIP_FINISH_SETUP_MARGIN)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/eco.tcl flow/chip/views.tcl flow/chip/slew.tcl $(CHIP_SCRIPTS) $(CHIP_SDC) \
+	  --value "size $(CHIP_ECO_END_ITERATION) $(CHIP_FINISH_CLEANUP_ROUNDS) $(CHIP_FINISH_ANTENNA_ROUNDS) $(CHIP_FINISH_SETUP_MARGIN) $(CHIP_DATA_MAX_TRANSITION)"
 
 $(CHIP)/6_final.odb: $(CHIP)/finish.stamp
 	@echo "eco: cbg_chip, sizing pass and finish on $(CHIP_ROUTE_CORES) threads"

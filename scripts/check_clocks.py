@@ -23,8 +23,53 @@ OUTPUT_SKEW = 0.35
 TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 # A register on the inverted clock sees its active edge as a fall, so each pin takes the earlier of its rise and fall arrivals.
+# Each pin is listed with the register gate above it, or "-": a gate whose own clock comes through another gate
+# (the chip gate at the top, the partition gate in a partition). The gates' own clock pins are no sinks.
 SINKS_TCL = """
+# Find the first cell on the way back from a pin that is neither a buffer nor an inverter
+# A net driven from outside its level, such as a partition's clk port, has no source.
+set source_of [dict create]
+proc clock_source {pin} {
+  global source_of
+  set net [get_nets -quiet -of_objects $pin]
+  set visited {}
+  while {$net ne ""} {
+    set name [get_full_name $net]
+    if {[dict exists $source_of $name]} {
+      set source [dict get $source_of $name]
+      break
+    }
+    lappend visited $name
+    set source ""
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || [get_property $driver is_hierarchical]} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+      set source $cell
+      break
+    }
+    set net [get_nets -quiet -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+  }
+  foreach name $visited {
+    dict set source_of $name $source
+  }
+  return $source
+}
+
+proc is_clock_gate {cell} {
+  return [expr {$cell ne "" && [regexp {^sg13g2_s?lgcp} [get_property $cell ref_name]]}]
+}
+
+set gate_pins 0
 foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[regexp {^sg13g2_s?lgcp} $master]} {
+    incr gate_pins
+    continue
+  }
   set names {}
   foreach clock [get_property $pin clocks] {
     lappend names [get_name $clock]
@@ -39,11 +84,25 @@ foreach pin [all_registers -clock_pins] {
       }
     }
   }
+  set gate -
+  set first [clock_source $pin]
+  if {[is_clock_gate $first]} {
+    set upper [clock_source [get_pins -of_objects $first -filter "direction == input && name == CLK"]]
+    if {[is_clock_gate $upper]} {
+      set gate [get_full_name $first]
+    }
+  }
   set late [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  puts "SINK [get_full_name $pin] [join $names ,] [format %.4f $late] $master $source"
+  puts "SINK [get_full_name $pin] [join $names ,] [format %.4f $late] $master $source $gate"
 }
-puts "flat: clock pins listed"
+puts "flat: clock pins listed, $gate_pins clock gate pins left out"
+
+# List the register gates, each of which must clock at least one listed pin
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] {
+  if {[is_clock_gate [clock_source [get_pins -of_objects $cell -filter "direction == input && name == CLK"]]]} {
+    puts "GATE [get_full_name $cell]"
+  }
+}
 
 # Find the registers behind the bus-driver pins
 # Take the names before any other query, because a query that updates the timing frees the path ends.
@@ -77,19 +136,22 @@ def run_session(arguments, corner):
     sinks = {}
     tied = []
     for fields in flat_design.results(output, "SINK"):
-        if len(fields) != 5:
+        if len(fields) != 6:
             raise Failure(f"{tag}: cannot read the clock pin line {' '.join(fields)}, see {relative(log_path)}")
-        name, clocks, late, master, source = fields
+        name, clocks, late, master, source, gate = fields
         # A spare register (named spare_*) has its clock pin on a tie cell: it is counted apart,
         # not as a sink. Any other register without a clock stays a miss, tied or not.
         if clocks == "none" and source.startswith(TIE_CELLS) and name.startswith(arguments.spare_prefix):
             tied.append(name)
             continue
-        sinks[name] = (clocks, float(late), master)
-    print(f"check_clocks: {tag}: {len(sinks)} clock pins, {len(tied)} tied to a tie cell (spare registers)"
-          f"{', for example ' + tied[0] if tied else ''}", flush=True)
+        sinks[name] = (clocks, float(late), master, gate)
+    gated = sum(1 for *_rest, gate in sinks.values() if gate != "-")
+    gates = len({gate for *_rest, gate in sinks.values() if gate != "-"})
+    print(f"check_clocks: {tag}: {len(sinks)} clock pins, {gated} of them behind {gates} register gates, "
+          f"{len(tied)} tied to a tie cell (spare registers){', for example ' + tied[0] if tied else ''}", flush=True)
     outputs = {port: pin for port, pin in flat_design.results(output, "OUTPUT")}
-    return sinks, outputs
+    register_gates = [fields[0] for fields in flat_design.results(output, "GATE")]
+    return sinks, outputs, register_gates
 
 
 def clocked_by(sinks, clock):
@@ -125,9 +187,9 @@ def main():
     print(f"{'corner':6s} {'clock':9s} {'pins':>6s} {'insertion ns':>13s} {'limit':>6s} {'skew ns':>8s} {'limit':>6s}  "
           "latest and earliest pin")
     for corner in CORNERS:
-        sinks, outputs = outcome[corner]
+        sinks, outputs, register_gates = outcome[corner]
 
-        # Check that every level and SRAM is counted
+        # Check that every level, SRAM and register gate is counted
         unclocked = [name for name, (clocks, *_rest) in sinks.items() if clocks == "none"]
         if unclocked:
             failures.append(f"{corner}: {len(unclocked)} clock pins see no clock, for example {unclocked[0]}")
@@ -138,6 +200,11 @@ def main():
         for instance in PARTITIONS:
             if not any(name.startswith(instance + "/") for name in core):
                 failures.append(f"{corner}: no CLK_CORE register found in {instance}")
+        clocking = {gate for *_rest, gate in sinks.values()}
+        idle = [gate for gate in register_gates if gate not in clocking]
+        if idle:
+            failures.append(f"{corner}: {len(idle)} of {len(register_gates)} register gates clock no listed pin, "
+                            f"for example {idle[0]}")
 
         # Check insertion and skew of each clock
         for clock, (insertion_limit, skew_limit) in LIMITS.items():
@@ -166,15 +233,18 @@ def main():
         if skew >= OUTPUT_SKEW:
             failures.append(f"{corner}: output register skew {skew:.3f} ns, target {OUTPUT_SKEW} ns")
 
-    # Show CLK_CORE insertion by level
-    print(f"\n{'corner':6s} {'level':8s} {'pins':>6s} {'earliest ns':>12s} {'latest ns':>10s}")
+    # Show CLK_CORE insertion by level, gated and ungated
+    print(f"\n{'corner':6s} {'level':8s} {'gating':8s} {'pins':>6s} {'earliest ns':>12s} {'latest ns':>10s}")
     for corner in CORNERS:
         sinks = outcome[corner][0]
         for name in ["top"] + PARTITIONS:
             pins = [pin for pin in clocked_by(sinks, "CLK_CORE") if flat_design.level(pin) == name]
-            if pins:
-                latest, earliest, _ = spread(pins, sinks)
-                print(f"{corner:6s} {name:8s} {len(pins):6d} {sinks[earliest][1]:12.3f} {sinks[latest][1]:10.3f}")
+            for kind, chosen in (("gated", [pin for pin in pins if sinks[pin][3] != "-"]),
+                                 ("ungated", [pin for pin in pins if sinks[pin][3] == "-"])):
+                if chosen:
+                    latest, earliest, _ = spread(chosen, sinks)
+                    print(f"{corner:6s} {name:8s} {kind:8s} {len(chosen):6d} {sinks[earliest][1]:12.3f} "
+                          f"{sinks[latest][1]:10.3f}")
 
     print()
     for failure in failures:

@@ -23,6 +23,48 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Place each register gate among its registers
+# The global placer left a timebase gate 447 um from its registers, pulled by its enable logic, so its subtree would
+# start from the far side. Each gate goes to the median of its load pins, and the enable net takes the distance.
+set dbu [$block getDbUnitsPerMicron]
+set chip_gate [$block findInst u_clkrst.u_chip_gate.u_cell]
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] || $inst eq $chip_gate} {
+    continue
+  }
+  lappend register_gates $inst
+}
+set moved_most 0.0
+set moved_name ""
+foreach gate $register_gates {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [expr {[lindex [lsort -integer $xs] $middle] - [[$gate getMaster] getWidth] / 2}]
+  set y [expr {[lindex [lsort -integer $ys] $middle] - [[$gate getMaster] getHeight] / 2}]
+  lassign [$gate getLocation] old_x old_y
+  set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  if {$distance > $moved_most} {
+    set moved_most $distance
+    set moved_name [$gate getName]
+  }
+  $gate setLocation $x $y
+}
+detailed_placement
+puts [format "cts: %d register gates placed at the median of their registers, the farthest %s moved %.0f um" \
+  [llength $register_gates] $moved_name $moved_most]
+
 # Build the trees
 # The partition clk pins are sinks whose own insertion comes from the views, so the builder balances them against the top's registers.
 set_wire_rc -clock -layer Metal4
@@ -31,9 +73,34 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Check that every register gate is a node of the tree
+# The builder takes a gate's clock pin as a sink of the tree above it and builds a subtree of its own on the gate's
+# output. A gate whose output still drives more pins than the kit's fanout limit was left out of that.
+set widest 0
+set off_tree {}
+foreach gate $register_gates {
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+  set upper [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$upper eq "NULL" || ![string match clkbuf_* [[$upper getInst] getName]]} {
+    lappend off_tree [$gate getName]
+  }
+}
+if {$widest > 8} {
+  error "cts: a register gate drives $widest loads, over the fanout limit of 8"
+}
+puts "cts: [llength $register_gates] register gates in the tree, at most $widest loads on a gate's output,\
+  [llength $off_tree] clock pins not on a tree buffer[expr {[llength $off_tree] ? " ([lindex $off_tree 0])" : ""}]"
+
 # Read the constraints again with the trees in place
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+source flow/chip/slew.tcl
 estimate_parasitics -placement
 
 # Give the partitions a trunk of their own
@@ -59,10 +126,27 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
 # Detach the merge registers from the builder's tree
 # They stand in the horizontal channel beside the crossing, and the register tree reached them down the vertical
 # channel from the band, 0.9 ns after the band SRAMs (chip-25). They get a tree of their own off the partition trunk.
+# The merge registers load every cycle and have no gate. One found behind a gate stops the run, since its new tree
+# would bypass the gate and load it on every edge.
+proc tree_source {net} {
+  set driver NULL
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
 set merge_sinks {}
 foreach inst [$block getInsts] {
   if {[regexp {^(rly_in_(data|en|src)|u_relay\.(ok_previous|merge_))} [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
     set clock_iterm [$inst findITerm CLK]
+    set source [tree_source [$clock_iterm getNet]]
+    if {$source ne $chip_gate} {
+      error "cts: merge register [$inst getName] is clocked through [expr {$source eq "NULL" ? "no cell" : [$source getName]}], not the chip gate"
+    }
     $clock_iterm disconnect
     lappend merge_sinks $clock_iterm
   }
@@ -296,10 +380,64 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  return $latest
+}
+
 proc location_of {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$inst getBBox]
   return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Find the leaves below a net, each with the register gate above it
+proc top_leaves {net gate} {
+  global clock_cell_pattern chip_gate
+  set leaves {}
+  set sinks {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "cbg_part"} {
+      continue
+    }
+    if {[regexp $clock_cell_pattern $master]} {
+      set below $gate
+      if {[regexp {^sg13g2_s?lgcp} $master] && $inst ne $chip_gate} {
+        set below $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[top_leaves [$output getNet] $below]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$load getMTerm] getName]"
+    }
+  }
+  if {[llength $sinks] > 0} {
+    lappend leaves [list $net $sinks $gate]
+  }
+  return $leaves
+}
+
+# Group the leaves by the register gate above them
+proc gate_groups {leaves} {
+  set groups [dict create]
+  foreach leaf $leaves {
+    lassign $leaf net sinks gate
+    if {$gate ne ""} {
+      dict lappend groups $gate {*}$sinks
+    }
+  }
+  return $groups
 }
 
 # Add one buffer in front of the given load pins
@@ -313,6 +451,20 @@ proc add_delay {load_pins location} {
     lappend options -net [get_nets -of_objects [lindex $load_pins 0]] -net_name clock_delay_net_$chain
   }
   insert_buffer {*}$options
+}
+
+# Add a chain of buffers in front of the given load pins
+# Several pins first get one buffer of their own, so that the other loads of their net keep their timing, and the
+# rest of the chain goes before that buffer.
+proc add_delays {load_pins location count} {
+  add_delay $load_pins $location
+  if {[llength $load_pins] > 1} {
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]
+    set load_pins [get_pins "[get_full_name [get_cells -of_objects $driver]]/A"]
+  }
+  for {set index 1} {$index < $count} {incr index} {
+    add_delay $load_pins $location
+  }
 }
 
 # Detach every top branch from the nets that reach the partitions
@@ -352,92 +504,184 @@ foreach inst [$block getInsts] {
 set target [expr {[mean_arrival $part_pins] + $part_internal}]
 puts [format "cts: partition registers at %.3f ns (pins plus %.3f ns inside)" $target $part_internal]
 
+# Bring the late gated groups forward
+# The builder hangs the register gates on its macro tree beside the SRAMs, and that tree's leaves spread by over
+# half a nanosecond. The steps below only delay, so a group that ends well after its branch's mean holds the whole
+# branch back. A gate whose group ends more than LATE_ALLOWANCE_NS after the mean takes its clock from the builder's
+# net one level up, where that net has room under the fanout limit, for at most two levels.
+set late_allowance $::env(LATE_ALLOWANCE_NS)
+set raised {}
+foreach pass {1 2} {
+  set mean_of [dict create]
+  foreach entry $chains {
+    set sinks [lindex $entry 2]
+    set branch_mean [mean_arrival $sinks]
+    foreach sink $sinks {
+      dict set mean_of $sink $branch_mean
+    }
+  }
+  set moved 0
+  dict for {gate group} [gate_groups [top_leaves $free_clock ""]] {
+    if {![dict exists $mean_of [lindex $group 0]]} {
+      continue
+    }
+    set latest [latest_arrival $group]
+    set branch_mean [dict get $mean_of [lindex $group 0]]
+    if {$latest - $branch_mean <= $late_allowance} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set upper [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_* [$upper getName]]} {
+      continue
+    }
+    set upper_net [[$upper findITerm A] getNet]
+    set upper_driver [$upper_net getFirstOutput]
+    set loads 0
+    foreach iterm [$upper_net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$upper_driver eq "NULL" || ![string match clkbuf_* [[$upper_driver getInst] getName]] || $loads >= 8} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    puts [format "cts: gated leaf %s: %d sinks end %.3f ns after the branch mean, clock taken from %s" \
+      [$gate getName] [llength $group] [expr {$latest - $branch_mean}] [$upper_net getName]]
+    incr moved
+    lappend raised [$gate getName]
+  }
+  estimate_parasitics -placement
+  if {$moved == 0} {
+    break
+  }
+}
+puts "cts: [llength [lsort -unique $raised]] register gates moved up the tree by [llength $raised] levels in all"
+
 # Lengthen each branch's chain until its sinks reach the target on average
+# A late sink stays where the chain puts it, so the chain stops before the branch's latest sink passes the target by
+# LATE_ALLOWANCE_NS.
 set chain_step 0.1
 foreach entry $chains {
   lassign $entry load_pins location sinks
   set before [mean_arrival $sinks]
   set count 1
   set arrival $before
-  while {$target - $arrival > $chain_step / 2 && $count < 40} {
+  set latest [latest_arrival $sinks]
+  while {$target - $arrival > $chain_step / 2 && $latest + $chain_step < $target + $late_allowance && $count < 40} {
     add_delay $load_pins $location
     incr count
     estimate_parasitics -placement
     set previous $arrival
     set arrival [mean_arrival $sinks]
+    set latest [latest_arrival $sinks]
     set chain_step [expr {max($arrival - $previous, 0.05)}]
   }
-  puts [format "cts: %d sinks from %.3f to %.3f ns with %d buffers" [llength $sinks] $before $arrival $count]
+  puts [format "cts: %d sinks from %.3f to %.3f ns with %d buffers, the latest at %.3f ns" \
+    [llength $sinks] $before $arrival $count $latest]
 }
 
 # Delay the early leaves of those branches
-# The band spans the core, so the register tree's leaves spread by almost a nanosecond. Two rounds measure every
-# leaf once and add whole buffers at its driver's input, rounding down so that no leaf passes the target.
-proc top_leaves {net} {
-  global clock_cell_pattern
-  set leaves {}
-  set sinks {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    set inst [$load getInst]
-    set master [[$inst getMaster] getName]
-    if {$master eq "cbg_part"} {
-      continue
-    }
-    if {[regexp $clock_cell_pattern $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[top_leaves [$output getNet]]
-        }
-      }
-    } else {
-      lappend sinks "[$inst getName]/[[$load getMTerm] getName]"
-    }
-  }
-  if {[llength $sinks] > 0} {
-    lappend leaves [list $net $sinks]
-  }
-  return $leaves
-}
-
+# The band spans the core, so the register tree's leaves spread by almost a nanosecond. Each round measures every
+# leaf once and adds whole buffers in front of it, rounding down so that no leaf passes the target. A leaf on a clock
+# buffer's net takes them at the buffer's input. A leaf behind a register gate takes them at the gate's clock pin, so
+# that the gate and its whole group move together, rounded by the group's latest sink. Leaves still early inside a
+# group then take their own at their buffers in the next round.
 set leaf_step $chain_step
-foreach round {1 2} {
+set gated_delayed [dict create]
+foreach round {1 2 3} {
+  set leaves [top_leaves $free_clock ""]
+  set groups [gate_groups $leaves]
   set plan {}
-  set early_before 0.0
-  foreach leaf [top_leaves $free_clock] {
-    lassign $leaf net sinks
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match "sg13g2_buf*" [[$driver getMaster] getName]]} {
-      continue
-    }
-    set arrival [mean_arrival $sinks]
+
+  # Plan the gates first, then the buffered leaves of groups that stay where they are
+  # The first round moves whole groups only, since a leaf planned beside its moving gate would be delayed twice.
+  set moving {}
+  dict for {gate sinks} $groups {
+    set arrival [latest_arrival $sinks]
     set count [expr {int(floor(($target - $arrival) / $leaf_step))}]
     if {$count > 0} {
-      lappend plan [list $driver $count $arrival $sinks]
+      lappend plan [list [list "[$gate getName]/CLK"] [location_of $gate] $count [mean_arrival $sinks] $sinks $gate [$gate getName]]
+      lappend moving $gate
     }
   }
+  # A leaf that shares its net with other clock cells, such as an SRAM on the builder's macro tree beside register
+  # gates, takes its buffers in front of its own sinks only: delayed at the driver, it took the gates along and
+  # put their groups up to 0.7 ns past the target.
+  if {$round > 1} {
+    foreach leaf $leaves {
+      lassign $leaf net sinks gate
+      set driver [[$net getFirstOutput] getInst]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      if {$gate in $moving || $driver eq $gate} {
+        continue
+      }
+      set arrival [mean_arrival $sinks]
+      set count [expr {int(floor(($target - $arrival) / $leaf_step))}]
+      if {$count <= 0} {
+        continue
+      }
+      if {$loads == [llength $sinks] && [string match "sg13g2_buf*" [[$driver getMaster] getName]]} {
+        set pins [list "[$driver getName]/A"]
+        set location [location_of $driver]
+      } else {
+        set pins $sinks
+        set location [location_of [[$net getFirstOutput] getInst]]
+      }
+      set label [expr {$gate eq "" ? "" : "[$gate getName] at [$driver getName]"}]
+      lappend plan [list $pins $location $count $arrival $sinks $gate $label]
+    }
+  }
+
+  # Add the buffers
   set added 0
   foreach entry $plan {
-    lassign $entry driver count arrival sinks
-    set load_pin [get_pins "[$driver getName]/A"]
-    for {set index 0} {$index < $count} {incr index} {
-      add_delay $load_pin [location_of $driver]
-      incr added
+    lassign $entry pins location count arrival sinks gate label
+    set load_pins {}
+    foreach pin $pins {
+      lappend load_pins [get_pins $pin]
     }
+    add_delays $load_pins $location $count
+    incr added $count
   }
   estimate_parasitics -placement
+
+  # Measure the gain and list every gated leaf delayed
   set gained 0.0
   foreach entry $plan {
-    lassign $entry driver count arrival sinks
-    set gained [expr {$gained + ([mean_arrival $sinks] - $arrival) / $count}]
+    lassign $entry pins location count arrival sinks gate label
+    set now [mean_arrival $sinks]
+    set gained [expr {$gained + ($now - $arrival) / $count}]
+    if {$gate ne ""} {
+      set at [expr {[llength $pins] == 1 ? [lindex $pins 0] : "its sinks"}]
+      puts [format "cts: gated leaf %s: %d sinks, %d buffers at %s, %+.3f ns (%.3f to %.3f ns)" \
+        $label [llength $sinks] $count $at [expr {$now - $arrival}] $arrival $now]
+      dict incr gated_delayed $gate $count
+    }
   }
   if {[llength $plan] > 0} {
     set leaf_step [expr {max($gained / [llength $plan], 0.05)}]
   }
-  puts [format "cts: round %d delayed %d leaves with %d buffers, %.3f ns a buffer" $round [llength $plan] $added $leaf_step]
+  puts [format "cts: round %d delayed %d leaves, %d of them at their gates, with %d buffers, %.3f ns a buffer" \
+    $round [llength $plan] [llength $moving] $added $leaf_step]
 }
+
+# Report the gated groups against the target
+set late_groups {}
+set gated_sinks 0
+dict for {gate sinks} [gate_groups [top_leaves $free_clock ""]] {
+  incr gated_sinks [llength $sinks]
+  set latest [latest_arrival $sinks]
+  if {$latest > $target + $late_allowance} {
+    lappend late_groups [format "%s %.3f ns" [$gate getName] $latest]
+  }
+}
+puts [format "cts: %d gated sinks behind %d register gates, %d gates delayed with %d buffers, %d groups past %.3f ns%s" \
+  $gated_sinks [llength $register_gates] [dict size $gated_delayed] [tcl::mathop::+ 0 {*}[dict values $gated_delayed]] \
+  [llength $late_groups] [expr {$target + $late_allowance}] [expr {[llength $late_groups] ? " ([join $late_groups {, }])" : ""}]]
 
 # Clock the merge registers later
 # The one-cycle merge starts at a partition register behind the partition's tree and its rly_ok output path, and
@@ -463,6 +707,8 @@ puts [format "cts: %d merge registers clocked %d buffers later (%.2f ns planned)
 detailed_placement
 
 # Repair setup, then hold at both corners
+# The data transitions are left to the global route stage. A repair_design here put four repeaters on the south
+# partitions' nets beside the crossing, and the global router then detoured the merge nets by 3 mm (-6.4 ns).
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
@@ -486,6 +732,7 @@ report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast > $rep
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_data_slew 5_1_cts
 report_design_area
 
 write_db $::env(ODB_OUT)

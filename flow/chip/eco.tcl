@@ -15,6 +15,7 @@ set chip_corners {slow fast}
 source flow/chip/views.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+source flow/chip/slew.tcl
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 set prefix $report_dir/$::env(REPORT_PREFIX)
@@ -28,6 +29,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_before_electrical.rpt
+report_data_slew $::env(REPORT_PREFIX)_before
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > ${prefix}_before_setup.rpt
 
 
@@ -529,8 +531,10 @@ while {1} {
 puts "eco: $antenna_rounds antenna and $cleanup_rounds cleanup rounds"
 file copy -force $drc_report ${prefix}_drc_last.rpt
 
-# Report the antennas
+# Report the antennas and the data transitions
+# The nets rerouted in this pass read as ideal wires until the next extraction, so the next pass's first report is the firm one.
 check_antennas -report_file ${prefix}_antennas.rpt
+report_data_slew $::env(REPORT_PREFIX)
 
 # Fill the rows and connect the new cells, in the last pass only
 if {$::env(FILL)} {

@@ -96,22 +96,37 @@ print(f"floorplan: band {core_width:.2f} x {band_height:.2f} um holds {band_cell
       f" at {100 * (band_cells + sram_area) / (core_width * band_height):.1f}%")
 
 # Size the die from the core and the pad ring
+# Each edge must also hold its side's pads between the corners, so the die takes the larger of the two needs.
 pad_depth = padring.PAD_DEPTH
 ring_offset = padring.BONDPAD + padring.SEAL_RING
 core_to_pads = 30.0
 margin = snap(ring_offset + pad_depth + core_to_pads, 30.24)
-die_width = core_width + 2 * margin
-die_height = core_height + 2 * margin
+pad_width = max(padring.side_length(side) for side in ("north", "south"))
+pad_height = max(padring.side_length(side) for side in ("west", "east"))
+margin_x = max(margin, snap((pad_width - core_width) / 2, 30.24))
+margin_y = max(margin, snap((pad_height - core_height) / 2, 30.24))
+die_width = core_width + 2 * margin_x
+die_height = core_height + 2 * margin_y
+for side in ("north", "south", "west", "east"):
+    edge = die_width if side in ("north", "south") else die_height
+    print(f"floorplan: {side} side {padring.pad_count(side)} pads need an edge of {padring.side_length(side):.2f} um,"
+          f" {(edge - padring.side_length(side)) / padring.PAD_WIDTH:.1f} pad widths to spare")
+limit = "pad-limited" if margin_x > margin or margin_y > margin else "core-limited"
 print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um"
-      f" ({die_width * die_height / 1e6:.2f} mm2), pad ring inner edge {core_to_pads:.0f} um from the core")
+      f" ({die_width * die_height / 1e6:.2f} mm2, {limit}), pad ring inner edge {core_to_pads:.0f} um from the core")
+
+# Report the partition width at which the pads would set the die width
+array_edges = vertical_channel + 2 * snap(edge_channel, site_width)
+print(f"floorplan: partition {part_width:.2f} x {part_height:.2f} um; below {(pad_width - 2 * margin - array_edges) / 2:.2f} um"
+      f" of partition width the {max(('north', 'south'), key=padring.side_length)} pads set the die width")
 
 tcl(f"initialize_floorplan -die_area {{0 0 {die_width} {die_height}}}"
-    f" -core_area {{{margin} {margin} {margin + core_width} {margin + core_height}}} -site CoreSite")
+    f" -core_area {{{margin_x} {margin_y} {margin_x + core_width} {margin_y + core_height}}} -site CoreSite")
 tcl("source flow/common/tracks.tcl")
 
 # Place the partitions in a 2x2 array, mirrored and never rotated
-core_x = margin
-core_y = margin
+core_x = margin_x
+core_y = margin_y
 left_x = core_x + snap(edge_channel, site_width)
 right_x = core_x + snap_down(left_x - core_x + part_width + vertical_channel, site_width)
 south_y = core_y + south_channel
@@ -142,6 +157,11 @@ sram_x = [
     centre_x + centre_gap / 2,
     centre_x + centre_gap / 2 + sram_width + 2 * halo_other,
 ]
+band_row = 2 * pair_width + centre_gap + 2 * halo_other
+print(f"floorplan: the band's SRAM row needs {band_row:.2f} um of core width, which partitions narrower than"
+      f" {(band_row - array_edges) / 2:.2f} um do not give")
+if sram_x[0] - halo_other < core_x - 1e-6 or sram_x[-1] + sram_width + halo_other > core_x + core_width + 1e-6:
+    raise SystemExit(f"floorplan: the band's SRAM row needs {band_row:.2f} um, the partitions leave a core of {core_width:.2f} um")
 for inst, x in zip(srams, sram_x):
     inst.setOrient("R0")
     inst.setLocation(to_dbu(snap(x, 0.48)), to_dbu(snap(sram_y, 0.42)))

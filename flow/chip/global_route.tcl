@@ -10,6 +10,7 @@ set chip_corners {slow fast}
 source flow/chip/views.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+source flow/chip/slew.tcl
 set block [ord::get_db_block]
 
 # Buffer each partition chain's output at its pin
@@ -114,6 +115,15 @@ report_partition_clocks "after design repair"
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 report_partition_clocks "after setup repair"
 
+# Repair the transitions again on the rerouted nets
+# The router reroutes the nets that the first repair split, and a rerouted wake net came back 2 mm long with a
+# 1.34 ns edge at its repeater.
+estimate_parasitics -global_routing
+report_data_slew 5_2_grt_repaired
+unset_case_analysis [get_ports {SCAN_EN TEST_MODE}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {SCAN_EN TEST_MODE}]
+
 # Buffer the SRAM inputs that have slow edges
 # Extraction read the SRAM data inputs' edges up to 0.61 ns against 0.595 ns where a sg13g2_buf_2 in the band's
 # centre drove 490 um of wire to them (chip-25), and the ECO's repair left them. A buffer below the pin-side
@@ -159,6 +169,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_data_slew 5_2_grt
 report_design_area
 report_partition_clocks "after legalization"
 

@@ -42,6 +42,16 @@ def side_order(side, groups):
             + groups[2] + ["IOVDD", "IOVSS"] + groups[3])
 
 
+def pad_count(side):
+    """Pads of one side, from its order."""
+    return len(side_order(side, [branch_group(branch) for branch in SIDE_OF_BRANCH[side]]))
+
+
+def side_length(side):
+    """The shortest die edge that holds a side's pads side by side between its corners."""
+    return pad_count(side) * PAD_WIDTH + 2 * (BONDPAD + SEAL_RING + PAD_DEPTH)
+
+
 def build(design, block, die_width, die_height):
     def tcl(command):
         return design.evalTclString(command)

@@ -8,6 +8,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(ODB_IN)
 source flow/chip/views.tcl
 read_constraints $::env(SDC_FILE)
+source flow/chip/slew.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
@@ -24,6 +25,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 detailed_placement
+
+# Repair the transitions again on the legal placement
+# Legalization lengthens some of the first repair's nets: the TEST_MODE branch to the clock muxes read 2.57 ns after it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {SCAN_EN TEST_MODE}]
+repair_design
+set_case_analysis 0 [get_ports {SCAN_EN TEST_MODE}]
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -37,6 +46,7 @@ foreach net {VDD VSS} {
 # Report timing with ideal clocks
 estimate_parasitics -placement
 source flow/chip/timing.tcl
+report_data_slew 4_place
 
 write_db $::env(ODB_OUT)
 puts "place: wrote $::env(ODB_OUT)"
