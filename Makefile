@@ -97,17 +97,21 @@ part-pdn: $(PART)/3_pdn.odb
 # ---------------------------------------------------------------- partition placement
 
 $(PART)/global.stamp: $(PART)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/part/global_place.tcl flow/part/scan.py flow/common/flow.py $(KIT_SCRIPTS) $(PART_SDC) flow/part/config.mk
+	@$(STAMP) $@ $< flow/part/global_place.tcl flow/part/scan.py flow/part/spares.py flow/common/flow.py $(KIT_SCRIPTS) $(PART_SDC) \
+	  flow/part/config.mk
 
 $(PART)/4_1_global.odb: $(PART)/global.stamp
 	@echo "global placement: $(PART_DESIGN)"
 	ODB_IN=$(PART)/3_pdn.odb ODB_OUT=$(PART)/4_1_global_unstitched.odb SDC_FILE=$(PART_SDC) REPORT_DIR=$(PART)/reports \
 	  $(RUN_TCL) flow/part/global_place.tcl 2>&1 | tee $(PART)/logs/4_1_global.log
 	@echo "scan: stitch chains by location"
-	$(RUN_PYTHON) flow/part/scan.py stitch $(PART)/4_1_global_unstitched.odb $@ 2>&1 | tee $(PART)/logs/4_1_stitch.log
+	$(RUN_PYTHON) flow/part/scan.py stitch $(PART)/4_1_global_unstitched.odb $(PART)/4_1_global_stitched.odb 2>&1 \
+	  | tee $(PART)/logs/4_1_stitch.log
+	@echo "spares: add spare cell groups"
+	REPORT_DIR=$(PART)/reports $(RUN_PYTHON) flow/part/spares.py $(PART)/4_1_global_stitched.odb $@ 2>&1 | tee $(PART)/logs/4_1_spares.log
 
 $(PART)/place.stamp: $(PART)/4_1_global.odb FORCE
-	@$(STAMP) $@ $< flow/part/place.tcl $(KIT_SCRIPTS) $(PART_SDC) flow/part/config.mk
+	@$(STAMP) $@ $< flow/part/place.tcl flow/part/report.tcl $(KIT_SCRIPTS) $(PART_SDC) flow/part/config.mk
 
 $(PART)/4_place.odb: $(PART)/place.stamp
 	@echo "placement: $(PART_DESIGN)"
@@ -133,7 +137,8 @@ include flow/part/route.mk
 
 $(PART)/cts.stamp: $(PART)/4_place.odb FORCE
 	@$(STAMP) $@ $< flow/part/cts.tcl flow/part/report.tcl $(KIT_SCRIPTS) $(PART_SDC) \
-	  --value "$(CTS_CLUSTER_SIZE) $(CTS_BUF_DISTANCE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(SETUP_MARGIN) $(HOLD_MARGIN)"
+	  --value "$(CTS_CLUSTER_SIZE) $(CTS_BUF_DISTANCE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DATA_MAX_TRANSITION) \
+	  $(CTS_DELAY_BUFFER) $(CTS_DELAY_STEP)"
 
 $(PART)/5_cts.odb: $(PART)/cts.stamp
 	@echo "clock tree: $(PART_DESIGN)"
@@ -146,7 +151,7 @@ part-cts: $(PART)/5_cts.odb
 # ---------------------------------------------------------------- partition routing
 
 $(PART)/grt.stamp: $(PART)/5_cts.odb FORCE
-	@$(STAMP) $@ $< flow/part/global_route.tcl flow/part/report.tcl $(KIT_SCRIPTS) $(PART_SDC) --value "$(ROUTE_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(SRAM_INPUT_SLEW) $(SRAM_INPUT_BUFFER)"
+	@$(STAMP) $@ $< flow/part/global_route.tcl flow/part/report.tcl $(KIT_SCRIPTS) $(PART_SDC) --value "$(ROUTE_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(SRAM_INPUT_SLEW) $(SRAM_INPUT_BUFFER) $(DATA_MAX_TRANSITION)"
 
 $(PART)/6_grt.odb: $(PART)/grt.stamp
 	@echo "global route: $(PART_DESIGN)"

@@ -137,9 +137,21 @@ report("pad registers", not far, "; ".join(far[:4]) or "every TxD and TxEN_N reg
 # Scan registers and the clock gate
 plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName() in SCAN_TWINS]
 scan = [inst for inst in block.getInsts() if inst.getMaster().getName() in SCAN_TWINS.values()]
+
+# Leave out the spare flops, which sit off the chain with their scan enable on a tie cell
+def is_spare(inst):
+    if not inst.getName().startswith("spare_"):
+        return False
+    net = inst.findITerm("SCE").getNet()
+    return net is not None and any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("sg13g2_tie")
+                                   for iterm in net.getITerms())
+
+
+spares = [inst for inst in scan if is_spare(inst)]
+scan = [inst for inst in scan if not is_spare(inst)]
 gates = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_slgcp_1"]
 report("scan registers", not plain and bool(scan) and bool(gates),
-       f"{len(scan)} scan registers, {len(plain)} plain registers, {len(gates)} clock gates")
+       f"{len(scan)} scan registers, {len(plain)} plain registers, {len(gates)} clock gates, {len(spares)} spare flops")
 
 # Scan chain from scan_in to scan_out
 def scan_loads(net):

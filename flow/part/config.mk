@@ -24,3 +24,8 @@ export GRID_LAYER := TopMetal1
 
 # Placement
 export PLACE_DENSITY := 0.62
+
+# Design repair
+# Every repair stage holds data nets to a transition of one eighth of the period, well inside the kit's limits,
+# so that no slow edge adds delay and short-circuit current at the gate it drives.
+export DATA_MAX_TRANSITION := 1.0

@@ -45,6 +45,8 @@ halo_pin = float(setting("SRAM_HALO_PIN"))
 sram_row = 2 * sram_width + 2 * halo
 if sram_row > 0.9 * core_width:
     fail(f"SRAM row of {sram_row:.1f} um leaves no inner corner in a {core_width:.1f} um core")
+print(f"floorplan: SRAM row {sram_row:.1f} um, {sram_row / core_width:.1%} of the core width, "
+      f"{core_width - sram_row:.1f} um left at the inner corner")
 
 # Make the die and rows
 margin_x = snap(float(setting("CORE_MARGIN")), 0.48)

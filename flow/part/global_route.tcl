@@ -26,9 +26,10 @@ report_stage 6_grt_before_repair
 
 # Repair slew and capacitance on the routed nets
 # Extraction reads slower edges than the global-route estimate, so both get a 25% margin.
+set_data_transition
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_design.rpt
 
 # Repair setup
@@ -39,7 +40,7 @@ repair_timing -setup -repair_tns 100
 # The SRAM pins allow 0.6 ns, and extraction read up to half again the estimated slew where the slow edge comes from further up the cone, which repair_design leaves alone.
 # A sharper edge raises the SRAM's hold time, so this comes before hold repair.
 # The legalizer must run once in the session before insert_buffer places a cell, or the placement stops with a floating-point fault.
-detailed_placement
+legalize
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -66,7 +67,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_timing.rpt
 
 # Repair antennas

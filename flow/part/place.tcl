@@ -2,11 +2,38 @@
 
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/part/report.tcl
 read_db $::env(ODB_IN)
 source flow/common/corners.tcl
 source flow/common/rc.tcl
 read_constraints $::env(SDC_FILE)
-check_constraints
+
+# Check the constraints with the spares added
+# A spare register's clock pin sits on a tie cell, which the clock checks take as the mark of a spare, so those are
+# the only unclocked pins allowed here.
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks
+set messages [sta::redirect_string_end]
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked [sta::redirect_string_end]
+set spare_clocks 0
+foreach line [split $unclocked "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> pin]} {
+    continue
+  }
+  if {[string match spare_*/CLK $pin]} {
+    incr spare_clocks
+  } else {
+    append messages "$line\n"
+  }
+}
+if {[string trim $messages] ne ""} {
+  puts $messages
+  puts "ERROR: check_setup found unconstrained or unclocked logic"
+  exit 1
+}
+puts "check: constraints cover every endpoint, $spare_clocks spare registers unclocked"
 
 # Free the scan enable
 # The functional SDC holds scan_en at 0, and repair_design leaves a constant net alone, so its tree to every register would stay unbuffered.
@@ -21,10 +48,11 @@ buffer_ports -inputs
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 
 # Repair slew, capacitance and fanout
+set_data_transition
 repair_design
 
 # Legalize
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 
@@ -44,6 +72,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_data_slew 4_place
+report_spares
 report_design_area
 
 write_db $::env(ODB_OUT)

@@ -1,10 +1,17 @@
 # Partition clock tree, routing and finishing settings
 
 # Clock tree
+# Every register gate's subtree starts with a root buffer of its own, so the root is a buf_8. In a trial with 129
+# register gates, buf_16 took 35,000 um2 of clock buffers against 21,500 with buf_8, for 0.03 ns less skew.
 export CTS_CLUSTER_SIZE := 8
 export CTS_BUF_DISTANCE := 100
-export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_ROOT_BUFFER := sg13g2_buf_8
 export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
+
+# Delay of the early leaves
+# A buf_4 on a leaf adds about 0.15 ns at the slow corner, and each round measures it again.
+export CTS_DELAY_BUFFER := sg13g2_buf_4
+export CTS_DELAY_STEP := 0.15
 
 # Timing repair
 # The global-route estimate puts about 0.1 ns too much delay on the short nets into the SRAM inputs, so hold is repaired there with a wider margin.

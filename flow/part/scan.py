@@ -7,7 +7,9 @@ from flow import SCAN_TWINS, fail, open_design
 
 import odb
 
-BAND_HEIGHT_UM = 30.0
+GATE_MASTER = "sg13g2_slgcp_1"
+BUFFER_PREFIXES = ("sg13g2_buf", "sg13g2_clkbuf", "sg13g2_dlygate")
+SHIFT_ENABLES = ("scan_en", "test_mode")
 
 
 def port_net(block, name):
@@ -94,12 +96,99 @@ def keep_synchronizers_together(order):
     return result
 
 
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def upstream(net):
+    """The port or driver pin ahead of a net and the buffers that drive it."""
+    while net is not None:
+        ports = list(net.getBTerms())
+        if ports:
+            return ports[0]
+        source = driver(net)
+        if source is None or not source.getInst().getMaster().getName().startswith(BUFFER_PREFIXES):
+            return source
+        net = source.getInst().findITerm("A").getNet()
+    return None
+
+
+def describe(end):
+    if end is None:
+        return "no driver"
+    if isinstance(end, odb.dbBTerm):
+        return f"port {end.getName()}"
+    return f"{end.getInst().getName()}/{end.getMTerm().getName()} ({end.getInst().getMaster().getName()})"
+
+
+def clock_gates(flop):
+    """The gates that a register's clock passes, nearest first, up to the clk port.
+
+    Buffers are passed, and each gate is passed from GCLK to CLK. The trace returns None with the object it ended
+    on when it reaches anything else.
+    """
+    gates = []
+    net = flop.findITerm("CLK").getNet()
+    for _ in range(16):
+        end = upstream(net)
+        if isinstance(end, odb.dbBTerm) and end.getName() == "clk":
+            return gates, end
+        if end is None or isinstance(end, odb.dbBTerm) or end.getInst().getMaster().getName() != GATE_MASTER \
+                or end.getMTerm().getName() != "GCLK":
+            return None, end
+        gates.append(end.getInst())
+        net = end.getInst().findITerm("CLK").getNet()
+    return None, end
+
+
+def check_one_tree(block, order):
+    """Stop unless every register is clocked from the clk port through one partition gate and open register gates.
+
+    The gates are open in shift, so one chain may cross the gated branches of the tree without a lockup latch.
+    """
+    roots = {}
+    strays = {}
+    gated = 0
+    register_gates = {}
+    for flop in order:
+        gates, end = clock_gates(flop)
+        if gates is None:
+            strays.setdefault(describe(end), []).append(flop.getName())
+        elif not gates:
+            strays.setdefault("port clk without the partition gate", []).append(flop.getName())
+        else:
+            roots.setdefault(gates[-1].getName(), (gates[-1], []))[1].append(flop.getName())
+            register_gates.update((gate.getName(), gate) for gate in gates[:-1])
+            gated += len(gates) > 1
+    for reached, names in sorted(strays.items()):
+        print(f"scan: {len(names)} registers have a clock from {reached}, for example {names[0]}")
+    if strays:
+        fail(f"{sum(len(names) for names in strays.values())} registers are clocked from outside the partition's tree")
+    if len(roots) != 1:
+        for name, (gate, names) in sorted(roots.items()):
+            print(f"scan: {len(names)} registers behind {name}, for example {names[0]}")
+        fail(f"registers hang on {len(roots)} gates below the clk port, so the partition has more than one tree")
+
+    # Check that shift opens every gate on the way
+    closed = []
+    root = next(iter(roots.values()))[0]
+    for gate in [register_gates[name] for name in sorted(register_gates)] + [root]:
+        end = upstream(gate.findITerm("SCE").getNet())
+        if not (isinstance(end, odb.dbBTerm) and end.getName() in SHIFT_ENABLES):
+            closed.append(f"{gate.getName()} (SCE from {describe(end)})")
+    if closed:
+        fail(f"{len(closed)} clock gates stay closed in shift, for example {closed[0]}")
+    print(f"scan: {len(order)} registers on the tree of {root.getName()}, {gated} of them behind "
+          f"{len(register_gates)} register gates, every gate open in shift")
+    return root
+
+
 def stitch(block, order):
     """Connect one chain from scan_in through the registers in order to scan_out."""
-    # Stop if the registers hang on more than one clock net, since one chain must not cross trees without a lockup latch.
-    clocks = {flop.findITerm("CLK").getNet().getName() for flop in order}
-    if len(clocks) != 1:
-        fail(f"registers on {len(clocks)} clock nets: {sorted(clocks)[:4]}")
+    root = check_one_tree(block, order)
     order = keep_synchronizers_together(order)
     previous = port_net(block, "scan_in")
     for flop in order:
@@ -120,32 +209,48 @@ def stitch(block, order):
                     odb.dbInst_destroy(iterm.getInst())
             odb.dbNet_destroy(old)
     bterm.connect(previous)
-    print(f"scan: one chain of {len(order)} registers on {clocks.pop()} from scan_in to scan_out")
+    print(f"scan: one chain of {len(order)} registers below {root.getName()} from scan_in to scan_out")
 
 
-def location_order(block):
-    """Order registers band by band, up through the even bands and back down through the odd ones.
+def walk_order(block):
+    """Walk from scan_in to the nearest register each time, and finish a register gate's group before leaving it.
 
-    Both ends of the chain then lie at the south edge, and the last band runs east towards scan_out.
+    Each register gate gets a subtree of its own, so a chain that steps between groups at every register crosses
+    between subtrees there: in a band-by-band order 445 such steps became hold paths for repair. Finishing each group
+    first leaves about one crossing per group, and the step to the nearest register keeps each scan output short,
+    the pad registers' included. Ties go by name, so that the chain is the same on every run.
     """
-    band = int(BAND_HEIGHT_UM * block.getDbUnitsPerMicron())
     flops = scan_flops(block)
     unplaced = [flop for flop in flops if not flop.isPlaced()]
     if unplaced:
         fail(f"{len(unplaced)} registers are not placed")
 
-    # Group the registers by band
-    bands = {}
+    # Group the registers by the gate nearest to them, the ungated ones each on their own
+    by_name = {flop.getName(): flop for flop in flops}
+    location = {flop.getName(): flop.getLocation() for flop in flops}
+    group_of = {}
+    members = {}
     for flop in flops:
-        bands.setdefault(flop.getLocation()[1] // band, []).append(flop)
-    indices = sorted(bands)
-    route = indices[0::2] + list(reversed(indices[1::2]))
+        gates = clock_gates(flop)[0]
+        key = gates[0].getName() if gates and len(gates) > 1 else flop.getName()
+        group_of[flop.getName()] = key
+        members.setdefault(key, set()).add(flop.getName())
 
-    # Alternate the direction so that the last band runs east
+    # Walk
+    box = block.findBTerm("scan_in").getBBox()
+    x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+    unvisited = set(by_name)
     order = []
-    for position, index in enumerate(route):
-        eastward = (len(route) - 1 - position) % 2 == 0
-        order += sorted(bands[index], key=lambda flop: flop.getLocation()[0], reverse=not eastward)
+    pool = set()
+    while unvisited:
+        pool = (pool & unvisited) or unvisited
+        name = min(pool, key=lambda name: (abs(location[name][0] - x) + abs(location[name][1] - y), name))
+        order.append(by_name[name])
+        unvisited.discard(name)
+        x, y = location[name]
+        pool = members[group_of[name]]
+    gated = sum(1 for names in members.values() if len(names) > 1)
+    print(f"scan: {gated} gated groups each taken in one run of the chain")
     return order
 
 
@@ -156,7 +261,7 @@ if mode == "replace":
     replace(block)
     stitch(block, sorted(scan_flops(block), key=lambda flop: flop.getName()))
 elif mode == "stitch":
-    stitch(block, location_order(block))
+    stitch(block, walk_order(block))
 else:
     fail(f"unknown mode {mode}")
 
