@@ -255,7 +255,7 @@ early: early-part early-chip
 test-model:
 	$(PYTHON) tests/test_model.py
 
-ci: bench test-model part-place check-floorplan early check-relay-equiv
+ci: bench test-model part-place check-floorplan early check-relay-equiv check-gating-equiv check-gating-faults
 
 clean-part:
 	rm -rf $(PART)

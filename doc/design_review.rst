@@ -464,8 +464,10 @@ function of revision 3) was reviewed in the same way.
      - The equality is an assertion inside the unit's RTL, and every unit
        with an early copy has the equivalence proof, bounded from reset
        through a partition restart at least.
-     - A fault that inverts an early copy's reset value, caught by the
-       assertion and by ``make check-gating-equiv``
+     - ``make check-gating-faults``: a patch that inverts an early copy's
+       reset value makes the unit's proof fail, for the decoder, the
+       partition register file and the top register file. Each unit's proof
+       fails on the RTL assertion alone and on the outputs alone.
    * - 28
      - Gating SCK registers: ``shift_in``, ``tx_shift`` and ``bit_count``
        load on every SCK rise, and the rest save a few microwatts, while SCK

@@ -1146,6 +1146,10 @@ tests/cases/sync15.hex, whose format is given at the top of the generator.
 Release 1.1: change request CR-1 as an ECO
 ------------------------------------------
 
+Releases 1.1 and 1.2 were built by the ECO stages described here and in the
+next section. Those stages left main with release 2.0 and stand in commit
+4394723, which rebuilds both releases.
+
 Release 1.1 makes interface revision 2 (QEVENT in STATUS and CHIP_ID
 0xCB600002, see "Ilvaite-CBG ports and registers") as an ECO on the routed
 release 1.0 database, not by a new run of the flow. rtl/, constraints/, the
@@ -1328,3 +1332,101 @@ TopMetal2, which carry the grid. Its goals bound the cells added, removed,
 moved and resized to 0 and ``nets_rerouted`` to the stage's count (16).
 ``make check-gds-layers-eco2`` allows the GDS to differ from 1.1's in Metal1
 to Metal5 and Via1 to Via4 only.
+
+Release 2.0: register clock gating
+----------------------------------
+
+Release 2.0 has the function of revision 3 and is built again from RTL at
+both levels. It saves power by gating the clocks of registers that load under
+an enable. In release 1.2 the clock network and the flops' clock pins took
+19.3 of each partition's 19.6 mW and 17.1 of the top's own 20.6 mW (run
+power-1.2), while the hold multiplexers and the logic took almost nothing.
+
+Gating rule
+~~~~~~~~~~~
+
+A register group gets a gate (``cbg_clock_gate``, the kit's
+``sg13g2_slgcp_1``) when all of these hold:
+
+- its load condition is one signal that already exists, or a registered copy
+  of it, and the gate's enable is that condition, so no register, latency or
+  cycle changes;
+- it holds at least 4 bits;
+- the enable is active in fewer than about half of the workload's cycles.
+
+A gated bit saves its flop's clock-pin energy in every idle cycle (about
+0.03 pJ at the typical corner) and its hold multiplexer. The gate costs about
+0.022 pJ in every cycle and its output's charge in each enabled cycle. Power
+breaks even at one or two bits (two bits at an enable active half the time,
+run power-1.2) and area at two bits (a ``sg13g2_mux2_1`` is 18.1 um2, the gate
+30.8 um2), so the minimum of 4 bits leaves room for the tree node and the
+enable path that each gate adds.
+
+Registers that load every cycle stay ungated: synchronizers, the vote
+history, ``rly_stream``, the merge register, the TxD and TxEN_N registers and
+counters that count every cycle. At the top only CLK_CORE groups are gated
+(timebase, schedule prefetch, guardian, register file and bridge). The SCK
+and CLK_WAKE domains stay ungated, since their registers run at a twelfth of
+the core rate or slower and SCK skew has no room for another tree level. The
+capture SRAMs' clocks are gated by their access enable, because the macro's
+Liberty charges about 0.54 pJ for each deselected clock edge while its write
+enable is high.
+
+An enable that needs a wide decode is registered a cycle ahead from the next
+cycle's load condition (the decoder's field selects, the partition register
+file's write decodes and fault-log clear, the top register file's write
+strobes). Each such early copy has an assertion in its unit that it equals
+the load condition, and its unit has an equivalence proof from reset.
+
+Each gate's test enable is the scan enable of its domain, so every chain
+shifts through open gates in mode shift.
+
+Equivalence
+~~~~~~~~~~~
+
+``make check-gating-equiv`` proves each unit whose registers gain gates equal
+to its revision 3 version at commit 1f4d9be, at every output in every
+reachable state (SymbiYosys, ``abc pdr``), with the gate modelled from its
+Liberty function (``tests/gating_equiv/sg13g2_slgcp_1.sv``), the clock as an
+input that toggles every step, the scan enable at 0 and every other input
+free and shared. The reset is free too, so a restart is covered. A macro is
+cut at its pins, and both copies must make the same accesses.
+
+Clock tree
+~~~~~~~~~~
+
+CTS moves each register gate to the centre of its registers before the tree
+is built, so the gate is a node of the tree among its group. Both levels
+measure insertion and skew over every register and SRAM clock pin, gated or
+not. The chip's leaf step delays a gated leaf at the gate's clock input, so
+that the gate and its group move together, and gives a group that ends more
+than 0.2 ns after its branch's mean its clock one level up.
+
+Data transition
+~~~~~~~~~~~~~~~
+
+The repair stages of both levels hold every data net in the core to a
+transition of 1.0 ns at the slow corner, one eighth of the 8.333 ns period
+rounded down, so no single slow edge takes a large share of a cycle. The
+kit's tables reach 2.507 ns, and a 1.0 ns edge lies well inside them. Release
+1.2's worst path met a 2.24 ns edge at an X1 NOR3. From the slow tables at
+39 fF, that gate's rise delay falls from about 1.20 to 0.94 ns at a 1.0 ns
+input and its fall delay from about 0.90 to 0.61 ns. Short-circuit current
+also falls with the input edge. The limit is set in the flow before
+``repair_design`` and ``repair_timing``, not in the constraints, so sign-off
+keeps the kit's and the constraints' own limits.
+
+Floorplan and spares
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's outline is derived again for 56% starting utilization from
+the gated netlist's cell area, and the chip floorplan, its channels and the
+pad ring follow from it. The band's SRAM row sets the narrowest die: a
+partition narrower than about 1,004 um leaves the four band SRAMs no room,
+while the north pads would bind only below about 878 um. The full flow adds
+spare groups after global placement, as release 1.1's ECO did: about 2% of
+the top's cells in the band and the south channel, and about 1% of each
+partition's cells spread over its core. Each group holds two inverters, NAND2,
+NOR2, AND2, OR2, MUX2, XOR2, a scan flop and a diode, with inputs on tie
+cells and the gates under dont_touch.
+

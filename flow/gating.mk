@@ -30,3 +30,25 @@ check-gating-equiv-%:
 	cd $(GATING_EQUIV)/$* && sby -f --link -j $(GATING_EQUIV_CORES) $*_equiv.sby
 	@grep -q "^PASS" $(GATING_EQUIV)/$*/$*_equiv/status || { echo "gating equivalence: $*: FAIL (no proof)"; exit 1; }
 	@echo "gating equivalence: $*: PASS (every output equal in every reachable state)"
+
+# Early copies with an inverted reset value
+# Each patch in tests/cases/gating_*_early_reset.patch inverts one early enable copy's reset value, and the unit's
+# proof must then fail, on its RTL assertion and on the outputs.
+GATING_FAULTS := $(sort $(wildcard tests/cases/gating_*_early_reset.patch))
+
+.PHONY: check-gating-faults
+
+check-gating-faults:
+	@mkdir -p $(BUILD)
+	@test -n "$(GATING_FAULTS)" || { echo "gating faults: FAIL (no tests/cases/gating_*_early_reset.patch)"; exit 1; }
+	@for patch in $(GATING_FAULTS); do \
+	  unit=cbg_$$(basename $$patch _early_reset.patch | sed 's/^gating_//'); \
+	  echo "gating faults: $$unit with $$patch"; \
+	  if $(MAKE) --no-print-directory check-gating-equiv-$$unit GATING_PATCH=$$patch GATING_EQUIV=$(BUILD)/gating_faults \
+	       > $(BUILD)/gating_faults_$$unit.log 2>&1; then \
+	    echo "gating faults: FAIL ($$unit proved equal with $$patch, see $(BUILD)/gating_faults_$$unit.log)"; exit 1; fi; \
+	  grep -q "DONE (FAIL" $(BUILD)/gating_faults_$$unit.log \
+	    || { echo "gating faults: FAIL ($$unit stopped without a failed proof, see $(BUILD)/gating_faults_$$unit.log)"; exit 1; }; \
+	  echo "gating faults: $$unit caught"; \
+	done
+	@echo "gating faults: PASS ($(words $(GATING_FAULTS)) faults caught)"

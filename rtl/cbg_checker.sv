@@ -7,6 +7,7 @@ module cbg_checker
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // partition context
   input  logic [1:0]  part_id,
@@ -103,6 +104,9 @@ module cbg_checker
   logic        detect;
   logic [2:0]  detect_class;
   logic        drop;
+  logic        sync_report;
+  logic        context_clk;
+  logic        sync_clk;
 
   // Note the first low cycle of a TSS after idle
   assign tss_start = stream_falling & channel_idle;
@@ -117,7 +121,14 @@ module cbg_checker
   end
 
   // Keep the slot context of the transmission
-  always_ff @(posedge clk or negedge rst_n) begin
+  cbg_clock_gate u_context_gate (
+    .clk(clk),
+    .enable(tss_first),
+    .test_enable(scan_en),
+    .gated_clk(context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       tss_stamp <= 16'd0;
       frame_armed <= 1'b0;
@@ -129,7 +140,7 @@ module cbg_checker
       frame_length <= 7'd0;
       frame_sync <= 1'b0;
       frame_startup <= 1'b0;
-    end else if (tss_first) begin
+    end else begin
       tss_stamp <= timestamp;
       frame_armed <= armed;
       frame_segment <= desc_segment;
@@ -254,24 +265,36 @@ module cbg_checker
   end
 
   // Report a good sync or startup frame
+  assign sync_report = active && frame_end_good && !reported && (header_sync || header_startup);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_valid <= 1'b0;
+    end else begin
+      sync_valid <= sync_report;
+    end
+  end
+
+  cbg_clock_gate u_sync_gate (
+    .clk(clk),
+    .enable(sync_report),
+    .test_enable(scan_en),
+    .gated_clk(sync_clk)
+  );
+
+  always_ff @(posedge sync_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sync_frame_id <= 11'd0;
       sync_cycle <= 6'd0;
       sync_startup <= 1'b0;
       sync_sync <= 1'b0;
       sync_stamp <= 16'd0;
     end else begin
-      sync_valid <= 1'b0;
-      if (active && frame_end_good && !reported && (header_sync || header_startup)) begin
-        sync_valid <= 1'b1;
-        sync_frame_id <= header_frame_id;
-        sync_cycle <= header_cycle;
-        sync_startup <= header_startup;
-        sync_sync <= header_sync;
-        sync_stamp <= tss_stamp;
-      end
+      sync_frame_id <= header_frame_id;
+      sync_cycle <= header_cycle;
+      sync_startup <= header_startup;
+      sync_sync <= header_sync;
+      sync_stamp <= tss_stamp;
     end
   end
 

@@ -170,6 +170,7 @@ module cbg_chip (
 
   logic        reg_read;
   logic        reg_write;
+  logic        reg_write_next;
   logic [7:0]  reg_address;
   logic [15:0] reg_write_data;
   logic [31:0] reg_read_data;
@@ -198,6 +199,7 @@ module cbg_chip (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .hold_rst_n(core_hold_rst_n),
+    .scan_en(scan_en),
     .request(spi_request),
     .request_write(spi_request_write),
     .request_address(spi_request_address),
@@ -211,6 +213,7 @@ module cbg_chip (
     .core_ready(core_ready),
     .reg_read(reg_read),
     .reg_write(reg_write),
+    .reg_write_next(reg_write_next),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
     .reg_read_data(reg_read_data),
@@ -265,8 +268,11 @@ module cbg_chip (
   cbg_regs u_regs (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .reg_read(reg_read),
     .reg_write(reg_write),
+    .reg_write_next(reg_write_next),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
     .write_data_bit16(sched_write_data[16]),
@@ -316,6 +322,7 @@ module cbg_chip (
   cbg_timebase u_timebase (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .macrotick(macrotick),
     .static_slot(static_slot),
     .static_slots(static_slots),
@@ -358,6 +365,7 @@ module cbg_chip (
   cbg_schedule u_schedule (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .slot_boundary(slot_boundary),
     .next_segment(next_segment),
     .next_slot(next_slot),
@@ -430,6 +438,7 @@ module cbg_chip (
   cbg_guardian u_guardian (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .part_active(part_active),
     .sync_locked(sync_locked),
     .cycle_start(cycle_start),

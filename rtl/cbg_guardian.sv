@@ -5,6 +5,7 @@ module cbg_guardian
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       part_active,
 
   // timebase and control
@@ -65,7 +66,20 @@ module cbg_guardian
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the counters and quarantine bits only for a counted fault or a release, the only cycles in which they change.
+  logic count_update;
+  logic count_clk;
+
+  assign count_update = (fault_valid && counting && original) || release_valid;
+
+  cbg_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_update),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       orig_faults <= '0;
       quarantine <= 16'd0;
@@ -76,25 +90,49 @@ module cbg_guardian
   end
 
   // open and close the follow-up window
-  assign open_window = (fault_hit != 16'd0) && (fu_window_cycles != 4'd0);
+  logic window_step;
+  logic window_change;
+  logic window_step_clk;
+  logic window_change_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign open_window = (fault_hit != 16'd0) && (fu_window_cycles != 4'd0);
+  assign window_step = open_window || (cycle_start && (window_remaining != 4'd0));
+  assign window_change = open_window || (cycle_start && (window_remaining == 4'd1));
+
+  cbg_clock_gate u_window_step_gate (
+    .clk(clk),
+    .enable(window_step),
+    .test_enable(scan_en),
+    .gated_clk(window_step_clk)
+  );
+
+  cbg_clock_gate u_window_change_gate (
+    .clk(clk),
+    .enable(window_change),
+    .test_enable(scan_en),
+    .gated_clk(window_change_clk)
+  );
+
+  always_ff @(posedge window_step_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_remaining <= 4'd0;
+    end else if (open_window) begin
+      window_remaining <= fu_window_cycles;
+    end else begin
+      window_remaining <= window_remaining - 4'd1;
+    end
+  end
+
+  always_ff @(posedge window_change_clk or negedge rst_n) begin
+    if (!rst_n) begin
       opener <= 16'd0;
       fu_window <= 1'b0;
+    end else if (open_window) begin
+      opener <= (fu_window ? opener : 16'd0) | fault_hit;
+      fu_window <= 1'b1;
     end else begin
-      if (open_window) begin
-        window_remaining <= fu_window_cycles;
-        opener <= (fu_window ? opener : 16'd0) | fault_hit;
-        fu_window <= 1'b1;
-      end else if (cycle_start && (window_remaining != 4'd0)) begin
-        window_remaining <= window_remaining - 4'd1;
-        if (window_remaining == 4'd1) begin
-          opener <= 16'd0;
-          fu_window <= 1'b0;
-        end
-      end
+      opener <= 16'd0;
+      fu_window <= 1'b0;
     end
   end
 
@@ -150,8 +188,6 @@ module cbg_guardian
       part_active_previous <= 4'd0;
       pending <= 4'd0;
       qwrite_valid <= 1'b0;
-      qwrite_part <= 2'd0;
-      qwrite_data <= 4'd0;
     end else begin
       part_active_previous <= part_active;
       for (int p = 0; p < 4; p++) begin
@@ -163,11 +199,29 @@ module cbg_guardian
       end
       if (start) begin
         qwrite_valid <= 1'b1;
-        qwrite_part <= start_part;
-        qwrite_data <= quarantine[4*start_part +: 4];
       end else if (qwrite_done) begin
         qwrite_valid <= 1'b0;
       end
+    end
+  end
+
+  // load the write's partition and bits at its start
+  logic start_clk;
+
+  cbg_clock_gate u_start_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      qwrite_part <= 2'd0;
+      qwrite_data <= 4'd0;
+    end else begin
+      qwrite_part <= start_part;
+      qwrite_data <= quarantine[4*start_part +: 4];
     end
   end
 

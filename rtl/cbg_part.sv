@@ -161,6 +161,7 @@ module cbg_part
     cbg_decoder u_decoder (
       .clk(gated_clk),
       .rst_n(part_rst_n),
+      .scan_en(scan_en),
       .blank(blank[b]),
       .bit_strobe(bit_strobe),
       .bit_value(bit_value),
@@ -191,6 +192,7 @@ module cbg_part
     ) u_checker (
       .clk(gated_clk),
       .rst_n(part_rst_n),
+      .scan_en(scan_en),
       .part_id(part_id),
       .armed(armed),
       .quarantined(quarantine[b]),
@@ -238,6 +240,7 @@ module cbg_part
     cbg_fault_log u_fault_log (
       .clk(gated_clk),
       .rst_n(part_rst_n),
+      .scan_en(scan_en),
       .fault_valid(fault_valid[b]),
       .fault_origin(fault_origin[b]),
       .fault_class(fault_class[b]),
@@ -256,6 +259,7 @@ module cbg_part
     cbg_capture u_capture (
       .clk(gated_clk),
       .rst_n(part_rst_n),
+      .scan_en(scan_en),
       .frame_start(frame_start[2*s+1:2*s]),
       .byte_valid(byte_valid[2*s+1:2*s]),
       .byte_data(byte_data[2*s+1:2*s]),
@@ -279,6 +283,7 @@ module cbg_part
   cbg_part_regs u_regs (
     .clk(gated_clk),
     .rst_n(part_rst_n),
+    .scan_en(scan_en),
     .part_id(part_id),
     .req_data(req_data),
     .req_valid(req_valid),

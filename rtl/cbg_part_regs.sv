@@ -5,6 +5,7 @@ module cbg_part_regs
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic [1:0]                            part_id,
 
   // register requests
@@ -85,18 +86,23 @@ module cbg_part_regs
 
   logic [2:0]  request_beat;
   logic [1:0]  request_opcode;
+  logic [3:0]  request_address_high;
+  logic [7:0]  request_address_low;
   logic [11:0] request_address;
   logic [31:0] request_data;
   logic        read_command;
   logic        write_command;
+  logic        opcode_load;
+  logic        address_load;
+  logic        data_load;
+  logic        opcode_clk;
+  logic        address_clk;
+  logic        data_clk;
 
-  // collect request beats
+  // count request beats
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_beat <= 3'd0;
-      request_opcode <= 2'd0;
-      request_address <= 12'd0;
-      request_data <= 32'd0;
       read_command <= 1'b0;
       write_command <= 1'b0;
     end else begin
@@ -107,12 +113,9 @@ module cbg_part_regs
       end else begin
         case (request_beat)
           3'd0: begin
-            request_opcode <= req_data[7:6];
-            request_address[11:8] <= req_data[3:0];
             request_beat <= 3'd1;
           end
           3'd1: begin
-            request_address[7:0] <= req_data;
             if (request_opcode == REQ_WRITE) begin
               request_beat <= 3'd2;
             end else begin
@@ -121,18 +124,70 @@ module cbg_part_regs
             end
           end
           3'd5: begin
-            request_data <= {request_data[23:0], req_data};
             write_command <= 1'b1;
             request_beat <= 3'd0;
           end
           default: begin
-            request_data <= {request_data[23:0], req_data};
             request_beat <= request_beat + 3'd1;
           end
         endcase
       end
     end
   end
+
+  // collect the opcode and address beats, then the data beats
+  assign opcode_load = req_valid && request_beat == 3'd0;
+  assign address_load = req_valid && request_beat == 3'd1;
+  assign data_load = req_valid && request_beat >= 3'd2;
+
+  cbg_clock_gate u_opcode_gate (
+    .clk(clk),
+    .enable(opcode_load),
+    .test_enable(scan_en),
+    .gated_clk(opcode_clk)
+  );
+
+  cbg_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(address_load),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  cbg_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(data_load),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge opcode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_opcode <= 2'd0;
+      request_address_high <= 4'd0;
+    end else begin
+      request_opcode <= req_data[7:6];
+      request_address_high <= req_data[3:0];
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_address_low <= 8'd0;
+    end else begin
+      request_address_low <= req_data;
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_data <= 32'd0;
+    end else begin
+      request_data <= {request_data[23:0], req_data};
+    end
+  end
+
+  assign request_address = {request_address_high, request_address_low};
 
   // Address decode
 
@@ -152,32 +207,95 @@ module cbg_part_regs
   logic overflow_event;
   logic quarantine_written;
   logic descriptor_applied;
+  logic write_next;
+  logic holdoff_write;
+  logic quarantine_write;
+  logic host_lock_write;
+  logic holdoff_clk;
+  logic quarantine_clk;
+  logic host_lock_clk;
 
-  // write control registers
+  // The address holds from its second beat to the command, so the writes are decoded a cycle
+  // ahead, in the last data beat, and each write enable leaves a register.
+  assign write_next = req_valid && request_beat == 3'd5;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      blank_holdoff <= 8'(BLANK_HOLDOFF_RESET);
-      quarantine <= 4'd0;
-      quarantine_written <= 1'b0;
-      host_lock <= 4'd0;
-    end else if (write_command) begin
-      if (request_address == PREG_BLANK_HOLDOFF) begin
-        blank_holdoff <= request_data[7:0];
-      end
-      if (request_address == PREG_QUARANTINE) begin
-        quarantine <= request_data[3:0];
-        quarantine_written <= 1'b1;
-      end
-      if (request_address == PREG_HOST_LOCK) begin
-        host_lock <= request_data[3:0];
+      holdoff_write <= 1'b0;
+      quarantine_write <= 1'b0;
+      host_lock_write <= 1'b0;
+      fault_clear <= 4'd0;
+    end else begin
+      holdoff_write <= write_next && request_address == PREG_BLANK_HOLDOFF;
+      quarantine_write <= write_next && request_address == PREG_QUARANTINE;
+      host_lock_write <= write_next && request_address == PREG_HOST_LOCK;
+
+      // clear a fault log on any write to its count
+      for (int b = 0; b < 4; b++) begin
+        fault_clear[b] <= write_next && request_address == PREG_FAULT_COUNT + 12'(b);
       end
     end
   end
 
-  // clear a fault log on any write to its count
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      fault_clear[b] = write_command && request_address == PREG_FAULT_COUNT + 12'(b);
+`ifndef SYNTHESIS
+  holdoff_write_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    holdoff_write == (write_command && request_address == PREG_BLANK_HOLDOFF));
+  quarantine_write_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    quarantine_write == (write_command && request_address == PREG_QUARANTINE));
+  host_lock_write_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    host_lock_write == (write_command && request_address == PREG_HOST_LOCK));
+  fault_clear_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    fault_clear == {write_command && request_address == PREG_FAULT_COUNT + 12'd3,
+                    write_command && request_address == PREG_FAULT_COUNT + 12'd2,
+                    write_command && request_address == PREG_FAULT_COUNT + 12'd1,
+                    write_command && request_address == PREG_FAULT_COUNT});
+`endif
+
+  // write control registers
+  cbg_clock_gate u_holdoff_gate (
+    .clk(clk),
+    .enable(holdoff_write),
+    .test_enable(scan_en),
+    .gated_clk(holdoff_clk)
+  );
+
+  cbg_clock_gate u_quarantine_gate (
+    .clk(clk),
+    .enable(quarantine_write),
+    .test_enable(scan_en),
+    .gated_clk(quarantine_clk)
+  );
+
+  cbg_clock_gate u_host_lock_gate (
+    .clk(clk),
+    .enable(host_lock_write),
+    .test_enable(scan_en),
+    .gated_clk(host_lock_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_holdoff <= 8'(BLANK_HOLDOFF_RESET);
+    end else begin
+      blank_holdoff <= request_data[7:0];
+    end
+  end
+
+  always_ff @(posedge quarantine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quarantine <= 4'd0;
+      quarantine_written <= 1'b0;
+    end else begin
+      quarantine <= request_data[3:0];
+      quarantine_written <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge host_lock_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_lock <= 4'd0;
+    end else begin
+      host_lock <= request_data[3:0];
     end
   end
 
@@ -255,23 +373,40 @@ module cbg_part_regs
   logic        response_valid;
   logic [31:0] response_data;
   logic        load_response;
+  logic        register_read;
+  logic        response_load;
+  logic        response_clk;
 
   // hold the answer until it is sent
+  assign register_read = read_command && !address_sram;
+  assign response_load = register_read || sram_read_valid[0] || sram_read_valid[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
-      response_data <= 32'd0;
-    end else if (read_command && !address_sram) begin
+    end else if (response_load) begin
       response_valid <= 1'b1;
-      response_data <= register_value;
-    end else if (sram_read_valid[0]) begin
-      response_valid <= 1'b1;
-      response_data <= sram_read_data[0];
-    end else if (sram_read_valid[1]) begin
-      response_valid <= 1'b1;
-      response_data <= sram_read_data[1];
     end else if (load_response) begin
       response_valid <= 1'b0;
+    end
+  end
+
+  cbg_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(response_load),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= 32'd0;
+    end else if (register_read) begin
+      response_data <= register_value;
+    end else if (sram_read_valid[0]) begin
+      response_data <= sram_read_data[0];
+    end else begin
+      response_data <= sram_read_data[1];
     end
   end
 
@@ -281,6 +416,8 @@ module cbg_part_regs
   logic [2:0]  descriptor_beat;
   logic [1:0]  next_segment;
   logic        next_startup_mode;
+  logic [2:0]  next_slot_high;
+  logic [7:0]  next_slot_low;
   logic [10:0] next_slot_id;
   logic [5:0]  next_cycle;
   logic        next_owner_valid;
@@ -288,50 +425,86 @@ module cbg_part_regs
   logic [6:0]  next_length;
   logic        next_sync;
   logic        next_startup;
+  logic        descriptor_take;
+  logic [4:0]  descriptor_clk;
+  logic        slot_clk;
 
-  // collect the next slot's beats
+  // count the next slot's beats
+  assign descriptor_take = !slot_start && slot_valid && descriptor_receiving && descriptor_beat != 3'(DESC_BEATS);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_receiving <= 1'b0;
       descriptor_beat <= 3'd0;
-      next_segment <= 2'd0;
-      next_startup_mode <= 1'b0;
-      next_slot_id <= 11'd0;
-      next_cycle <= 6'd0;
-      next_owner_valid <= 1'b0;
-      next_owner <= 4'd0;
-      next_length <= 7'd0;
       next_sync <= 1'b0;
       next_startup <= 1'b0;
     end else if (slot_start) begin
       descriptor_receiving <= 1'b1;
       descriptor_beat <= 3'd0;
-    end else if (slot_valid && descriptor_receiving && descriptor_beat != 3'(DESC_BEATS)) begin
+    end else if (descriptor_take) begin
       descriptor_beat <= descriptor_beat + 3'd1;
-      case (descriptor_beat)
-        3'd0: begin
-          next_segment <= slot_data[7:6];
-          next_startup_mode <= slot_data[5];
-          next_slot_id[10:8] <= slot_data[2:0];
-        end
-        3'd1: begin
-          next_slot_id[7:0] <= slot_data;
-        end
-        3'd2: begin
-          next_cycle <= slot_data[5:0];
-        end
-        3'd3: begin
-          next_owner_valid <= slot_data[7];
-          next_owner <= slot_data[3:0];
-        end
-        3'd4: begin
-          next_length <= slot_data[6:0];
-        end
-        default: begin
-          next_sync <= slot_data[1];
-          next_startup <= slot_data[0];
-        end
-      endcase
+      if (descriptor_beat > 3'd4) begin
+        next_sync <= slot_data[1];
+        next_startup <= slot_data[0];
+      end
+    end
+  end
+
+  // collect beats 0 to 4, each on its own gated clock
+  for (genvar k = 0; k < 5; k++) begin : g_descriptor
+    cbg_clock_gate u_gate (
+      .clk(clk),
+      .enable(descriptor_take && descriptor_beat == 3'(k)),
+      .test_enable(scan_en),
+      .gated_clk(descriptor_clk[k])
+    );
+  end
+
+  always_ff @(posedge descriptor_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      next_segment <= 2'd0;
+      next_startup_mode <= 1'b0;
+      next_slot_high <= 3'd0;
+    end else begin
+      next_segment <= slot_data[7:6];
+      next_startup_mode <= slot_data[5];
+      next_slot_high <= slot_data[2:0];
+    end
+  end
+
+  always_ff @(posedge descriptor_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      next_slot_low <= 8'd0;
+    end else begin
+      next_slot_low <= slot_data;
+    end
+  end
+
+  assign next_slot_id = {next_slot_high, next_slot_low};
+
+  always_ff @(posedge descriptor_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      next_cycle <= 6'd0;
+    end else begin
+      next_cycle <= slot_data[5:0];
+    end
+  end
+
+  always_ff @(posedge descriptor_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      next_owner_valid <= 1'b0;
+      next_owner <= 4'd0;
+    end else begin
+      next_owner_valid <= slot_data[7];
+      next_owner <= slot_data[3:0];
+    end
+  end
+
+  always_ff @(posedge descriptor_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      next_length <= 7'd0;
+    end else begin
+      next_length <= slot_data[6:0];
     end
   end
 
@@ -340,6 +513,20 @@ module cbg_part_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_slot_start <= 1'b0;
+    end else begin
+      desc_slot_start <= slot_start;
+    end
+  end
+
+  cbg_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(slot_start),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       descriptor_applied <= 1'b0;
       desc_segment <= 2'd0;
       desc_startup_mode <= 1'b0;
@@ -351,19 +538,16 @@ module cbg_part_regs
       desc_sync <= 1'b0;
       desc_startup <= 1'b0;
     end else begin
-      desc_slot_start <= slot_start;
-      if (slot_start) begin
-        descriptor_applied <= descriptor_receiving && descriptor_beat == 3'(DESC_BEATS);
-        desc_segment <= next_segment;
-        desc_startup_mode <= next_startup_mode;
-        desc_slot_id <= next_slot_id;
-        desc_cycle <= next_cycle;
-        desc_owner_valid <= next_owner_valid;
-        desc_owner <= next_owner;
-        desc_length <= next_length;
-        desc_sync <= next_sync;
-        desc_startup <= next_startup;
-      end
+      descriptor_applied <= descriptor_receiving && descriptor_beat == 3'(DESC_BEATS);
+      desc_segment <= next_segment;
+      desc_startup_mode <= next_startup_mode;
+      desc_slot_id <= next_slot_id;
+      desc_cycle <= next_cycle;
+      desc_owner_valid <= next_owner_valid;
+      desc_owner <= next_owner;
+      desc_length <= next_length;
+      desc_sync <= next_sync;
+      desc_startup <= next_startup;
     end
   end
 
@@ -400,44 +584,74 @@ module cbg_part_regs
     end
   end
 
-  // store fault reports
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fault_held_origin <= '0;
-      fault_held_class <= '0;
-      fault_held_slot <= '0;
-      fault_held_cycle <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (holder_new[b]) begin
-          fault_held_origin[b] <= fault_origin[b];
-          fault_held_class[b] <= fault_class[b];
-          fault_held_slot[b] <= desc_slot_id;
-          fault_held_cycle[b] <= desc_cycle;
-        end
-      end
-    end
-  end
+  // Store each report on its holder's gated clock. The enable passes the oldest-message search, about five
+  // gates after the registers, and cannot be registered ahead because the report arrives in its own cycle.
+  for (genvar b = 0; b < 4; b++) begin : g_holder
+    logic        fault_origin_kept;
+    logic [2:0]  fault_class_kept;
+    logic [10:0] fault_slot_kept;
+    logic [5:0]  fault_cycle_kept;
+    logic        sync_startup_kept;
+    logic        sync_sync_kept;
+    logic [10:0] sync_frame_id_kept;
+    logic [5:0]  sync_cycle_kept;
+    logic [15:0] sync_stamp_kept;
+    logic        fault_clk;
+    logic        sync_clk;
 
-  // store sync reports
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sync_held_startup <= '0;
-      sync_held_sync <= '0;
-      sync_held_frame_id <= '0;
-      sync_held_cycle <= '0;
-      sync_held_stamp <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (holder_new[4 + b]) begin
-          sync_held_startup[b] <= sync_startup[b];
-          sync_held_sync[b] <= sync_sync[b];
-          sync_held_frame_id[b] <= sync_frame_id[b];
-          sync_held_cycle[b] <= sync_cycle[b];
-          sync_held_stamp[b] <= sync_stamp[b];
-        end
+    cbg_clock_gate u_fault_gate (
+      .clk(clk),
+      .enable(holder_new[b]),
+      .test_enable(scan_en),
+      .gated_clk(fault_clk)
+    );
+
+    always_ff @(posedge fault_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fault_origin_kept <= 1'b0;
+        fault_class_kept <= 3'd0;
+        fault_slot_kept <= 11'd0;
+        fault_cycle_kept <= 6'd0;
+      end else begin
+        fault_origin_kept <= fault_origin[b];
+        fault_class_kept <= fault_class[b];
+        fault_slot_kept <= desc_slot_id;
+        fault_cycle_kept <= desc_cycle;
       end
     end
+
+    cbg_clock_gate u_sync_gate (
+      .clk(clk),
+      .enable(holder_new[4 + b]),
+      .test_enable(scan_en),
+      .gated_clk(sync_clk)
+    );
+
+    always_ff @(posedge sync_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sync_startup_kept <= 1'b0;
+        sync_sync_kept <= 1'b0;
+        sync_frame_id_kept <= 11'd0;
+        sync_cycle_kept <= 6'd0;
+        sync_stamp_kept <= 16'd0;
+      end else begin
+        sync_startup_kept <= sync_startup[b];
+        sync_sync_kept <= sync_sync[b];
+        sync_frame_id_kept <= sync_frame_id[b];
+        sync_cycle_kept <= sync_cycle[b];
+        sync_stamp_kept <= sync_stamp[b];
+      end
+    end
+
+    assign fault_held_origin[b] = fault_origin_kept;
+    assign fault_held_class[b] = fault_class_kept;
+    assign fault_held_slot[b] = fault_slot_kept;
+    assign fault_held_cycle[b] = fault_cycle_kept;
+    assign sync_held_startup[b] = sync_startup_kept;
+    assign sync_held_sync[b] = sync_sync_kept;
+    assign sync_held_frame_id[b] = sync_frame_id_kept;
+    assign sync_held_cycle[b] = sync_cycle_kept;
+    assign sync_held_stamp[b] = sync_stamp_kept;
   end
 
   // The timestamp meets a waiting stamp again only after 65,536 cycles, which marks the age as saturated.
@@ -510,6 +724,9 @@ module cbg_part_regs
   logic        load_sync;
   logic [15:0] load_stamp;
   logic        load_stale;
+  logic        message_load;
+  logic        message_clk;
+  logic        age_clk;
 
   // take the grant one cycle late
   always_ff @(posedge clk or negedge rst_n) begin
@@ -565,23 +782,41 @@ module cbg_part_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
-      beats_left <= 3'd0;
-      message_rest <= 40'd0;
-      age_pending <= 1'b0;
-      age_stamp <= 16'd0;
-      age_stale <= 1'b0;
       up_data <= 8'd0;
       up_valid <= 1'b0;
     end else if (load_message) begin
       sending <= 1'b1;
-      beats_left <= load_beats;
-      message_rest <= load_rest;
-      age_pending <= load_sync;
-      age_stamp <= load_stamp;
-      age_stale <= load_stale;
       up_data <= load_header;
       up_valid <= 1'b1;
     end else if (busy) begin
+      up_data <= message_rest[39:32];
+    end else begin
+      sending <= 1'b0;
+      up_data <= 8'd0;
+      up_valid <= 1'b0;
+    end
+  end
+
+  // shift the rest of the message while it is sent
+  assign message_load = load_message || busy;
+
+  cbg_clock_gate u_message_gate (
+    .clk(clk),
+    .enable(message_load),
+    .test_enable(scan_en),
+    .gated_clk(message_clk)
+  );
+
+  always_ff @(posedge message_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_left <= 3'd0;
+      message_rest <= 40'd0;
+      age_pending <= 1'b0;
+    end else if (load_message) begin
+      beats_left <= load_beats;
+      message_rest <= load_rest;
+      age_pending <= load_sync;
+    end else begin
       beats_left <= beats_left - 3'd1;
       age_pending <= 1'b0;
       if (age_pending) begin
@@ -589,11 +824,24 @@ module cbg_part_regs
       end else begin
         message_rest <= {message_rest[31:0], 8'd0};
       end
-      up_data <= message_rest[39:32];
+    end
+  end
+
+  // keep the stamp of a sync message for its age
+  cbg_clock_gate u_age_gate (
+    .clk(clk),
+    .enable(load_message),
+    .test_enable(scan_en),
+    .gated_clk(age_clk)
+  );
+
+  always_ff @(posedge age_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_stamp <= 16'd0;
+      age_stale <= 1'b0;
     end else begin
-      sending <= 1'b0;
-      up_data <= 8'd0;
-      up_valid <= 1'b0;
+      age_stamp <= load_stamp;
+      age_stale <= load_stale;
     end
   end
 

@@ -5,10 +5,13 @@ module cbg_regs
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             test_mode,
 
   // access from the SPI bridge
   input  logic             reg_read,
   input  logic             reg_write,
+  input  logic             reg_write_next,
   input  logic [7:0]       reg_address,
   input  logic [15:0]      reg_write_data,
   input  logic             write_data_bit16,
@@ -54,47 +57,172 @@ module cbg_regs
   // The bridge holds the write data until it answers, so the mask needs no register of its own.
   assign release_mask = reg_write_data;
 
-  // write control and configuration
+  // Write strobes
+
+  localparam int WRITE_CONTROL = 0;
+  localparam int WRITE_FAULT_THRESHOLD = 1;
+  localparam int WRITE_FU_WINDOW = 2;
+  localparam int WRITE_MACROTICK = 3;
+  localparam int WRITE_STATIC_SLOT = 4;
+  localparam int WRITE_STATIC_SLOTS = 5;
+  localparam int WRITE_ACTION_POINT = 6;
+  localparam int WRITE_MINISLOT = 7;
+  localparam int WRITE_MINISLOTS = 8;
+  localparam int WRITE_SYMBOL_WINDOW = 9;
+  localparam int WRITE_CYCLE_LENGTH = 10;
+  localparam int WRITES = 11;
+
+  logic [WRITES-1:0] write_select_next;
+  logic [WRITES-1:0] write_select;
+  logic [WRITES-1:0] write_clk;
+
+  function automatic logic [WRITES-1:0] write_decode(input logic write, input logic [15:0] address);
+    write_decode = '0;
+    if (write) begin
+      case (address)
+        REG_CONTROL: write_decode[WRITE_CONTROL] = 1'b1;
+        REG_FAULT_THRESHOLD: write_decode[WRITE_FAULT_THRESHOLD] = 1'b1;
+        REG_FU_WINDOW: write_decode[WRITE_FU_WINDOW] = 1'b1;
+        REG_MACROTICK: write_decode[WRITE_MACROTICK] = 1'b1;
+        REG_STATIC_SLOT: write_decode[WRITE_STATIC_SLOT] = 1'b1;
+        REG_STATIC_SLOTS: write_decode[WRITE_STATIC_SLOTS] = 1'b1;
+        REG_ACTION_POINT: write_decode[WRITE_ACTION_POINT] = 1'b1;
+        REG_MINISLOT: write_decode[WRITE_MINISLOT] = 1'b1;
+        REG_MINISLOTS: write_decode[WRITE_MINISLOTS] = 1'b1;
+        REG_SYMBOL_WINDOW: write_decode[WRITE_SYMBOL_WINDOW] = 1'b1;
+        REG_CYCLE_LENGTH: write_decode[WRITE_CYCLE_LENGTH] = 1'b1;
+        default: begin
+        end
+      endcase
+    end
+  endfunction
+
+  // The reg_address decode has no room for a clock gate's enable, so each register's write strobe is decoded a
+  // cycle ahead. The bridge holds the address from its decode cycle on, so the coming write's address is already there.
+  assign write_select_next = write_decode(reg_write_next, word_address);
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_select <= '0;
+    end else begin
+      write_select <= write_select_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check each early strobe against the write it stands for
+  // In test mode the chains load any state and the reset may never come, so only functional operation is checked.
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) write_select == write_decode(reg_write, word_address));
+`endif
+
+  for (genvar w = 0; w < WRITES; w++) begin : g_write
+    cbg_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(write_select[w]),
+      .test_enable(scan_en),
+      .gated_clk(write_clk[w])
+    );
+  end
+
+  // pulse the quarantine release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= reg_write && (word_address == REG_QUARANTINE_RELEASE);
+    end
+  end
+
+  // write control and configuration
+  always_ff @(posedge write_clk[WRITE_CONTROL] or negedge rst_n) begin
     if (!rst_n) begin
       standby_request <= 1'b0;
       part_run <= 4'hF;
       guardian_enable <= 1'b1;
-      release_valid <= 1'b0;
+    end else begin
+      standby_request <= standby_request | reg_write_data[0];
+      part_run <= reg_write_data[7:4];
+      guardian_enable <= reg_write_data[8];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_FAULT_THRESHOLD] or negedge rst_n) begin
+    if (!rst_n) begin
       fault_threshold <= 4'd3;
+    end else begin
+      fault_threshold <= reg_write_data[3:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_FU_WINDOW] or negedge rst_n) begin
+    if (!rst_n) begin
       fu_window_cycles <= 4'd2;
+    end else begin
+      fu_window_cycles <= reg_write_data[3:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_MACROTICK] or negedge rst_n) begin
+    if (!rst_n) begin
       macrotick <= 10'd120;
+    end else begin
+      macrotick <= reg_write_data[9:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_STATIC_SLOT] or negedge rst_n) begin
+    if (!rst_n) begin
       static_slot <= 10'd50;
+    end else begin
+      static_slot <= reg_write_data[9:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_STATIC_SLOTS] or negedge rst_n) begin
+    if (!rst_n) begin
       static_slots <= 11'd60;
+    end else begin
+      static_slots <= reg_write_data[10:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_ACTION_POINT] or negedge rst_n) begin
+    if (!rst_n) begin
       action_point <= 6'd3;
+    end else begin
+      action_point <= reg_write_data[5:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_MINISLOT] or negedge rst_n) begin
+    if (!rst_n) begin
       minislot <= 6'd5;
+    end else begin
+      minislot <= reg_write_data[5:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_MINISLOTS] or negedge rst_n) begin
+    if (!rst_n) begin
       minislots <= 11'd200;
+    end else begin
+      minislots <= reg_write_data[10:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_SYMBOL_WINDOW] or negedge rst_n) begin
+    if (!rst_n) begin
       symbol_window <= 10'd20;
+    end else begin
+      symbol_window <= reg_write_data[9:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_CYCLE_LENGTH] or negedge rst_n) begin
+    if (!rst_n) begin
       cycle_length <= 14'd5000;
     end else begin
-      release_valid <= 1'b0;
-      if (reg_write) begin
-        case (word_address)
-          REG_CONTROL: begin
-            standby_request <= standby_request | reg_write_data[0];
-            part_run <= reg_write_data[7:4];
-            guardian_enable <= reg_write_data[8];
-          end
-          REG_QUARANTINE_RELEASE: release_valid <= 1'b1;
-          REG_FAULT_THRESHOLD: fault_threshold <= reg_write_data[3:0];
-          REG_FU_WINDOW: fu_window_cycles <= reg_write_data[3:0];
-          REG_MACROTICK: macrotick <= reg_write_data[9:0];
-          REG_STATIC_SLOT: static_slot <= reg_write_data[9:0];
-          REG_STATIC_SLOTS: static_slots <= reg_write_data[10:0];
-          REG_ACTION_POINT: action_point <= reg_write_data[5:0];
-          REG_MINISLOT: minislot <= reg_write_data[5:0];
-          REG_MINISLOTS: minislots <= reg_write_data[10:0];
-          REG_SYMBOL_WINDOW: symbol_window <= reg_write_data[9:0];
-          REG_CYCLE_LENGTH: cycle_length <= reg_write_data[13:0];
-          default: begin
-          end
-        endcase
-      end
+      cycle_length <= reg_write_data[13:0];
     end
   end
 
@@ -145,10 +273,19 @@ module cbg_regs
   end
 
   // register read data
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  cbg_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(reg_read),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_read_data <= 32'd0;
-    end else if (reg_read) begin
+    end else begin
       reg_read_data <= read_value;
     end
   end

@@ -5,6 +5,7 @@ module cbg_schedule
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // timebase
   input  logic        slot_boundary,
@@ -62,9 +63,19 @@ module cbg_schedule
     end
   end
 
+  // A deselected macro still draws power at each clock edge, so each macro is clocked only for its own accesses.
   for (genvar i = 0; i < 4; i++) begin : g_sram
-    cbg_sram_512x32 u_sram (
+    logic sram_clk;
+
+    cbg_clock_gate u_sram_gate (
       .clk(clk),
+      .enable(sram_enable[i]),
+      .test_enable(scan_en),
+      .gated_clk(sram_clk)
+    );
+
+    cbg_sram_512x32 u_sram (
+      .clk(sram_clk),
       .enable(sram_enable[i]),
       .write(sram_write),
       .address(sram_address),
@@ -77,25 +88,45 @@ module cbg_schedule
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 4'd0;
-      capture <= '0;
     end else begin
       read_issued <= sram_enable & {4{!sram_write}};
-      for (int i = 0; i < 4; i++) begin
-        if (read_issued[i]) begin
-          capture[i] <= sram_read_data[i];
-        end
-      end
     end
   end
 
+  for (genvar i = 0; i < 4; i++) begin : g_capture
+    logic [31:0] word;
+    logic        capture_clk;
+
+    cbg_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(read_issued[i]),
+      .test_enable(scan_en),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= 32'd0;
+      end else begin
+        word <= sram_read_data[i];
+      end
+    end
+
+    assign capture[i] = word;
+  end
+
   // Host port
+
+  logic host_answer;
+  logic answer_clk;
+
+  assign host_answer = host_stage == 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_stage <= 2'd0;
       host_sram <= 2'd0;
       sched_ack <= 1'b0;
-      sched_read_data <= 32'd0;
     end else begin
       sched_ack <= 1'b0;
       case (host_stage)
@@ -111,12 +142,27 @@ module cbg_schedule
         2'd2: begin
           host_stage <= 2'd3;
           sched_ack <= 1'b1;
-          sched_read_data <= capture[host_sram];
         end
         default: begin
           host_stage <= 2'd0;
         end
       endcase
+    end
+  end
+
+  // load the answer in the acknowledge cycle
+  cbg_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(host_answer),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sched_read_data <= 32'd0;
+    end else begin
+      sched_read_data <= capture[host_sram];
     end
   end
 
@@ -152,7 +198,19 @@ module cbg_schedule
   end
 
   // hold the next slot from the timebase
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic boundary_clk;
+  logic entry_clk;
+  logic fields_clk;
+  logic announce_clk;
+
+  cbg_clock_gate u_boundary_gate (
+    .clk(clk),
+    .enable(slot_boundary),
+    .test_enable(scan_en),
+    .gated_clk(boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_segment <= SEG_STATIC;
       pending_slot <= 11'd0;
@@ -161,7 +219,7 @@ module cbg_schedule
       pending_guardian <= 1'b0;
       pending_entry <= 1'b0;
       pending_sram <= 2'd0;
-    end else if (slot_boundary) begin
+    end else begin
       pending_segment <= next_segment;
       pending_slot <= next_slot;
       pending_cycle <= next_cycle;
@@ -175,10 +233,17 @@ module cbg_schedule
   // select the prefetched entry
   assign selected_capture = 23'(capture[pending_sram]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cbg_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(phase[1]),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry <= 23'd0;
-    end else if (phase[1]) begin
+    end else begin
       entry <= pending_entry ? selected_capture : 23'd0;
     end
   end
@@ -187,14 +252,21 @@ module cbg_schedule
   assign filter_mask = ~(6'h3F << entry[7:5]);
   assign filter_pass = ((pending_cycle ^ entry[13:8]) & filter_mask) == 6'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cbg_clock_gate u_fields_gate (
+    .clk(clk),
+    .enable(phase[2]),
+    .test_enable(scan_en),
+    .gated_clk(fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_owner <= 4'd0;
       entry_owner_valid <= 1'b0;
       entry_length <= 7'd0;
       entry_sync <= 1'b0;
       entry_startup <= 1'b0;
-    end else if (phase[2]) begin
+    end else begin
       entry_owner <= entry[3:0];
       entry_owner_valid <= entry[4] && filter_pass && pending_guardian;
       entry_length <= entry[20:14];
@@ -230,13 +302,20 @@ module cbg_schedule
 
   // Next slot for the merge
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cbg_clock_gate u_announce_gate (
+    .clk(clk),
+    .enable(phase[4]),
+    .test_enable(scan_en),
+    .gated_clk(announce_clk)
+  );
+
+  always_ff @(posedge announce_clk or negedge rst_n) begin
     if (!rst_n) begin
       announced_segment <= SEG_NIT;
       announced_startup_mode <= 1'b1;
       announced_owner <= 4'd0;
       announced_owner_valid <= 1'b0;
-    end else if (phase[4]) begin
+    end else begin
       announced_segment <= pending_segment;
       announced_startup_mode <= pending_startup_mode;
       announced_owner <= entry_owner;

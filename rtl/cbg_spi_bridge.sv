@@ -6,6 +6,7 @@ module cbg_spi_bridge
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold_rst_n,
+  input  logic        scan_en,
 
   // SPI handshake, payload held by the SCK side
   input  logic        request,
@@ -23,6 +24,7 @@ module cbg_spi_bridge
   // chip registers
   output logic        reg_read,
   output logic        reg_write,
+  output logic        reg_write_next,
   output logic [7:0]  reg_address,
   output logic [15:0] reg_write_data,
   input  logic [31:0] reg_read_data,
@@ -148,42 +150,80 @@ module cbg_spi_bridge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_queue <= 40'd0;
-      beats_left <= 3'd0;
-      sender_part <= 2'd0;
-      sender_guardian <= 1'b0;
-      host_skipped <= 1'b0;
-      req_data <= 8'd0;
       req_valid <= 4'd0;
       qwrite_done <= 1'b0;
     end else begin
       qwrite_done <= 1'b0;
       req_valid <= 4'd0;
       if (start_guardian) begin
-        req_data <= {REQ_WRITE, 2'b00, PREG_QUARANTINE[11:8]};
         req_valid[qwrite_part] <= 1'b1;
-        beat_queue <= {PREG_QUARANTINE[7:0], 28'd0, qwrite_data};
-        beats_left <= 3'd5;
-        sender_part <= qwrite_part;
-        sender_guardian <= 1'b1;
-        host_skipped <= host_waiting;
       end else if (drop_guardian) begin
         qwrite_done <= 1'b1;
       end else if (start_host) begin
-        req_data <= {access_write ? REQ_WRITE : REQ_READ, 2'b00, access_address[11:8]};
         req_valid[access_part] <= 1'b1;
-        beat_queue <= {access_address[7:0], access_data};
-        beats_left <= access_write ? 3'd5 : 3'd1;
-        sender_part <= access_part;
-        sender_guardian <= 1'b0;
-        host_skipped <= 1'b0;
       end else if (sender_busy) begin
-        req_data <= beat_queue[39:32];
         req_valid[sender_part] <= 1'b1;
-        beat_queue <= {beat_queue[31:0], 8'd0};
-        beats_left <= beats_left - 3'd1;
         qwrite_done <= sender_guardian && sender_last;
       end
+    end
+  end
+
+  // load the beats at a start and shift them out
+  logic sender_start;
+  logic sender_load;
+  logic sender_start_clk;
+  logic sender_load_clk;
+
+  assign sender_start = start_guardian || start_host;
+  assign sender_load = sender_start || sender_busy;
+
+  cbg_clock_gate u_sender_start_gate (
+    .clk(clk),
+    .enable(sender_start),
+    .test_enable(scan_en),
+    .gated_clk(sender_start_clk)
+  );
+
+  cbg_clock_gate u_sender_load_gate (
+    .clk(clk),
+    .enable(sender_load),
+    .test_enable(scan_en),
+    .gated_clk(sender_load_clk)
+  );
+
+  always_ff @(posedge sender_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sender_part <= 2'd0;
+      sender_guardian <= 1'b0;
+      host_skipped <= 1'b0;
+    end else if (start_guardian) begin
+      sender_part <= qwrite_part;
+      sender_guardian <= 1'b1;
+      host_skipped <= host_waiting;
+    end else begin
+      sender_part <= access_part;
+      sender_guardian <= 1'b0;
+      host_skipped <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge sender_load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_queue <= 40'd0;
+      beats_left <= 3'd0;
+      req_data <= 8'd0;
+    end else if (start_guardian) begin
+      req_data <= {REQ_WRITE, 2'b00, PREG_QUARANTINE[11:8]};
+      beat_queue <= {PREG_QUARANTINE[7:0], 28'd0, qwrite_data};
+      beats_left <= 3'd5;
+    end else if (start_host) begin
+      req_data <= {access_write ? REQ_WRITE : REQ_READ, 2'b00, access_address[11:8]};
+      beat_queue <= {access_address[7:0], access_data};
+      beats_left <= access_write ? 3'd5 : 3'd1;
+    end else begin
+      req_data <= beat_queue[39:32];
+      beat_queue <= {beat_queue[31:0], 8'd0};
+      beats_left <= beats_left - 3'd1;
     end
   end
 
@@ -253,21 +293,36 @@ module cbg_spi_bridge
   end
 
   // A write that starts standby is answered after the core reset, because SCK stops with the frame. The answer therefore lives on the chip reset.
+  logic finish_clk;
+
   always_ff @(posedge clk or negedge hold_rst_n) begin
     if (!hold_rst_n) begin
       ack <= 1'b0;
+    end else if (finish) begin
+      ack <= 1'b1;
+    end else if ((state == BRIDGE_IDLE) && !request_seen) begin
+      ack <= 1'b0;
+    end
+  end
+
+  cbg_clock_gate u_finish_gate (
+    .clk(clk),
+    .enable(finish),
+    .test_enable(scan_en),
+    .gated_clk(finish_clk)
+  );
+
+  always_ff @(posedge finish_clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
       ack_data <= 32'd0;
       ack_refused <= 1'b0;
       ack_refused_stopped <= 1'b0;
       ack_refused_late <= 1'b0;
-    end else if (finish) begin
-      ack <= 1'b1;
+    end else begin
       ack_data <= finish_data;
       ack_refused <= finish_refused;
       ack_refused_stopped <= finish_stopped;
       ack_refused_late <= finish_late;
-    end else if ((state == BRIDGE_IDLE) && !request_seen) begin
-      ack <= 1'b0;
     end
   end
 
@@ -278,25 +333,50 @@ module cbg_spi_bridge
   assign sched_address = access_address[10:0];
   assign sched_write_data = access_data;
 
+  // take the held request from the SCK side
+  logic accept;
+  logic accept_clk;
+
+  assign accept = (state == BRIDGE_IDLE) && request_seen && armed;
+
+  cbg_clock_gate u_accept_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(accept_clk)
+  );
+
+  always_ff @(posedge accept_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_address <= 16'd0;
+      access_data <= 32'd0;
+      access_part <= 2'd0;
+    end else begin
+      access_write <= request_write;
+      access_address <= request_address;
+      access_data <= request_data;
+      access_part <= request_address[13:12];
+    end
+  end
+
+  // The register file decodes its write address a cycle ahead from this strobe.
+  assign reg_write_next = (state == BRIDGE_DECODE) && !finish && is_register && access_write;
+
   // serve one host access at a time
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= BRIDGE_IDLE;
       armed <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= 16'd0;
-      access_data <= 32'd0;
-      access_part <= 2'd0;
       register_wait <= 1'b0;
       host_started <= 1'b0;
-      response_count <= 6'd0;
       reg_read <= 1'b0;
       reg_write <= 1'b0;
       sched_request <= 1'b0;
       read_outstanding <= 4'd0;
     end else begin
       reg_read <= 1'b0;
-      reg_write <= 1'b0;
+      reg_write <= reg_write_next;
       case (state)
         // serve a request only after it was seen low
         BRIDGE_IDLE: begin
@@ -304,10 +384,6 @@ module cbg_spi_bridge
             armed <= 1'b1;
           end
           if (request_seen && armed) begin
-            access_write <= request_write;
-            access_address <= request_address;
-            access_data <= request_data;
-            access_part <= request_address[13:12];
             state <= BRIDGE_DECODE;
           end
         end
@@ -317,7 +393,6 @@ module cbg_spi_bridge
             state <= BRIDGE_ACK;
           end else if (is_register) begin
             reg_read <= !access_write;
-            reg_write <= access_write;
             register_wait <= 1'b0;
             state <= BRIDGE_REGISTER;
           end else if (is_schedule) begin
@@ -344,7 +419,6 @@ module cbg_spi_bridge
         end
 
         BRIDGE_SEND: begin
-          response_count <= 6'd0;
           if (start_host) begin
             host_started <= 1'b1;
           end
@@ -357,7 +431,6 @@ module cbg_spi_bridge
         end
 
         BRIDGE_RESPONSE: begin
-          response_count <= response_count + 6'd1;
           if (finish) begin
             read_outstanding <= 4'd0;
             state <= BRIDGE_ACK;
@@ -374,6 +447,29 @@ module cbg_spi_bridge
           state <= BRIDGE_IDLE;
         end
       endcase
+    end
+  end
+
+  // count the cycles of a partition read
+  logic response_step;
+  logic response_clk;
+
+  assign response_step = (state == BRIDGE_SEND) || (state == BRIDGE_RESPONSE);
+
+  cbg_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(response_step),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_count <= 6'd0;
+    end else if (state == BRIDGE_SEND) begin
+      response_count <= 6'd0;
+    end else begin
+      response_count <= response_count + 6'd1;
     end
   end
 

@@ -5,6 +5,7 @@ module cbg_timebase
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // configuration
   input  logic [9:0]  macrotick,
@@ -120,8 +121,12 @@ module cbg_timebase
   logic [10:0] minislot_next;
   logic [5:0]  cycle_next;
   logic [10:0] slot_increment;
+  logic        boundary_step;
+  logic        cycle_step;
   logic        boundary_event;
   logic        cycle_event;
+  logic        count_load;
+  logic        count_clk;
   logic        load_apply;
   logic [10:0] load_frame_id;
   logic [5:0]  load_cycle;
@@ -133,7 +138,7 @@ module cbg_timebase
 
   assign slot_increment = (slot_id == SLOT_MAX) ? SLOT_MAX : slot_id + 11'd1;
 
-  // advance slot, segment and cycle at each macrotick
+  // Step slot, segment and cycle as a macrotick would. They load only at a macrotick or a load, so no hold is needed.
   always_comb begin
     macrotick_in_cycle_next = macrotick_in_cycle;
     macrotick_in_slot_next = macrotick_in_slot;
@@ -141,82 +146,72 @@ module cbg_timebase
     slot_next = slot_id;
     minislot_next = minislot_count;
     cycle_next = cycle_count;
-    boundary_event = 1'b0;
-    cycle_event = 1'b0;
+    boundary_step = 1'b0;
+    cycle_step = 1'b0;
 
-    if (tick) begin
-      if (macrotick_in_cycle >= cycle_last) begin
-        macrotick_in_cycle_next = 14'd0;
-        macrotick_in_slot_next = 10'd0;
-        segment_next = SEG_STATIC;
-        slot_next = 11'd1;
-        minislot_next = 11'd0;
-        cycle_next = cycle_count + 6'd1;
-        boundary_event = 1'b1;
-        cycle_event = 1'b1;
-      end else begin
-        macrotick_in_cycle_next = macrotick_in_cycle + 14'd1;
-        macrotick_in_slot_next = macrotick_in_slot + 10'd1;
-        case (segment)
-          SEG_STATIC: begin
-            if (macrotick_in_slot >= static_slot_last) begin
-              macrotick_in_slot_next = 10'd0;
-              boundary_event = 1'b1;
-              if (slot_id >= static_slots) begin
-                segment_next = after_static_segment;
-                slot_next = after_static_slot;
-              end else begin
-                slot_next = slot_increment;
-              end
+    if (macrotick_in_cycle >= cycle_last) begin
+      macrotick_in_cycle_next = 14'd0;
+      macrotick_in_slot_next = 10'd0;
+      segment_next = SEG_STATIC;
+      slot_next = 11'd1;
+      minislot_next = 11'd0;
+      cycle_next = cycle_count + 6'd1;
+      boundary_step = 1'b1;
+      cycle_step = 1'b1;
+    end else begin
+      macrotick_in_cycle_next = macrotick_in_cycle + 14'd1;
+      macrotick_in_slot_next = macrotick_in_slot + 10'd1;
+      case (segment)
+        SEG_STATIC: begin
+          if (macrotick_in_slot >= static_slot_last) begin
+            macrotick_in_slot_next = 10'd0;
+            boundary_step = 1'b1;
+            if (slot_id >= static_slots) begin
+              segment_next = after_static_segment;
+              slot_next = after_static_slot;
+            end else begin
+              slot_next = slot_increment;
             end
           end
-          SEG_DYNAMIC: begin
-            if (macrotick_in_slot >= minislot_last) begin
-              macrotick_in_slot_next = 10'd0;
-              minislot_next = minislot_count + 11'd1;
-              if (minislot_count >= minislots_last) begin
-                segment_next = after_dynamic_segment;
-                slot_next = 11'd0;
-                boundary_event = 1'b1;
-              end else if (!relay_active) begin
-                slot_next = slot_increment;
-                boundary_event = 1'b1;
-              end
-            end
-          end
-          SEG_SYMBOL: begin
-            if (macrotick_in_slot >= symbol_last) begin
-              macrotick_in_slot_next = 10'd0;
-              segment_next = SEG_NIT;
+        end
+        SEG_DYNAMIC: begin
+          if (macrotick_in_slot >= minislot_last) begin
+            macrotick_in_slot_next = 10'd0;
+            minislot_next = minislot_count + 11'd1;
+            if (minislot_count >= minislots_last) begin
+              segment_next = after_dynamic_segment;
               slot_next = 11'd0;
-              boundary_event = 1'b1;
+              boundary_step = 1'b1;
+            end else if (!relay_active) begin
+              slot_next = slot_increment;
+              boundary_step = 1'b1;
             end
           end
-          default: begin
+        end
+        SEG_SYMBOL: begin
+          if (macrotick_in_slot >= symbol_last) begin
+            macrotick_in_slot_next = 10'd0;
+            segment_next = SEG_NIT;
+            slot_next = 11'd0;
+            boundary_step = 1'b1;
           end
-        endcase
-      end
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
+  assign boundary_event = tick && boundary_step;
+  assign cycle_event = tick && cycle_step;
+
+  // count microticks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       microtick_count <= 10'd0;
-      macrotick_in_cycle <= 14'd0;
-      macrotick_in_slot <= 10'd0;
-      segment <= SEG_STATIC;
-      slot_id <= 11'd1;
-      minislot_count <= 11'd0;
-      cycle_count <= 6'd0;
       cycle_start <= 1'b0;
     end else if (load_apply) begin
       microtick_count <= 10'd0;
-      macrotick_in_cycle <= load_product + {8'd0, action_point};
-      macrotick_in_slot <= {4'd0, action_point};
-      segment <= SEG_STATIC;
-      slot_id <= load_frame_id;
-      minislot_count <= 11'd0;
-      cycle_count <= load_cycle;
       cycle_start <= 1'b0;
     end else begin
       if (tick) begin
@@ -226,13 +221,42 @@ module cbg_timebase
       end else if (!hold_now) begin
         microtick_count <= microtick_count + 10'd1;
       end
+      cycle_start <= cycle_event;
+    end
+  end
+
+  // load or step the slot and cycle counters
+  assign count_load = tick || load_apply;
+
+  cbg_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_load),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macrotick_in_cycle <= 14'd0;
+      macrotick_in_slot <= 10'd0;
+      segment <= SEG_STATIC;
+      slot_id <= 11'd1;
+      minislot_count <= 11'd0;
+      cycle_count <= 6'd0;
+    end else if (load_apply) begin
+      macrotick_in_cycle <= load_product + {8'd0, action_point};
+      macrotick_in_slot <= {4'd0, action_point};
+      segment <= SEG_STATIC;
+      slot_id <= load_frame_id;
+      minislot_count <= 11'd0;
+      cycle_count <= load_cycle;
+    end else begin
       macrotick_in_cycle <= macrotick_in_cycle_next;
       macrotick_in_slot <= macrotick_in_slot_next;
       segment <= segment_next;
       slot_id <= slot_next;
       minislot_count <= minislot_next;
       cycle_count <= cycle_next;
-      cycle_start <= cycle_event;
     end
   end
 
@@ -291,31 +315,13 @@ module cbg_timebase
       slot_boundary <= 1'b0;
       boundary_pending <= 1'b1;
       since_boundary <= BOUNDARY_GAP;
-      announced_segment <= SEG_STATIC;
-      announced_slot <= 11'd1;
-      announced_cycle <= 6'd0;
-      next_segment <= SEG_STATIC;
-      next_slot <= 11'd1;
-      next_cycle <= 6'd0;
     end else begin
       slot_boundary <= issue;
       if (issue) begin
         since_boundary <= 3'd0;
         if (announced_match) begin
-          next_segment <= predict_segment;
-          next_slot <= predict_slot;
-          next_cycle <= predict_cycle;
-          announced_segment <= predict_segment;
-          announced_slot <= predict_slot;
-          announced_cycle <= predict_cycle;
           boundary_pending <= boundary_event || load_apply;
         end else begin
-          next_segment <= segment;
-          next_slot <= slot_id;
-          next_cycle <= cycle_count;
-          announced_segment <= segment;
-          announced_slot <= slot_id;
-          announced_cycle <= cycle_count;
           boundary_pending <= 1'b1;
         end
       end else begin
@@ -324,6 +330,41 @@ module cbg_timebase
         end
         boundary_pending <= boundary_pending || boundary_event || load_apply;
       end
+    end
+  end
+
+  // announce the next slot at each strobe
+  logic issue_clk;
+
+  cbg_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      announced_segment <= SEG_STATIC;
+      announced_slot <= 11'd1;
+      announced_cycle <= 6'd0;
+      next_segment <= SEG_STATIC;
+      next_slot <= 11'd1;
+      next_cycle <= 6'd0;
+    end else if (announced_match) begin
+      next_segment <= predict_segment;
+      next_slot <= predict_slot;
+      next_cycle <= predict_cycle;
+      announced_segment <= predict_segment;
+      announced_slot <= predict_slot;
+      announced_cycle <= predict_cycle;
+    end else begin
+      next_segment <= segment;
+      next_slot <= slot_id;
+      next_cycle <= cycle_count;
+      announced_segment <= segment;
+      announced_slot <= slot_id;
+      announced_cycle <= cycle_count;
     end
   end
 
@@ -402,7 +443,6 @@ module cbg_timebase
       offset_owed <= 18'sd0;
       rate_owed <= 8'sd0;
       catching_up <= 1'b0;
-      rate_accumulator <= 16'd0;
     end else begin
       timestamp <= timestamp + 18'd1;
       if (load_apply) begin
@@ -411,14 +451,12 @@ module cbg_timebase
         offset_owed <= signed'(elapsed);
         rate_owed <= 8'sd0;
         catching_up <= 1'b1;
-        rate_accumulator <= 16'd0;
       end else if (lose_sync) begin
         hold_now <= 1'b0;
         skip_now <= 1'b0;
         offset_owed <= 18'sd0;
         rate_owed <= 8'sd0;
         catching_up <= 1'b0;
-        rate_accumulator <= 16'd0;
       end else begin
         hold_now <= (use_offset || use_rate) && adjust_late;
         skip_now <= (use_offset || use_rate) && !adjust_late;
@@ -433,10 +471,30 @@ module cbg_timebase
         if (catching_up && (offset_owed == 18'sd0)) begin
           catching_up <= 1'b0;
         end
-        if (tick && spreading) begin
-          rate_accumulator <= rate_event ? 16'(rate_sum - {1'b0, double_cycle}) : rate_sum[15:0];
-        end
       end
+    end
+  end
+
+  // accumulate the spread at each macrotick
+  logic accumulate;
+  logic accumulate_clk;
+
+  assign accumulate = load_apply || lose_sync || (tick && spreading);
+
+  cbg_clock_gate u_accumulate_gate (
+    .clk(clk),
+    .enable(accumulate),
+    .test_enable(scan_en),
+    .gated_clk(accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_accumulator <= 16'd0;
+    end else if (load_apply || lose_sync) begin
+      rate_accumulator <= 16'd0;
+    end else begin
+      rate_accumulator <= rate_event ? 16'(rate_sum - {1'b0, double_cycle}) : rate_sum[15:0];
     end
   end
 
@@ -447,6 +505,9 @@ module cbg_timebase
   logic [1:0][10:0] record_slot;
   logic [1:0][5:0]  record_cycle;
   logic             record_now;
+  logic             record_clear;
+  logic             record_load;
+  logic             record_clk;
 
   logic             macrotick_started;
 
@@ -460,17 +521,32 @@ module cbg_timebase
   end
 
   assign record_now = macrotick_started && !catching_up && (segment == SEG_STATIC) && (macrotick_in_slot == {4'd0, action_point});
+  assign record_clear = load_apply || lose_sync || catching_up;
+  assign record_load = record_now && !record_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 2'b00;
-      record_time <= '0;
-      record_slot <= '0;
-      record_cycle <= '0;
-    end else if (load_apply || lose_sync || catching_up) begin
+    end else if (record_clear) begin
       record_valid <= 2'b00;
     end else if (record_now) begin
       record_valid <= {record_valid[0], 1'b1};
+    end
+  end
+
+  cbg_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(record_load),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_time <= '0;
+      record_slot <= '0;
+      record_cycle <= '0;
+    end else begin
       record_time <= {record_time[0], timestamp + 18'(RECEIVE_DELAY)};
       record_slot <= {record_slot[0], slot_id};
       record_cycle <= {record_cycle[0], cycle_count};
@@ -498,23 +574,36 @@ module cbg_timebase
   assign measuring = (state != STATE_UNSYNC) && !catching_up;
 
   // Hold the message fields once for the whole pipeline. SYNC messages arrive at least 9 cycles apart.
+  logic message_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_a_valid <= 1'b0;
+    end else begin
+      stage_a_valid <= sync_valid && (sync_age != 16'hFFFF);
+    end
+  end
+
+  cbg_clock_gate u_message_gate (
+    .clk(clk),
+    .enable(sync_valid),
+    .test_enable(scan_en),
+    .gated_clk(message_clk)
+  );
+
+  always_ff @(posedge message_clk or negedge rst_n) begin
+    if (!rst_n) begin
       message_startup <= 1'b0;
       message_sync <= 1'b0;
       message_frame_id <= 11'd0;
       message_cycle <= 6'd0;
       message_arrival <= 18'd0;
     end else begin
-      stage_a_valid <= sync_valid && (sync_age != 16'hFFFF);
-      if (sync_valid) begin
-        message_startup <= sync_startup;
-        message_sync <= sync_sync;
-        message_frame_id <= sync_frame_id;
-        message_cycle <= sync_cycle;
-        message_arrival <= timestamp - {2'd0, sync_age};
-      end
+      message_startup <= sync_startup;
+      message_sync <= sync_sync;
+      message_frame_id <= sync_frame_id;
+      message_cycle <= sync_cycle;
+      message_arrival <= timestamp - {2'd0, sync_age};
     end
   end
 
@@ -555,40 +644,86 @@ module cbg_timebase
   logic [3:0]  load_count;
   logic [10:0] load_multiplier;
   logic [13:0] load_addend;
+  logic        load_step;
+  logic        load_advance;
+  logic        load_add;
+  logic        load_request_clk;
+  logic        load_advance_clk;
+  logic        load_add_clk;
 
   assign load_request = stage_a_valid && (state == STATE_UNSYNC) && message_startup && !load_busy && (message_frame_id != 11'd0) && (message_frame_id <= static_slots);
 
   // Multiply the slot number by the slot length over 11 cycles, which the catch-up then makes good.
+  assign load_step = load_busy && (load_count != 4'd0);
+  assign load_advance = load_request || load_step;
+  assign load_add = load_request || (load_step && load_multiplier[0]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_busy <= 1'b0;
-      load_count <= 4'd0;
-      load_multiplier <= 11'd0;
-      load_addend <= 14'd0;
-      load_product <= 14'd0;
+    end else if (load_request) begin
+      load_busy <= 1'b1;
+    end else if (load_busy && (load_count == 4'd0)) begin
+      load_busy <= 1'b0;
+    end
+  end
+
+  cbg_clock_gate u_load_request_gate (
+    .clk(clk),
+    .enable(load_request),
+    .test_enable(scan_en),
+    .gated_clk(load_request_clk)
+  );
+
+  cbg_clock_gate u_load_advance_gate (
+    .clk(clk),
+    .enable(load_advance),
+    .test_enable(scan_en),
+    .gated_clk(load_advance_clk)
+  );
+
+  cbg_clock_gate u_load_add_gate (
+    .clk(clk),
+    .enable(load_add),
+    .test_enable(scan_en),
+    .gated_clk(load_add_clk)
+  );
+
+  always_ff @(posedge load_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       load_frame_id <= 11'd0;
       load_cycle <= 6'd0;
       load_arrival <= 18'd0;
-    end else if (load_request) begin
-      load_busy <= 1'b1;
-      load_count <= 4'd11;
-      load_multiplier <= message_frame_id - 11'd1;
-      load_addend <= {4'd0, static_slot};
-      load_product <= 14'd0;
+    end else begin
       load_frame_id <= message_frame_id;
       load_cycle <= message_cycle;
       load_arrival <= message_arrival;
-    end else if (load_busy) begin
-      if (load_count == 4'd0) begin
-        load_busy <= 1'b0;
-      end else begin
-        load_count <= load_count - 4'd1;
-        load_multiplier <= {1'b0, load_multiplier[10:1]};
-        load_addend <= {load_addend[12:0], 1'b0};
-        if (load_multiplier[0]) begin
-          load_product <= load_product + load_addend;
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge load_advance_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_count <= 4'd0;
+      load_multiplier <= 11'd0;
+      load_addend <= 14'd0;
+    end else if (load_request) begin
+      load_count <= 4'd11;
+      load_multiplier <= message_frame_id - 11'd1;
+      load_addend <= {4'd0, static_slot};
+    end else begin
+      load_count <= load_count - 4'd1;
+      load_multiplier <= {1'b0, load_multiplier[10:1]};
+      load_addend <= {load_addend[12:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge load_add_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_product <= 14'd0;
+    end else if (load_request) begin
+      load_product <= 14'd0;
+    end else begin
+      load_product <= load_product + load_addend;
     end
   end
 
@@ -720,24 +855,69 @@ module cbg_timebase
 
   // Leave the clear off the entry values, so that its late decode reaches only the flags and counters.
   // A cleared entry is never read before a later store writes its ID and value again.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_id <= '0;
-      entry_even <= '0;
-      entry_odd <= '0;
-    end else begin
-      for (int e = 0; e < 15; e++) begin
-        if (store_select[e] && store_new) begin
-          entry_id[e] <= message_frame_id;
-        end
-        if (store_select[e] && !store_odd) begin
-          entry_even[e] <= store_deviation;
-        end
-        if (store_select[e] && store_odd) begin
-          entry_odd[e] <= store_deviation;
-        end
+  for (genvar e = 0; e < 15; e++) begin : g_entry
+    logic [10:0] id;
+    logic [11:0] even_value;
+    logic [11:0] odd_value;
+    logic        id_write;
+    logic        even_write;
+    logic        odd_write;
+    logic        id_clk;
+    logic        even_clk;
+    logic        odd_clk;
+
+    assign id_write = store_select[e] && store_new;
+    assign even_write = store_select[e] && !store_odd;
+    assign odd_write = store_select[e] && store_odd;
+
+    cbg_clock_gate u_id_gate (
+      .clk(clk),
+      .enable(id_write),
+      .test_enable(scan_en),
+      .gated_clk(id_clk)
+    );
+
+    cbg_clock_gate u_even_gate (
+      .clk(clk),
+      .enable(even_write),
+      .test_enable(scan_en),
+      .gated_clk(even_clk)
+    );
+
+    cbg_clock_gate u_odd_gate (
+      .clk(clk),
+      .enable(odd_write),
+      .test_enable(scan_en),
+      .gated_clk(odd_clk)
+    );
+
+    always_ff @(posedge id_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        id <= 11'd0;
+      end else begin
+        id <= message_frame_id;
       end
     end
+
+    always_ff @(posedge even_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        even_value <= 12'd0;
+      end else begin
+        even_value <= store_deviation;
+      end
+    end
+
+    always_ff @(posedge odd_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        odd_value <= 12'd0;
+      end else begin
+        odd_value <= store_deviation;
+      end
+    end
+
+    assign entry_id[e] = id;
+    assign entry_even[e] = even_value;
+    assign entry_odd[e] = odd_value;
   end
 
   // track which entries hold values
@@ -819,6 +999,14 @@ module cbg_timebase
   logic               midpoint_rate_done;
   logic signed [15:0] rate_updated;
   logic               last_i;
+  logic               engine_abort;
+  logic               take_value;
+  logic               values_clear;
+  logic               low_load;
+  logic               high_load;
+  logic               value_clk;
+  logic               low_clk;
+  logic               high_clk;
 
   // start in the NIT of every odd cycle
   assign start_midpoint = tick && (segment != SEG_NIT) && (segment_next == SEG_NIT) && cycle_count[0] && measuring && engine_idle;
@@ -876,6 +1064,8 @@ module cbg_timebase
   assign midpoint_offset_done = (engine_state == ENGINE_FINISH) && !engine_rate;
   assign midpoint_rate_done = (engine_state == ENGINE_FINISH) && engine_rate;
 
+  assign engine_abort = load_apply || lose_sync || (cycle_start && !engine_idle);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
@@ -884,10 +1074,7 @@ module cbg_timebase
       index_i <= 4'd0;
       read_pointer <= 4'd0;
       rank <= 4'd0;
-      value_i <= 13'sd0;
-      low_value <= 13'sd0;
-      high_value <= 13'sd0;
-    end else if (load_apply || lose_sync || (cycle_start && !engine_idle)) begin
+    end else if (engine_abort) begin
       engine_state <= ENGINE_IDLE;
     end else begin
       if (stage_j) begin
@@ -900,8 +1087,6 @@ module cbg_timebase
             engine_count <= odd_count;
             index_i <= 4'd0;
             read_pointer <= 4'd0;
-            low_value <= 13'sd0;
-            high_value <= 13'sd0;
             if (odd_count == 4'd0) begin
               engine_state <= ENGINE_ROUND;
             end else begin
@@ -916,7 +1101,6 @@ module cbg_timebase
           engine_state <= ENGINE_TAKE_I;
         end
         ENGINE_TAKE_I: begin
-          value_i <= stage_value;
           rank <= 4'd0;
           if (stage_valid) begin
             read_pointer <= 4'd0;
@@ -942,12 +1126,6 @@ module cbg_timebase
           end
         end
         ENGINE_RESULT: begin
-          if (rank == engine_k) begin
-            low_value <= value_i;
-          end
-          if (rank == engine_high_rank) begin
-            high_value <= value_i;
-          end
           if (last_i) begin
             engine_state <= ENGINE_ROUND;
           end else begin
@@ -967,8 +1145,6 @@ module cbg_timebase
             engine_count <= pair_count;
             index_i <= 4'd0;
             read_pointer <= 4'd0;
-            low_value <= 13'sd0;
-            high_value <= 13'sd0;
             if (pair_count == 4'd0) begin
               engine_state <= ENGINE_ROUND;
             end else begin
@@ -980,34 +1156,122 @@ module cbg_timebase
     end
   end
 
-  // apply the results
-  assign rate_updated = signed'(rate_corr) + 16'(midpoint) + 16'(midpoint);
+  // take the value under test and the two values at the discard ranks
+  assign take_value = !engine_abort && (engine_state == ENGINE_TAKE_I);
+  assign values_clear = start_midpoint || ((engine_state == ENGINE_FINISH) && !engine_rate);
+  assign low_load = !engine_abort && (values_clear || ((engine_state == ENGINE_RESULT) && (rank == engine_k)));
+  assign high_load = !engine_abort && (values_clear || ((engine_state == ENGINE_RESULT) && (rank == engine_high_rank)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cbg_clock_gate u_value_gate (
+    .clk(clk),
+    .enable(take_value),
+    .test_enable(scan_en),
+    .gated_clk(value_clk)
+  );
+
+  cbg_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(low_load),
+    .test_enable(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  cbg_clock_gate u_high_gate (
+    .clk(clk),
+    .enable(high_load),
+    .test_enable(scan_en),
+    .gated_clk(high_clk)
+  );
+
+  always_ff @(posedge value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_i <= 13'sd0;
+    end else begin
+      value_i <= stage_value;
+    end
+  end
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_value <= 13'sd0;
+    end else begin
+      low_value <= (engine_state == ENGINE_RESULT) ? value_i : 13'sd0;
+    end
+  end
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_value <= 13'sd0;
+    end else begin
+      high_value <= (engine_state == ENGINE_RESULT) ? value_i : 13'sd0;
+    end
+  end
+
+  // apply the results
+  logic result_clear;
+  logic offset_load;
+  logic rate_count_load;
+  logic rate_load;
+  logic offset_clk;
+  logic rate_count_clk;
+  logic rate_clk;
+
+  assign rate_updated = signed'(rate_corr) + 16'(midpoint) + 16'(midpoint);
+  assign result_clear = lose_sync || load_apply;
+  assign offset_load = midpoint_offset_done && !result_clear;
+  assign rate_count_load = midpoint_rate_done && !result_clear;
+  assign rate_load = result_clear || (midpoint_rate_done && (engine_count != 4'd0));
+
+  cbg_clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(offset_load),
+    .test_enable(scan_en),
+    .gated_clk(offset_clk)
+  );
+
+  cbg_clock_gate u_rate_count_gate (
+    .clk(clk),
+    .enable(rate_count_load),
+    .test_enable(scan_en),
+    .gated_clk(rate_count_clk)
+  );
+
+  cbg_clock_gate u_rate_gate (
+    .clk(clk),
+    .enable(rate_load),
+    .test_enable(scan_en),
+    .gated_clk(rate_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_corr <= 16'd0;
-      rate_corr <= 16'd0;
       offset_values <= 4'd0;
-      rate_values <= 4'd0;
-    end else if (lose_sync || load_apply) begin
-      rate_corr <= 16'd0;
     end else begin
-      if (midpoint_offset_done) begin
-        offset_corr <= 16'(midpoint);
-        offset_values <= engine_count;
-      end
-      if (midpoint_rate_done) begin
-        rate_values <= engine_count;
-        if (engine_count != 4'd0) begin
-          if (rate_updated > RATE_LIMIT) begin
-            rate_corr <= RATE_LIMIT;
-          end else if (rate_updated < -RATE_LIMIT) begin
-            rate_corr <= -RATE_LIMIT;
-          end else begin
-            rate_corr <= rate_updated;
-          end
-        end
-      end
+      offset_corr <= 16'(midpoint);
+      offset_values <= engine_count;
+    end
+  end
+
+  always_ff @(posedge rate_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_values <= 4'd0;
+    end else begin
+      rate_values <= engine_count;
+    end
+  end
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_corr <= 16'd0;
+    end else if (result_clear) begin
+      rate_corr <= 16'd0;
+    end else if (rate_updated > RATE_LIMIT) begin
+      rate_corr <= RATE_LIMIT;
+    end else if (rate_updated < -RATE_LIMIT) begin
+      rate_corr <= -RATE_LIMIT;
+    end else begin
+      rate_corr <= rate_updated;
     end
   end
 

@@ -121,12 +121,16 @@ The test command, which CI runs through .ci/run, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the model's tests (`make test-model`), the flow through global
 placement and detailed placement of `cbg_part`, the floorplan and scan check,
-`signoff run --early` at both levels and the merge's equivalence proof
-(`make check-relay-equiv`).
+`signoff run --early` at both levels, the merge's equivalence proof
+(`make check-relay-equiv`) and the clock-gating proofs.
 
-`make check-gating-equiv` proves each unit whose registers gain clock gates
-equal to its revision 3 version at commit 1f4d9be (flow/gating.mk), one
-SymbiYosys proof per unit under tests/gating_equiv/.
+`make check-gating-equiv` proves each of the ten units whose registers gain
+clock gates equal to its revision 3 version at commit 1f4d9be, at every
+output in every reachable state (flow/gating.mk, one SymbiYosys proof per
+unit under tests/gating_equiv/, about 12 minutes on four threads).
+`make check-gating-faults` applies each patch that inverts an early enable
+copy's reset value (tests/cases/gating_*_early_reset.patch) and passes only
+when every such proof fails.
 
 The full flow is `make part-views` (partition to its hand-off views: GDS,
 LEF, one Liberty per corner, netlist, SPEF, SDC) and `make chip-gds` (chip to
