@@ -85,11 +85,13 @@ global_connect
 # leaves the vertical routes between the band and the crossing a third less room over the north partitions.
 set_global_routing_layer_adjustment TopMetal1 0.0
 
-# Route with the two-dimensional router and its layer assignment
+# Route with the two-dimensional router and its layer assignment, resistance-aware
 # With the crossing cleared of pins, cells and supply shapes, it removes all overflow within its extra iterations in
-# about half a minute, where the three-dimensional router left about 500, mostly on Metal4 at the band's ends.
+# about half a minute, where the three-dimensional router left about 500, mostly on Metal4 at the band's ends. Without
+# -resistance_aware the gated netlist's route took relay merge nets round u_part2 through the south channel (3.5 mm
+# for 200 um, -11.1 ns), and with it the first route missed setup by 0.05 ns before any repair.
 set report_dir $::env(REPORT_DIR)
-global_route -congestion_report_file $report_dir/5_2_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $report_dir/5_2_congestion.rpt -allow_congestion -verbose -resistance_aware
 
 proc report_partition_clocks {step} {
   set arrivals {}
