@@ -1965,6 +1965,8 @@ def main(argv):
     parser.add_argument("--scratch", help="folder for the odb dump (default: a temporary folder)")
     parser.add_argument("--tsv", help="write the register groups and the gates here (tab-separated)")
     parser.add_argument("--json", help="write the key figures here")
+    parser.add_argument("--breakdown-only", action="store_true",
+                        help="print the breakdown by group and unit only, for a design that is already gated")
     args = parser.parse_args(argv)
     if args.instances and len(args.folders) != 1:
         parser.error("--instances goes with one folder")
@@ -1990,6 +1992,9 @@ def main(argv):
                     mw = json.load(open(sibling))["figures"]["power_mw"]
                     lv.block_power[inst] = {"before": mw / 1e3, "after": mw / 1e3, "source": sibling + ", not gated"}
             print_level(lv, out)
+            if args.breakdown_only:
+                levels.append(lv)
+                continue
             gate = lv.gate
             plan(lv, gate)
             print_registers(lv, gate, out)
@@ -2001,6 +2006,8 @@ def main(argv):
             after = own - lv.gated_w - lv.sram_w + sum(b["after"] for b in lv.block_power.values())
             blocks[lv.top] = {"before": own + sum(b["before"] for b in lv.block_power.values()), "after": after,
                               "source": "from " + lv.folder}
+        if args.breakdown_only:
+            return 0
         totals(levels, out)
         if args.tsv:
             write_tsv(levels, args.tsv)

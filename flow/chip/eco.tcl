@@ -144,8 +144,8 @@ proc next_size {master_name} {
 
 # Size up the drivers of the pins over their limits at the slow corner, with a capacitance guard
 # The guard is a copy of the slow extraction with 10% more capacitance, read only for this repair, so that a driver
-# near its limit is sized too: the reroutes that follow move wires by a few microns. Pad pins face the board and
-# are left out, as are nets the flow keeps (the pad nets). A driver that is already the largest of its kind gets a
+# near its limit is sized too: the reroutes that follow move wires by a few microns. Pad pins and ports face the
+# board and are left out, as are nets the flow keeps (the pad nets). A driver that is already the largest of its kind gets a
 # sg13g2_buf_4 beside the load pin instead (an SRAM input, whose slew limit is 0.595 ns in the kit's Liberty).
 # The SRAM inputs are held to 0.45 ns under the guard: their nets run up to 500 um from the band's centre, and on
 # a trial of chip-26 the finishing reroutes took A_DIN[20] of two SRAMs from 0.46 to 0.60 ns (106 to 138 fF).
@@ -162,7 +162,8 @@ proc electrical_drivers {report} {
   }
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] && ![string match u_pads.* $name]} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] && ![string match u_pads.* $name]
+        && [llength [get_ports -quiet $name]] == 0} {
       lappend names $name
     }
   }
