@@ -139,9 +139,9 @@ def run_session(arguments, corner):
         if len(fields) != 6:
             raise Failure(f"{tag}: cannot read the clock pin line {' '.join(fields)}, see {relative(log_path)}")
         name, clocks, late, master, source, gate = fields
-        # A spare register (named spare_*) has its clock pin on a tie cell: it is counted apart,
+        # A spare register (named spare_*, at the top or inside a partition) has its clock pin on a tie cell: it is counted apart,
         # not as a sink. Any other register without a clock stays a miss, tied or not.
-        if clocks == "none" and source.startswith(TIE_CELLS) and name.startswith(arguments.spare_prefix):
+        if clocks == "none" and source.startswith(TIE_CELLS) and name.split("/")[-1].startswith(arguments.spare_prefix):
             tied.append(name)
             continue
         sinks[name] = (clocks, float(late), master, gate)

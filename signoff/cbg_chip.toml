@@ -231,3 +231,10 @@ reason = "part_active and part_open fall only after a CONTROL write that this br
 [[goal]]
 figure = "power_mw"
 max = 82.0
+
+# Own bench beside the locked one: long schedule with filtered slots, dynamic slots past ID 256 and a full fault log
+[[extra_bench]]
+top = "cbg_chip_extra_tb"
+files = ["tb/cbg_tb_pkg.sv", "tb/cbg_node_model.sv", "tb/cbg_spi_host.sv", "tests/bench/cbg_chip_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=long_schedule"]

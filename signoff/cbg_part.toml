@@ -100,3 +100,28 @@ reason = "reset request from the top, asserted asynchronously and released by th
 [[goal]]
 figure = "power_mw"
 max = 15.0
+
+# Own chip bench beside the locked one, around the four partitions
+[[extra_bench]]
+top = "cbg_chip_extra_tb"
+files = [
+  "rtl/cbg_clock_mux.sv",
+  "rtl/cbg_flop.sv",
+  "rtl/cbg_pads.sv",
+  "rtl/cbg_clkrst.sv",
+  "rtl/cbg_wake.sv",
+  "rtl/cbg_spi.sv",
+  "rtl/cbg_spi_bridge.sv",
+  "rtl/cbg_regs.sv",
+  "rtl/cbg_timebase.sv",
+  "rtl/cbg_schedule.sv",
+  "rtl/cbg_relay.sv",
+  "rtl/cbg_guardian.sv",
+  "rtl/cbg_chip.sv",
+  "tb/cbg_tb_pkg.sv",
+  "tb/cbg_node_model.sv",
+  "tb/cbg_spi_host.sv",
+  "tests/bench/cbg_chip_extra_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=long_schedule"]

@@ -73,6 +73,52 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Split the clock nets over the fanout limit
+# The builder left the root buffer of the guardian's count subtree driving 16 clock pins, twice the kit's limit
+# (chip-31). The loads of each such driver are shared out among new buffers of the driver's own type, so that its
+# branch gains one level and stays balanced, and the steps below measure it like any other.
+set block [ord::get_db_block]
+set microns [$block getDefUnits]
+set split 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|slgcp)} [[$inst getMaster] getName]] || [[$inst getFirstOutput] getNet] eq "NULL"} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set split_master [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "sg13g2_buf_8" : [[$inst getMaster] getName]}]
+  set parts [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil(double([llength $loads]) / $parts))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set part [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set load_pins [lmap iterm $part {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    incr split
+    insert_buffer -buffer_cell $split_master -load_pins $load_pins -net [get_nets -of_objects [lindex $load_pins 0]] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split \
+      -location [list [expr {double($sum_x) / [llength $part] / $microns}] [expr {double($sum_y) / [llength $part] / $microns}]]
+  }
+  puts "cts: [$inst getName] drove [llength $loads] clock pins, now $parts buffers"
+}
+detailed_placement
+
 # Check that every register gate is a node of the tree
 # The builder takes a gate's clock pin as a sink of the tree above it and builds a subtree of its own on the gate's
 # output. A gate whose output still drives more pins than the kit's fanout limit was left out of that.

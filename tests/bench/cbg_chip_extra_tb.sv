@@ -1,0 +1,685 @@
+// Ilvaite-CBG long schedule testbench
+
+module cbg_chip_extra_tb;
+
+  import cbg_pkg::*;
+  import cbg_tb_pkg::*;
+
+  // pins
+  logic OSC_IN;
+  logic CLK_WAKE;
+  logic RST_N;
+  wire  OSC_EN;
+  wire  SCK;
+  wire  CS_N;
+  wire  MOSI;
+  wire  MISO;
+  wire  [15:0] RxD;
+  wire  [15:0] TxD;
+  wire  [15:0] TxEN_N;
+  logic SCAN_CLK;
+  logic SCAN_EN;
+  logic TEST_MODE;
+
+  cbg_chip dut (
+    .OSC_IN(OSC_IN),
+    .CLK_WAKE(CLK_WAKE),
+    .RST_N(RST_N),
+    .OSC_EN(OSC_EN),
+    .SCK(SCK),
+    .CS_N(CS_N),
+    .MOSI(MOSI),
+    .MISO(MISO),
+    .RxD(RxD),
+    .TxD(TxD),
+    .TxEN_N(TxEN_N),
+    .SCAN_CLK(SCAN_CLK),
+    .SCAN_EN(SCAN_EN),
+    .TEST_MODE(TEST_MODE)
+  );
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : gen_branch
+    cbg_node_model u_node (
+      .branch(b),
+      .txd(TxD[b]),
+      .txen_n(TxEN_N[b]),
+      .rxd(RxD[b])
+    );
+  end
+
+  cbg_spi_host u_host (
+    .sck(SCK),
+    .cs_n(CS_N),
+    .mosi(MOSI),
+    .miso(MISO)
+  );
+
+  // run settings
+  string test_name;
+  real period_ns;
+  real macrotick_ns;
+  real oscillator_start_ns;
+  int errors = 0;
+
+  function automatic void note(string text);
+    $display("[%10.3f us] %s: %s", $realtime / 1000.0, test_name, text);
+  endfunction
+
+  function automatic void fail(string text);
+    $display("ERROR: [%10.3f us] %s: %s", $realtime / 1000.0, test_name, text);
+    errors++;
+  endfunction
+
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime) #(time_ns - $realtime);
+  endtask
+
+  // external oscillator, running only while OSC_EN is high
+  initial begin
+    real next_ns;
+    OSC_IN = 1'b0;
+    forever begin
+      wait (OSC_EN == 1'b1);
+      #(oscillator_start_ns);
+      next_ns = $realtime;
+      while (OSC_EN == 1'b1) begin
+        OSC_IN = 1'b1;
+        next_ns = next_ns + period_ns / 2.0;
+        #(next_ns - $realtime);
+        OSC_IN = 1'b0;
+        next_ns = next_ns + period_ns / 2.0;
+        #(next_ns - $realtime);
+      end
+    end
+  end
+
+  // always-on clock
+  initial begin
+    CLK_WAKE = 1'b0;
+    #(37.0);
+    forever begin
+      CLK_WAKE = 1'b1;
+      #(125.0);
+      CLK_WAKE = 1'b0;
+      #(125.0);
+    end
+  end
+
+  // scan clock, only while TEST_MODE is high
+  initial begin
+    SCAN_CLK = 1'b0;
+    forever begin
+      while (TEST_MODE != 1'b1) @(TEST_MODE);
+      while (TEST_MODE == 1'b1) begin
+        #(20.0);
+        SCAN_CLK = ~SCAN_CLK;
+      end
+      SCAN_CLK = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Branch pins
+
+  // one entry per change of any TxEN_N or TxD
+  typedef struct {
+    real         time_ns;
+    logic [15:0] enable_n;
+    logic [15:0] level;
+  } pin_sample_t;
+
+  pin_sample_t pin_log[$];
+
+  always @(TxEN_N or TxD) pin_log.push_back(pin_sample_t'{$realtime, TxEN_N, TxEN_N | TxD});
+
+  // branches driven by the star at one time
+  function automatic logic [15:0] driven_at(real time_ns);
+    logic [15:0] enable_n;
+    enable_n = 16'hFFFF;
+    foreach (pin_log[i]) begin
+      if (pin_log[i].time_ns > time_ns) break;
+      enable_n = pin_log[i].enable_n;
+    end
+    return ~enable_n;
+  endfunction
+
+  // branches driven by the star at any time in a window
+  function automatic logic [15:0] driven_in(real from_ns, real to_ns);
+    logic [15:0] driven;
+    driven = driven_at(from_ns);
+    foreach (pin_log[i]) begin
+      if (pin_log[i].time_ns >= to_ns) break;
+      if (pin_log[i].time_ns > from_ns) driven |= ~pin_log[i].enable_n;
+    end
+    return driven;
+  endfunction
+
+  // runs in bits seen on one branch in a window, starting with its first change
+  function automatic void seen_runs(int branch, real from_ns, real to_ns, ref int runs[$]);
+    real edges[$];
+    logic level;
+    level = 1'b1;
+    foreach (pin_log[i]) begin
+      if (pin_log[i].time_ns >= to_ns) break;
+      if (pin_log[i].level[branch] != level && pin_log[i].time_ns >= from_ns) edges.push_back(pin_log[i].time_ns);
+      level = pin_log[i].level[branch];
+    end
+    edges_to_runs(edges, runs);
+  endfunction
+
+  function automatic bit same_runs(int a[$], int b[$]);
+    if (a.size() != b.size()) return 1'b0;
+    foreach (a[i]) if (a[i] != b[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // SPI access
+
+  // One process runs every frame, so the host task is expanded once.
+  bit access_request = 1'b0;
+  bit access_done = 1'b0;
+  logic [7:0] access_command;
+  logic [15:0] access_address;
+  int access_words;
+  int access_cut;
+  logic [7:0] access_status;
+  bit previous_counted = 1'b0;
+
+  initial begin
+    forever begin
+      @(access_request);
+      u_host.transfer(access_command, access_address, access_words, access_command == SPI_CMD_READ, access_cut,
+                      access_status);
+      if (access_status[1:0] != STATUS_MARKER)
+        fail($sformatf("status byte %02h lacks the 01 marker", access_status));
+      if (previous_counted && (!access_status[STATUS_ACCEPTED] || access_status[STATUS_REFUSED]))
+        fail($sformatf("status %02h before the access to %04h: previous access not accepted", access_status,
+                       access_address));
+      previous_counted = (access_cut < 0);
+      access_done = !access_done;
+    end
+  end
+
+  task automatic host_frame(input logic [7:0] command, input logic [15:0] address, input int words, input int cut);
+    access_command = command;
+    access_address = address;
+    access_words = words;
+    access_cut = cut;
+    access_request = !access_request;
+    @(access_done);
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] value);
+    host_frame(SPI_CMD_READ, address, 1, -1);
+    value = u_host.data[0];
+  endtask
+
+  function automatic logic [15:0] part_address(int partition, logic [11:0] address);
+    return REG_PARTITION + 16'(partition * 16'h1000) + 16'(address);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cluster
+
+  // A short macrotick lets the dynamic segment reach slot IDs above 256 within a few hundred microseconds.
+  localparam int MACROTICK_CYCLES = 12;
+  localparam int SLOT_MT = 130;
+  localparam int STATIC_SLOTS = 5;
+  localparam int ACTION_POINT_MT = 10;
+  localparam int MINISLOT_MT = 5;
+  localparam int MINISLOTS = 280;
+  localparam int SYMBOL_WINDOW_MT = 10;
+  localparam int NIT_MT = 150;
+  localparam int CYCLE_MT = STATIC_SLOTS * SLOT_MT + MINISLOTS * MINISLOT_MT + SYMBOL_WINDOW_MT + NIT_MT;
+  localparam int SLOT_IDS = STATIC_SLOTS + MINISLOTS;
+  localparam int CYCLE_BASE = 1;
+  localparam int PAYLOAD_WORDS = 1;
+
+  // owners
+  localparam int STARTUP_FIRST = 0;
+  localparam int STARTUP_SECOND = 9;
+  localparam int FILTER_FOUR = 12;
+  localparam int FILTER_ZERO = 13;
+  localparam int GAP_SENDER = 8;
+  localparam int DYNAMIC_FIRST = 4;
+  localparam int DYNAMIC_SECOND = 5;
+  localparam int HIGH_SENDER = 6;
+
+  // Start each dynamic sender at least 11 bits after its own blanking ends, so that its decoder has seen channel
+  // idle. The first dynamic frame therefore waits two minislots, and three idle slots follow it.
+  localparam int DYNAMIC_FIRST_SLOT = STATIC_SLOTS + 3;
+  localparam int DYNAMIC_SECOND_SLOT = DYNAMIC_FIRST_SLOT + 4;
+  localparam int HIGH_SLOT = 258;
+
+  // cycles of the run, counted from the loading cycle
+  localparam int SYNC_CYCLE = 3;
+  localparam int LAST_CYCLE = 5;
+
+  // babbles of the fault log sender, one more than the log holds
+  localparam int BABBLE_FIRST_SLOT = 26;
+  localparam int BABBLE_SPACING = 5;
+  localparam int BABBLES = FAULT_LOG_DEPTH + 1;
+
+  // a DTS past the 255-bit limit
+  localparam int LONG_DTS_BITS = 300;
+
+  real cluster_t0;
+  int serial = 0;
+  cbg_transmission checked[$];
+  cbg_transmission long_dts_job;
+
+  function automatic int cycle_count(int cycle);
+    return (cycle + CYCLE_BASE) & 63;
+  endfunction
+
+  function automatic real cycle_ns();
+    return CYCLE_MT * macrotick_ns;
+  endfunction
+
+  function automatic real slot_start_ns(int cycle, int slot);
+    return cluster_t0 + cycle * cycle_ns() + (slot - 1) * SLOT_MT * macrotick_ns;
+  endfunction
+
+  function automatic real minislot_ns(int cycle, int minislot);
+    return slot_start_ns(cycle, STATIC_SLOTS + 1) + minislot * MINISLOT_MT * macrotick_ns;
+  endfunction
+
+  function automatic logic [31:0] schedule_entry(int owner, int repetition, int base, bit startup);
+    logic [31:0] entry;
+    entry = 32'h0;
+    entry[3:0] = owner[3:0];
+    entry[4] = 1'b1;
+    entry[7:5] = repetition[2:0];
+    entry[13:8] = base[5:0];
+    entry[20:14] = 7'(PAYLOAD_WORDS);
+    entry[21] = startup;
+    entry[22] = startup;
+    return entry;
+  endfunction
+
+  function automatic logic [31:0] entry_of(int slot);
+    case (slot)
+      1: return schedule_entry(STARTUP_FIRST, 0, 0, 1'b1);
+      2: return schedule_entry(STARTUP_SECOND, 0, 0, 1'b1);
+      3: return schedule_entry(FILTER_FOUR, 3, 4, 1'b0);
+      4: return schedule_entry(FILTER_ZERO, 3, 0, 1'b0);
+      5: return schedule_entry(GAP_SENDER, 0, 0, 1'b0);
+      DYNAMIC_FIRST_SLOT: return schedule_entry(DYNAMIC_FIRST, 0, 0, 1'b0);
+      DYNAMIC_SECOND_SLOT: return schedule_entry(DYNAMIC_SECOND, 0, 0, 1'b0);
+      HIGH_SLOT: return schedule_entry(HIGH_SENDER, 0, 0, 1'b0);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // build a frame that starts at a given time
+  function automatic cbg_transmission make_frame(int branch, int frame_id, int cycle, bit startup, real start_ns,
+                                                 outcome_t outcome, string label);
+    cbg_transmission job;
+    frame_t frame;
+    frame.preamble = 1'b0;
+    frame.null_frame = 1'b1;
+    frame.sync = startup;
+    frame.startup = startup;
+    frame.frame_id = frame_id;
+    frame.payload_words = PAYLOAD_WORDS;
+    frame.cycle = cycle_count(cycle);
+    frame.corrupt_header_crc = 1'b0;
+    frame.corrupt_frame_crc = 1'b0;
+    fill_payload(frame, branch, serial);
+    serial++;
+    job = new;
+    job.branch = branch;
+    job.label = $sformatf("%s of cycle %0d", label, cycle_count(cycle));
+    job.start_ns = start_ns;
+    job.bit_ns = BIT_NS;
+    job.outcome = outcome;
+    job.receivers = 16'hFFFF & ~(1 << branch);
+    job.frame_id = frame_id;
+    frame_bytes(frame, job.bytes);
+    code_frame(job.bytes, TSS_BITS, job.runs);
+    return job;
+  endfunction
+
+  // close a dynamic frame with the FES high bit and a DTS of the given length
+  function automatic void add_dts(cbg_transmission job, int dts_bits);
+    add_bits(job.runs, 1'b1, 1);
+    add_bits(job.runs, 1'b0, dts_bits);
+  endfunction
+
+  // DTS that releases the bus 50 ns after a minislot boundary, at least one bit after the FES
+  // The relay then ends early in that minislot, and the next slot begins at its end.
+  function automatic int dts_to_minislot(cbg_transmission job, int cycle);
+    real body_end_ns;
+    real release_ns;
+    body_end_ns = job.start_ns + (total_bits(job.runs) + 1) * BIT_NS;
+    release_ns = minislot_ns(cycle, 0) + 50.0;
+    while (release_ns < body_end_ns + BIT_NS - 1.0) release_ns += MINISLOT_MT * macrotick_ns;
+    return int'((release_ns - body_end_ns) / BIT_NS);
+  endfunction
+
+  function automatic cbg_transmission make_low(int branch, real start_ns, int bits, outcome_t outcome, string label);
+    cbg_transmission job;
+    job = new;
+    job.branch = branch;
+    job.label = label;
+    job.start_ns = start_ns;
+    job.bit_ns = BIT_NS;
+    job.runs = '{bits};
+    job.outcome = outcome;
+    job.receivers = 16'hFFFF & ~(1 << branch);
+    return job;
+  endfunction
+
+  function automatic void send(cbg_transmission job);
+    post(job);
+    if (job.outcome != EXPECT_ANY) checked.push_back(job);
+  endfunction
+
+  // dynamic frame in the first minislot of a slot, 350 ns after its boundary
+  function automatic cbg_transmission dynamic_frame(int branch, int slot, int cycle, int minislot, string label);
+    cbg_transmission job;
+    job = make_frame(branch, slot, cycle, 1'b0, minislot_ns(cycle, minislot) + 350.0, EXPECT_FULL, label);
+    add_dts(job, dts_to_minislot(job, cycle));
+    return job;
+  endfunction
+
+  // post the transmissions of one cycle
+  function automatic void post_cycle(int cycle);
+    cbg_transmission job;
+    outcome_t steady;
+    int count;
+    int next_minislot;
+    real action_ns;
+    count = cycle_count(cycle);
+    steady = (cycle >= SYNC_CYCLE) ? EXPECT_FULL : EXPECT_ANY;
+
+    // startup nodes
+    send(make_frame(STARTUP_FIRST, 1, cycle, 1'b1, slot_start_ns(cycle, 1) + ACTION_POINT_MT * macrotick_ns,
+                    steady, "startup frame 1"));
+    send(make_frame(STARTUP_SECOND, 2, cycle, 1'b1, slot_start_ns(cycle, 2) + ACTION_POINT_MT * macrotick_ns,
+                    steady, "startup frame 2"));
+
+    // owners of the filtered slots send in every cycle
+    send(make_frame(FILTER_FOUR, 3, cycle, 1'b0, slot_start_ns(cycle, 3) + ACTION_POINT_MT * macrotick_ns,
+                    (cycle < SYNC_CYCLE) ? EXPECT_ANY : ((count % 8 == 4) ? EXPECT_FULL : EXPECT_NONE),
+                    "frame 3, base cycle 4 of 8"));
+    send(make_frame(FILTER_ZERO, 4, cycle, 1'b0, slot_start_ns(cycle, 4) + ACTION_POINT_MT * macrotick_ns,
+                    (cycle < SYNC_CYCLE) ? EXPECT_ANY : ((count % 8 == 0) ? EXPECT_FULL : EXPECT_NONE),
+                    "frame 4, base cycle 0 of 8"));
+
+    // slot 5, with a frame 8 bits after a coding error in cycle 4
+    action_ns = slot_start_ns(cycle, 5) + ACTION_POINT_MT * macrotick_ns;
+    if (cycle == SYNC_CYCLE + 1) begin
+      send(make_low(GAP_SENDER, action_ns, 2, EXPECT_ANY, "two-bit TSS"));
+      send(make_frame(GAP_SENDER, 5, cycle, 1'b0, action_ns + 10 * BIT_NS, EXPECT_NONE,
+                      "frame 5 without channel idle"));
+    end else send(make_frame(GAP_SENDER, 5, cycle, 1'b0, action_ns, steady, "frame 5"));
+
+    // two dynamic frames back to back, each slot running over several minislots
+    if (cycle == SYNC_CYCLE) begin
+      job = dynamic_frame(DYNAMIC_FIRST, DYNAMIC_FIRST_SLOT, cycle, DYNAMIC_FIRST_SLOT - STATIC_SLOTS - 1,
+                          $sformatf("dynamic frame %0d", DYNAMIC_FIRST_SLOT));
+      send(job);
+      next_minislot = int'($ceil((job.start_ns + total_bits(job.runs) * BIT_NS - minislot_ns(cycle, 0))
+                                 / (MINISLOT_MT * macrotick_ns)));
+      next_minislot += DYNAMIC_SECOND_SLOT - DYNAMIC_FIRST_SLOT - 1;
+      send(dynamic_frame(DYNAMIC_SECOND, DYNAMIC_SECOND_SLOT, cycle, next_minislot,
+                         $sformatf("dynamic frame %0d", DYNAMIC_SECOND_SLOT)));
+    end
+
+    // babbles in the dynamic segment, then the owner's frame in a slot above 256
+    if (cycle == SYNC_CYCLE + 1) begin
+      for (int i = 0; i < BABBLES; i++)
+        send(make_low(HIGH_SENDER, minislot_ns(cycle, BABBLE_FIRST_SLOT + BABBLE_SPACING * i - STATIC_SLOTS - 1) + 250.0,
+                      2, EXPECT_NONE, $sformatf("babble %0d", i)));
+      send(dynamic_frame(HIGH_SENDER, HIGH_SLOT, cycle, HIGH_SLOT - STATIC_SLOTS - 1, "dynamic frame 258"));
+    end
+
+    // a DTS longer than 255 bits
+    if (cycle == LAST_CYCLE) begin
+      long_dts_job = make_frame(DYNAMIC_FIRST, DYNAMIC_FIRST_SLOT, cycle, 1'b0,
+                                minislot_ns(cycle, DYNAMIC_FIRST_SLOT - STATIC_SLOTS - 1) + 350.0, EXPECT_ANY,
+                                "dynamic frame with a long DTS");
+      add_dts(long_dts_job, LONG_DTS_BITS);
+      send(long_dts_job);
+    end
+  endfunction
+
+  task automatic cluster_process();
+    for (int cycle = 0; cycle <= LAST_CYCLE; cycle++) begin
+      wait_until(slot_start_ns(cycle, 1) - 10000.0);
+      post_cycle(cycle);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Steps
+
+  task automatic power_up();
+    real limit_ns;
+
+    // take every reset with TEST_MODE high, as on the tester
+    RST_N = 1'b1;
+    TEST_MODE = 1'b1;
+    #(5.0);
+    RST_N = 1'b0;
+    #(1000.0);
+    TEST_MODE = 1'b0;
+    #(1000.0);
+    RST_N = 1'b1;
+    note("RST_N released");
+
+    // poll the status byte until the core is ready
+    #(200000.0);
+    limit_ns = $realtime + 100000.0;
+    access_status = 8'h00;
+    while (!access_status[STATUS_CORE_READY] && $realtime < limit_ns) host_frame(SPI_CMD_READ, 16'h0000, 0, 8);
+    if (!access_status[STATUS_CORE_READY]) fail("core not ready");
+    else note("core ready");
+    pins_checked = 1'b1;
+  endtask
+
+  task automatic configure();
+    logic [31:0] value;
+    int first;
+    int words;
+
+    // timebase
+    u_host.data[0] = 32'(MACROTICK_CYCLES);
+    u_host.data[1] = 32'(SLOT_MT);
+    u_host.data[2] = 32'(STATIC_SLOTS);
+    u_host.data[3] = 32'(ACTION_POINT_MT);
+    u_host.data[4] = 32'(MINISLOT_MT);
+    u_host.data[5] = 32'(MINISLOTS);
+    u_host.data[6] = 32'(SYMBOL_WINDOW_MT);
+    u_host.data[7] = 32'(CYCLE_MT);
+    host_frame(SPI_CMD_WRITE, REG_MACROTICK, 8, -1);
+
+    // count every fault as original and never quarantine
+    u_host.data[0] = 32'd0;
+    u_host.data[1] = 32'd0;
+    host_frame(SPI_CMD_WRITE, REG_FAULT_THRESHOLD, 2, -1);
+
+    // write every reachable schedule entry, in bursts that fit the host buffer
+    for (first = 1; first <= SLOT_IDS; first += words) begin
+      words = (SLOT_IDS - first + 1 > 128) ? 128 : SLOT_IDS - first + 1;
+      for (int w = 0; w < words; w++) u_host.data[w] = entry_of(first + w);
+      host_frame(SPI_CMD_WRITE, REG_SCHEDULE + 16'(first), words, -1);
+    end
+
+    // read back the cycle and the highest owned entry
+    spi_read(REG_CYCLE_LENGTH, value);
+    if (value[13:0] != 14'(CYCLE_MT)) fail($sformatf("CYCLE_LENGTH reads %0d, expected %0d", value[13:0], CYCLE_MT));
+    spi_read(REG_SCHEDULE + 16'(HIGH_SLOT), value);
+    if (value != entry_of(HIGH_SLOT))
+      fail($sformatf("schedule entry %0d reads %08h, expected %08h", HIGH_SLOT, value, entry_of(HIGH_SLOT)));
+    note($sformatf("star configured: %0d static slots, %0d minislots, cycle %0.1f us", STATIC_SLOTS, MINISLOTS,
+                   cycle_ns() / 1000.0));
+  endtask
+
+  // compare every checked transmission with the pins of the other branches
+  task automatic check_relays();
+    int full;
+    int blocked;
+    full = 0;
+    blocked = 0;
+    foreach (checked[i]) begin
+      cbg_transmission job;
+      real end_ns;
+      logic [15:0] driven;
+      job = checked[i];
+      end_ns = job.edges[job.edges.size() - 1];
+      if (job.outcome == EXPECT_FULL) begin
+        full++;
+        for (int r = 0; r < BRANCHES; r++) begin
+          int runs[$];
+          if (r == job.branch) continue;
+          seen_runs(r, job.start_ns, end_ns + 300.0, runs);
+          if (!same_runs(runs, job.runs)) begin
+            fail($sformatf("%s from branch %0d (%0.3f us) seen on branch %0d as %0d runs, %0d bits, sent %0d runs, %0d bits",
+                           job.label, job.branch, job.start_ns / 1000.0, r, runs.size(), total_bits(runs),
+                           job.runs.size(), total_bits(job.runs)));
+            break;
+          end
+        end
+      end else begin
+        blocked++;
+        driven = driven_in(job.start_ns, end_ns + 300.0);
+        if (driven != 16'h0)
+          fail($sformatf("%s from branch %0d (%0.3f us) relayed, TxEN_N low on %04h", job.label, job.branch,
+                         job.start_ns / 1000.0, driven));
+      end
+    end
+    note($sformatf("%0d relayed and %0d blocked transmissions checked at the pins", full, blocked));
+  endtask
+
+  // expect the long DTS relayed past 200 bits and cut before 275
+  task automatic check_long_dts();
+    real dts_ns;
+    logic [15:0] driven;
+    dts_ns = long_dts_job.start_ns + (total_bits(long_dts_job.runs) - LONG_DTS_BITS) * BIT_NS;
+    driven = driven_at(dts_ns + 200 * BIT_NS);
+    if (driven != long_dts_job.receivers[15:0])
+      fail($sformatf("200 bits into a long DTS, TxEN_N low on %04h, expected %04h", driven,
+                     long_dts_job.receivers[15:0]));
+    driven = driven_in(dts_ns + 275 * BIT_NS, dts_ns + (LONG_DTS_BITS + 3) * BIT_NS);
+    if (driven != 16'h0) fail($sformatf("relay of a %0d-bit DTS still on after 275 bits, TxEN_N low on %04h",
+                                        LONG_DTS_BITS, driven));
+    else note("long DTS cut between 200 and 275 bits");
+  endtask
+
+  function automatic logic [31:0] fault_entry(int fault_class, int slot, int cycle);
+    return {11'd0, 1'b0, 3'(fault_class), 11'(slot), 6'(cycle_count(cycle))};
+  endfunction
+
+  // compare counts and log entries of every branch, and the guardian's counters
+  task automatic check_fault_logs();
+    logic [31:0] expected[BRANCHES][$];
+    logic [31:0] value;
+    int count;
+    int logged[BRANCHES];
+
+    // expected entries
+    for (int c = SYNC_CYCLE; c <= LAST_CYCLE; c++) begin
+      if (cycle_count(c) % 8 != 4) expected[FILTER_FOUR].push_back(fault_entry(FAULT_BABBLING, 3, c));
+      if (cycle_count(c) % 8 != 0) expected[FILTER_ZERO].push_back(fault_entry(FAULT_BABBLING, 4, c));
+    end
+    expected[GAP_SENDER].push_back(fault_entry(FAULT_CODING, 5, SYNC_CYCLE + 1));
+    for (int i = 0; i < BABBLES; i++)
+      expected[HIGH_SENDER].push_back(fault_entry(FAULT_BABBLING, BABBLE_FIRST_SLOT + BABBLE_SPACING * i,
+                                                  SYNC_CYCLE + 1));
+    expected[DYNAMIC_FIRST].push_back(fault_entry(FAULT_CODING, DYNAMIC_FIRST_SLOT, LAST_CYCLE));
+
+    // counts of all branches
+    for (int p = 0; p < 4; p++) begin
+      host_frame(SPI_CMD_READ, part_address(p, PREG_FAULT_COUNT), 4, -1);
+      for (int b = 0; b < 4; b++) begin
+        count = expected[4 * p + b].size();
+        value = u_host.data[b];
+        logged[4 * p + b] = int'(value[3:0]);
+        if (value[4:0] != {(count > FAULT_LOG_DEPTH) ? 1'b1 : 1'b0, 4'(count)})
+          fail($sformatf("FAULT_COUNT of branch %0d is %02h, expected %0d faults", 4 * p + b, value[4:0], count));
+      end
+    end
+
+    // entries of the branches with faults
+    for (int branch = 0; branch < BRANCHES; branch++) begin
+      if (expected[branch].size() == 0 && logged[branch] == 0) continue;
+      host_frame(SPI_CMD_READ, part_address(branch / 4, PREG_FAULT_ENTRY + 12'(8 * (branch % 4))), FAULT_LOG_DEPTH, -1);
+      for (int i = 0; i < FAULT_LOG_DEPTH; i++) begin
+        value = (i < expected[branch].size()) ? expected[branch][i] : 32'h0;
+        if (u_host.data[i] != value)
+          fail($sformatf("fault entry %0d of branch %0d is %06h, expected %06h", i, branch, u_host.data[i], value));
+      end
+    end
+
+    // original-fault counters of the guardian
+    host_frame(SPI_CMD_READ, REG_ORIG_FAULTS, BRANCHES, -1);
+    for (int b = 0; b < BRANCHES; b++)
+      if (u_host.data[b][3:0] != 4'(expected[b].size()))
+        fail($sformatf("ORIG_FAULTS of branch %0d is %0d, expected %0d", b, u_host.data[b][3:0], expected[b].size()));
+    note("fault logs and counters checked");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // long_schedule: cycle filters, dynamic slots, slot IDs above 256, DTS limit, full fault log, channel idle
+
+  task automatic test_long_schedule();
+    logic [31:0] status;
+
+    power_up();
+    configure();
+    cluster_t0 = $realtime + 20000.0;
+    fork
+      cluster_process();
+    join_none
+    note($sformatf("cluster starts at %0.3f us", cluster_t0 / 1000.0));
+
+    // expect synchronization from the third cycle after loading
+    wait_until(slot_start_ns(SYNC_CYCLE, 1) + 1000.0);
+    spi_read(REG_STATUS, status);
+    if (status[5:4] != 2'd2 || status[13:8] != 6'(cycle_count(SYNC_CYCLE)))
+      fail($sformatf("timebase state %0d in cycle %0d, expected synchronized in cycle %0d", status[5:4],
+                     status[13:8], cycle_count(SYNC_CYCLE)));
+    else note($sformatf("timebase synchronized in cycle %0d", status[13:8]));
+
+    // let the last cycle run out
+    wait_until(slot_start_ns(LAST_CYCLE + 1, 1));
+    note("cluster stopped");
+    check_relays();
+    check_long_dts();
+    check_fault_logs();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run control
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "long_schedule";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    macrotick_ns = MACROTICK_CYCLES * period_ns;
+    oscillator_start_ns = 200000.0 + 4800.0 * period_ns;
+    SCAN_EN = 1'b0;
+    TEST_MODE = 1'b0;
+    RST_N = 1'b1;
+    note($sformatf("start, CLK_CORE period %0.3f ns", period_ns));
+
+    case (test_name)
+      "long_schedule": test_long_schedule();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (errors + node_errors != 0) $display("BENCH FAIL %s: %0d errors", test_name, errors + node_errors);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(6.0e6);
+    $display("BENCH FAIL watchdog expired in %s", test_name);
+    $finish;
+  end
+
+endmodule
