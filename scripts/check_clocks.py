@@ -141,7 +141,7 @@ def run_session(arguments, corner):
         name, clocks, late, master, source, gate = fields
         # A spare register (named spare_*, at the top or inside a partition) has its clock pin on a tie cell: it is counted apart,
         # not as a sink. Any other register without a clock stays a miss, tied or not.
-        if clocks == "none" and source.startswith(TIE_CELLS) and name.split("/")[-1].startswith(arguments.spare_prefix):
+        if clocks == "none" and source.startswith(TIE_CELLS) and name.rsplit("/", 1)[0].split("/")[-1].startswith(arguments.spare_prefix):
             tied.append(name)
             continue
         sinks[name] = (clocks, float(late), master, gate)
