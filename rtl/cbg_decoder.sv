@@ -4,6 +4,7 @@ module cbg_decoder (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        blank,
 
   // bit stream from the front end
@@ -422,7 +423,8 @@ module cbg_decoder (
   end
 
 `ifndef SYNTHESIS
-  field_select_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  // In test mode the chains load any state and the reset may never come, so only functional operation is checked.
+  field_select_matches: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     field_select == {state == DATA && bit_count == 3'd7 && byte_count == 9'd4,
                      state == DATA && bit_count == 3'd7 && byte_count == 9'd2,
                      state == DATA && bit_count == 3'd7 && byte_count == 9'd1,

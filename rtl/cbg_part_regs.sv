@@ -6,6 +6,7 @@ module cbg_part_regs
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
+  input  logic                                  test_mode,
   input  logic [1:0]                            part_id,
 
   // register requests
@@ -238,13 +239,14 @@ module cbg_part_regs
   end
 
 `ifndef SYNTHESIS
-  holdoff_write_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  // In test mode the chains load any state and the reset may never come, so only functional operation is checked.
+  holdoff_write_matches: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     holdoff_write == (write_command && request_address == PREG_BLANK_HOLDOFF));
-  quarantine_write_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  quarantine_write_matches: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     quarantine_write == (write_command && request_address == PREG_QUARANTINE));
-  host_lock_write_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  host_lock_write_matches: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     host_lock_write == (write_command && request_address == PREG_HOST_LOCK));
-  fault_clear_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  fault_clear_matches: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     fault_clear == {write_command && request_address == PREG_FAULT_COUNT + 12'd3,
                     write_command && request_address == PREG_FAULT_COUNT + 12'd2,
                     write_command && request_address == PREG_FAULT_COUNT + 12'd1,

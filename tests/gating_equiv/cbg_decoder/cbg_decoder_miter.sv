@@ -110,6 +110,7 @@ module cbg_decoder_miter (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .test_mode(1'b0),
     .blank(blank),
     .bit_strobe(bit_strobe),
     .bit_value(bit_value),

@@ -262,6 +262,7 @@ module cbg_part_regs_miter (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .test_mode(1'b0),
     .part_id(part_id),
     .req_data(req_data),
     .req_valid(req_valid),
