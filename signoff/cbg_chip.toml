@@ -56,8 +56,8 @@ load_ff = 10000
 
 # Always-on chain end in shift mode
 [[timing.offset]]
-name = ["u_wake.settle_count[7]$_DFF_PN0_"]
-reason = "SCAN_CLK reaches the always-on chain through the CLK_WAKE tree, about 2 ns shorter than the core tree, and its last register drives OSC_EN, which the tester strobes against the SCAN_CLK pin with 28.8 ns of the 40 ns cycle for the path"
+name = ["u_wake.settle_count[0]$_DFF_PN0_", "u_wake.settle_count[1]$_DFF_PN0_", "u_wake.settle_count[2]$_DFF_PN0_", "u_wake.settle_count[3]$_DFF_PN0_", "u_wake.settle_count[4]$_DFF_PN0_", "u_wake.settle_count[5]$_DFF_PN0_", "u_wake.settle_count[6]$_DFF_PN0_", "u_wake.settle_count[7]$_DFF_PN0_", "u_wake.settle_count[8]$_DFF_PN0_", "u_wake.settle_count[9]$_DFF_PN0_"]
+reason = "SCAN_CLK reaches the always-on chain through the CLK_WAKE tree, about 2 ns shorter than the core tree, and its last register drives OSC_EN, which the tester strobes against the SCAN_CLK pin with 28.8 ns of the 40 ns cycle for the path; the stitching by location ends the chain on one of settle_count's bits, so all ten are named"
 
 # Hardened partition, with the views that its own flow writes from the routed database
 [[macro]]

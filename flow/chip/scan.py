@@ -21,6 +21,7 @@ CLOCK_PATH = {
     "sg13g2_lgcp_1": "CLK",
 }
 LOCKUP_MASTER = "sg13g2_dllrq_1"
+LOCKUP_DELAY_MASTER = "sg13g2_dlygate4sd3_1"
 OUTPUT_MUX_MASTER = "sg13g2_mux2_2"
 SCAN_IN_GATE_MASTER = "sg13g2_and2_1"
 BAND_HEIGHT_UM = 30.0
@@ -177,7 +178,18 @@ def lockup(block, name, data, clock):
         iterm = inst.findITerm(pin)
         iterm.disconnect()
         iterm.connect(net)
-    return q_net(block, inst)
+
+    # Delay the latch's output into the next tree
+    # Where the launching tree's last register is clocked on the falling edge, the latch opens on the rising edge and
+    # races the next tree's registers: chip-31 missed hold in shift by 29 ps at the fast corner there.
+    delay_name = f"{name}_delay"
+    delay = block.findInst(delay_name)
+    if delay is None:
+        delay = odb.dbInst_create(block, block.getDataBase().findMaster(LOCKUP_DELAY_MASTER), delay_name)
+        delay.findITerm("A").connect(q_net(block, inst))
+        output = odb.dbNet_create(block, f"{delay_name}_x")
+        delay.findITerm("X").connect(output)
+    return delay.findITerm("X").getNet()
 
 
 def drive_scan_out(block, chain, port, tail):
