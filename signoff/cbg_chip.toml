@@ -11,8 +11,8 @@ gds = "build/cbg_chip/6_final.gds"
 # The chip has no supply ports: the core supply enters at its eight supply pads, so each rail is fed on the strap
 # that leaves each pad's core-side pin (flow/chip/pdn.tcl), one point a pad.
 [power]
-sources.VDD = [["TopMetal2", 314.19, 1319.0], ["TopMetal2", 1321.0, 2218.11], ["TopMetal2", 2613.81, 1319.0], ["TopMetal2", 1464.0, 314.19]]
-sources.VSS = [["TopMetal2", 329.44, 1205.19], ["TopMetal1", 1526.67, 2202.86], ["TopMetal2", 2598.56, 1205.19], ["TopMetal1", 1375.38, 329.44]]
+sources.VDD = [["TopMetal2", 314.19, 1305.0], ["TopMetal2", 1300.0, 2192.11], ["TopMetal2", 2564.81, 1305.0], ["TopMetal2", 1440.0, 314.19]]
+sources.VSS = [["TopMetal2", 329.44, 1192.19], ["TopMetal1", 1500.67, 2176.86], ["TopMetal2", 2549.56, 1192.19], ["TopMetal1", 1352.38, 329.44]]
 
 # Modes, the functional one first
 [[mode]]
