@@ -442,7 +442,10 @@ function of revision 3) was reviewed in the same way.
        the gate's clock input, so the gate and its group move together. Its
        log lists the gated leaves it delayed.
      - ``check_clocks`` on the routed 2.0 chip at slow and fast, over every
-       register; the CTS log
+       register and SRAM clock pin (chip-31: CLK_CORE skew 0.433 ns slow,
+       0.184 ns fast, 10,683 of 13,172 pins gated); the CTS log lists each
+       gated leaf delayed at its gate; ``tests/cases/late_gated_group.py``
+       must fail
    * - 26
      - The partition's scan stitcher, run after global placement, stops when
        the chain's registers hang on more than one clock net. Each gated
@@ -453,8 +456,11 @@ function of revision 3) was reviewed in the same way.
        The stitcher traces each register's clock through the register gates
        to the partition gate. Gates are open in shift, so no lockup latch is
        needed, and shift hold is timed.
-     - Partition build through the stitch step (CI); scan shift simulation
-       on the 2.0 netlists; shift hold at the fast corner
+     - Partition build through the stitch step (CI, part-20: one chain of
+       2,737 registers behind 105 gates); ``tests/cases/foreign_clock.py``
+       must stop the stitcher; scan shift simulation on the 2.0 final
+       databases (chip-31); shift hold at the fast corner in the partition's
+       sign-off run (part-20, +0.080 ns)
    * - 27
      - An early-registered enable checked by a testbench assertion: the
        locked testbench drives and reads only the chip's pins, and an early
@@ -476,8 +482,8 @@ function of revision 3) was reviewed in the same way.
      - Medium
      - The SCK and CLK_WAKE domains stay ungated. Only CLK_CORE groups are
        gated at the top.
-     - The gate report lists no gate on SCK or CLK_WAKE; ``check_clocks``
-       SCK skew under 0.5 ns
+     - ``check_clocks`` on chip-31 finds no gated clock pin on SCK (208
+       pins) or CLK_WAKE (223 pins), and SCK skew of 0.442 ns at slow
 
 Findings from the implementation
 --------------------------------

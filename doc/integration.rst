@@ -33,7 +33,24 @@ CHIP_ID, and its register map and every behaviour at the ports are those of
 release 1.2, so a host cannot tell 2.0 from 1.2 by register and a driver
 written for 1.2 runs unchanged. Release 2.0 gates the register clocks inside
 both levels to save power and is built again from RTL, so its layout, views
-and timing figures are its own. It is not signed off yet.
+and timing figures are its own. It is not signed off yet, and the figures
+below come from its first development runs.
+
+.. csv-table:: Release 2.0 development figures against release 1.2
+   :header-rows: 1
+
+   "Figure","Release 1.2","Release 2.0 run","Run"
+   "Chip power, workload at 120 MHz, typical","99.1 mW","31.1 mW","chip-31"
+   "Partition power","19.6 mW","5.05 mW","part-20"
+   "Die","2,928.0 x 2,532.6 um","2,879.04 x 2,506.14 um","chip-31"
+   "CLK_CORE insertion from OSC_IN, slow","4.186 ns","4.665 ns","chip-31"
+   "CLK_CORE skew chip-wide, slow / fast","0.299 / 0.112 ns","0.433 / 0.184 ns","chip-31"
+   "SCK skew, slow","0.450 ns","0.442 ns","chip-31"
+
+The pad order and every pad's place are in "Ilvaite-CBG pinout", which is
+written from chip-31's database. The partition's hand-off views keep their
+ports, and its clock insertion at the slow corner grows from 1.86 to 2.00 ns
+with the gate level (part-20), which the chip's tree takes into account.
 
 Release 1.2 (revision 3)
 ------------------------

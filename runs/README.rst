@@ -86,6 +86,10 @@ eco2-5   chip   metal ECO, sign-off run        +0.087     0.000      +0.072     
 base-1   both   1.1 base, clean build          --         --         --         --              --   305,705        commit 9966351
 rel-1.2a both   make signoff, stopped          not read   not read   not read   --              2    305,705        commit 9270244
 rel-1.2  both   make signoff, clean build      +0.087     0.000      +0.072     --              0    305,705        commit 4394723
+part-20  part   2.0, sign-off run              +0.198     0.000      +0.080     0               0    437,422        commits ac1ee90 and 31b39f4
+chip-30  chip   2.0, global route              -2.702     not read   +0.050     0 (2D)          --   not read       commit 38731e0, RTL of ac1ee90
+chip-31  chip   2.0, sign-off run              +0.386     0.000      -0.029     0 (2D)          0    302,319        commits 74a4773 and 7a978c5
+chip-32  chip   2.0, clean build, stopped      --         --         --         --              --   not recorded   commit f158f35 (DPL-0033 in placement)
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -236,3 +240,14 @@ Records
        equals its digest, SIGNOFF PASS for the partition and the 1.2 chip,
        ``frozen`` with the base layers included, and every own check on the
        1.2 chip passes; the first candidate's failure.
+   * - `power-1.2 <power-1.2.rst>`_
+     - Release 1.2's power by group, unit and register group, the minimum
+       gate group and the gating list of 2.0, with each group's expected
+       saving.
+   * - `part-20 <part-20.rst>`_
+     - The first gated partition: one chain through 105 register gates,
+       5.047 mW against 19.633, sign-off fails only gate-level scan (an RTL
+       assertion of the top), mutants (24 of 30) and the record.
+   * - `chip-30 and chip-31 <chip-30-31.rst>`_
+     - The gated chip's first global route detours relay merge nets round a
+       partition (-11.1 ns); routed resistance-aware it meets setup.

@@ -38,6 +38,21 @@ partition power of at most 15.0 mW and a chip power of at most 82.0 mW on the
 workload at the typical corner (goals in signoff/cbg_part.toml and
 signoff/cbg_chip.toml).
 
+The first 2.0 builds are development runs, not a release (runs/part-20.rst,
+runs/chip-30-31.rst):
+
+| Figure | Release 1.2 | 2.0 development run |
+|---|---|---|
+| Partition power, workload, typical | 19.633 mW | 5.047 mW (part-20) |
+| Partition setup / hold | +0.275 / +0.059 ns | +0.198 / +0.080 ns (part-20) |
+| Partition die | 1,062.24 x 661.50 um | 1,037.76 x 646.38 um (part-20) |
+| Register bits behind a gate | none | partition 2,299 of 2,737; top 1,475 of 2,208 CLK_CORE flops |
+| Clock gates | 1 a partition, 1 at the top | 108 a partition, 94 at the top (synthesis) |
+| Spare cells | 299 at the top (1.1 ECO) | 221 at the top (1.9%), 104 a partition (0.9%) |
+| Chip die | 2,928.0 x 2,532.6 um (7.415 mm²) | 2,879.04 x 2,506.14 um (7.215 mm², -2.7%, chip-31) |
+| CLK_CORE insertion / skew, slow | 4.186 / 0.299 ns | 4.665 / 0.433 ns (chip-31) |
+| SCK skew, slow | 0.450 ns | 0.442 ns (chip-31) |
+
 ## Releases and how to build them
 
 Each earlier release is rebuilt from its own commit. Check the commit out
@@ -174,11 +189,24 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
 
 ## Open
 
-- Release 2.0 has not been built or signed off yet. Its power goals stand in
-  the two sign-off configurations and are unmet until a 2.0 run meets them.
-- Nothing stands in signoff/pending or tb/pending.
+- Release 2.0 has not been built by a release run or signed off. Its power
+  goals stand in the two sign-off configurations.
+- A clean build of commit f158f35 (chip-32) stopped in placement on the
+  detailed placement check (DPL-0033), likely the new lockup delay cell.
+- Chip-31, the first routed 2.0 chip, misses hold in mode shift by 29 ps at
+  the fast corner on a lockup latch's path into the wake chain, and SCAN_CLK
+  port skew (1.592 ns against 1.2 ns at ``u_wake.settle_count[6]``). The
+  flow repairs mode func only. Its clock net over the fanout limit is split
+  by the CTS stage since commit 179f74b, which has not run through a whole
+  chip build yet.
+- The mutant bars hold only with the project's own bench beside the locked
+  one (tests/bench/, `[[extra_bench]]`, 27 of 30 at both levels). Sign-off
+  with `--release` leaves an extra bench out, and the locked bench alone
+  catches 24 (partition) and 25 (chip) of 30, since the gated RTL moved the
+  draw.
 - `make bench-trace` was not run on revision 2 (release 1.1). It was run on
-  revisions 1 and 3.
+  revisions 1 and 3. Bench-trace, reset slack, four-state, flat timing, IR sum
+  and shift capture were not run on a 2.0 chip yet.
 - The points left open by release 1.2's metal-only stage (its hold report and
   one router entry) are in runs/release-1.2.rst. They concern the 1.2
   database only.
