@@ -189,6 +189,12 @@ def lockup(block, name, data, clock):
         delay.findITerm("A").connect(q_net(block, inst))
         output = odb.dbNet_create(block, f"{delay_name}_x")
         delay.findITerm("X").connect(output)
+    # The timing-driven global placement removes buffers that are free to go, and took this one on chip-32.
+    delay.setDoNotTouch(True)
+    if inst.isPlaced() and not delay.isPlaced():
+        # Beside its latch; the detailed placement legalizes it.
+        delay.setLocation(*inst.getLocation())
+        delay.setPlacementStatus("PLACED")
     return delay.findITerm("X").getNet()
 
 
