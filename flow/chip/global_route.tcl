@@ -152,7 +152,10 @@ report_partition_clocks "after hold repair"
 
 # Repair antennas on the global routes
 # The detailed routes of chip-25 left 21 nets over the ratio with a margin of 20%, most of them just over, so the margin is 30%.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Diodes only: on chip-33 the router's jumpers (28 on 21 nets) were followed by a heap underflow in the incremental
+# three-dimensional maze route (GRT-0183 on a signal net), which stopped the stage; chip-31's repair had placed
+# diodes only and finished.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 check_antennas -report_file $report_dir/5_2_antennas.rpt
 report_partition_clocks "after antenna repair"
 
