@@ -90,6 +90,8 @@ part-20  part   2.0, sign-off run              +0.198     0.000      +0.080     
 chip-30  chip   2.0, global route              -2.702     not read   +0.050     0 (2D)          --   not read       commit 38731e0, RTL of ac1ee90
 chip-31  chip   2.0, sign-off run              +0.386     0.000      -0.029     0 (2D)          0    302,319        commits 74a4773 and 7a978c5
 chip-32  chip   2.0, clean build, stopped      --         --         --         --              --   not recorded   commit f158f35 (DPL-0033 in placement)
+rel-2.0a both   make signoff, stopped          --         --         --         --              --   not recorded   commit 2d55891 (GRT-0183 in global route)
+chip-33  chip   2.0, global route, stopped     +0.274     0.000      +0.010     0 (2D)          --   not recorded   commit 0e81062 (stopped in detailed route)
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -251,3 +253,8 @@ Records
    * - `chip-30 and chip-31 <chip-30-31.rst>`_
      - The gated chip's first global route detours relay merge nets round a
        partition (-11.1 ns); routed resistance-aware it meets setup.
+   * - `chip-32 and chip-33 <chip-32-33.rst>`_
+     - The clean build stops twice: the lockup delay cell is removed by the
+       timing-driven placement and made again unplaced (DPL-0033), and the
+       antenna repair's jumpers end in a heap underflow of the router
+       (GRT-0183); dont_touch and diodes only get past both.
