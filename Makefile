@@ -16,6 +16,13 @@ RUN_PYTHON = $(OPENROAD) -python -no_splash -threads $(NUM_CORES) -exit
 STAMP = $(PYTHON) flow/common/stamp.py
 BUILD := build
 
+# Give the tools a home where none is set: sign-off's layout extraction (magic) stops with a segmentation fault
+# without one, which failed the partition's lvs in a release run started with HOME unset.
+ifeq ($(strip $(HOME)),)
+export HOME := $(abspath $(BUILD))/home
+$(shell mkdir -p $(HOME))
+endif
+
 # Kit files that every stage reads
 KIT_SCRIPTS := flow/common/kit.tcl flow/common/corners.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/checks.tcl
 
