@@ -159,13 +159,17 @@ $(CHIP)/5_1_cts.odb: $(CHIP)/cts.stamp
 
 # ---------------------------------------------------------------- global route
 
+# The setup margin of the repair on the global routes, in ns: the extraction of the routed database reads the
+# deepest paths up to 1.3 ns slower than these estimates (flow/chip/global_route.tcl).
+CHIP_GRT_SETUP_MARGIN ?= 1.5
+
 $(CHIP)/grt.stamp: $(CHIP)/5_1_cts.odb FORCE
 	@$(STAMP) $@ $< flow/chip/global_route.tcl flow/chip/channel_tracks.tcl flow/chip/views.tcl flow/chip/slew.tcl $(CHIP_SCRIPTS) \
-	  $(CHIP_SDC) --value "$(CHIP_DATA_MAX_TRANSITION)"
+	  $(CHIP_SDC) --value "$(CHIP_DATA_MAX_TRANSITION) $(CHIP_GRT_SETUP_MARGIN)"
 
 $(CHIP)/5_2_grt.odb: $(CHIP)/grt.stamp
 	@echo "global route: cbg_chip"
-	$(CHIP_RUN) ODB_IN=$(CHIP)/5_1_cts.odb ODB_OUT=$@ SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports \
+	$(CHIP_RUN) ODB_IN=$(CHIP)/5_1_cts.odb ODB_OUT=$@ SDC_FILE=$(CHIP_SDC) REPORT_DIR=$(CHIP)/reports GRT_SETUP_MARGIN=$(CHIP_GRT_SETUP_MARGIN) \
 	  $(RUN_TCL) flow/chip/global_route.tcl 2>&1 | tee $(CHIP)/logs/5_2_grt.log
 
 # ---------------------------------------------------------------- detailed route

@@ -114,7 +114,13 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {SCAN_EN TEST_MODE}]
 estimate_parasitics -global_routing
 report_partition_clocks "after design repair"
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
+# The margin covers the step from these estimates to the extraction. On the release 2.0 candidate rel-2.0c the
+# timebase's rate correction (u_timebase.midpoint[1] to rate_corr[10], 22 gates, most of them X1) was repaired here
+# to +0.274 ns, and the extraction of the routed database read -1.019 ns: each gate's delay 20 to 30% longer. The
+# ECO's buffering pass then resized the path, its reroutes detoured round the crowded band at the centre channel
+# (51 um nets became 250 um), and sign-off read -1.329 ns.
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
+report_worst_slack -max -digits 3
 report_partition_clocks "after setup repair"
 
 # Repair the transitions again on the rerouted nets

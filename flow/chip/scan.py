@@ -189,6 +189,15 @@ def lockup(block, name, data, clock):
         delay.findITerm("A").connect(q_net(block, inst))
         output = odb.dbNet_create(block, f"{delay_name}_x")
         delay.findITerm("X").connect(output)
+    # global_connect passes over a dont_touch cell, which left its supply pins open on rel-2.0c: join them here once
+    # the supply nets exist (the stitch runs after the grid). A dont_touch cell's pins cannot be connected.
+    delay.setDoNotTouch(False)
+    for iterm in delay.getITerms():
+        kind = iterm.getSigType()
+        if kind in ("POWER", "GROUND"):
+            supply = block.findNet("VDD" if kind == "POWER" else "VSS")
+            if supply is not None:
+                iterm.connect(supply)
     # The timing-driven global placement removes buffers that are free to go, and took this one on chip-32.
     delay.setDoNotTouch(True)
     if inst.isPlaced() and not delay.isPlaced():
@@ -274,6 +283,11 @@ elif mode == "stitch":
     if unplaced:
         fail(f"{len(unplaced)} registers are not placed")
     stitch(block, location_key(block))
+    open_supplies = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in block.getInsts()
+                     if inst.getName().startswith("scan_lockup") for iterm in inst.getITerms()
+                     if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None and inst.isDoNotTouch()]
+    if open_supplies:
+        fail(f"{len(open_supplies)} supply pins of dont_touch scan cells are open, for example {open_supplies[0]}")
 else:
     fail(f"unknown mode {mode}")
 
