@@ -334,7 +334,7 @@ module cbg_decoder (
 
   // Blanking drops everything and counts idle afresh afterwards. Bits are taken only at strobes.
   assign bit_enable = bit_strobe && !blank;
-  assign state_next = blank ? WAIT_IDLE : (bit_strobe ? state_step : state);
+  assign state_next = state_t'(blank ? WAIT_IDLE : (bit_strobe ? state_step : state));
   assign bit_count_next = bit_enable ? bit_count_step : bit_count;
   assign byte_count_next = bit_enable ? byte_count_step : byte_count;
 

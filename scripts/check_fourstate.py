@@ -112,7 +112,9 @@ executable = os.path.join(work, f"{TOP}.vvp")
 if os.path.exists(executable):
     os.remove(executable)
 print(f"check_fourstate: compiling {len(design)} design files ({name}) with the kit models")
-status, _ = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", TOP, "-o", executable] + sources,
+# Icarus compiles no concurrent assertion (the gated units' checks of their early enables), so it leaves them out and
+# keeps the immediate ones; the concurrent ones run in the sign-off bench (Verilator) and the gating proofs.
+status, _ = run(["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", TOP, "-o", executable] + sources,
                 os.path.join(work, "compile.log"), arguments.timeout, show=lambda line: "error" in line.lower())
 if status != 0 or not os.path.exists(executable):
     fail(f"iverilog stopped with status {status}, see {os.path.relpath(work, ROOT)}/compile.log")
