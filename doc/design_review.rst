@@ -443,7 +443,8 @@ function of revision 3) was reviewed in the same way.
        log lists the gated leaves it delayed.
      - ``check_clocks`` on the routed 2.0 chip at slow and fast, over every
        register and SRAM clock pin (chip-31: CLK_CORE skew 0.433 ns slow,
-       0.184 ns fast, 10,683 of 13,172 pins gated); the CTS log lists each
+       0.184 ns fast, 10,683 of 13,172 pins gated; release 2.0 run: 0.375 ns
+       slow, 0.155 ns fast); the CTS log lists each
        gated leaf delayed at its gate; ``tests/cases/late_gated_group.py``
        must fail
    * - 26
@@ -458,9 +459,10 @@ function of revision 3) was reviewed in the same way.
        needed, and shift hold is timed.
      - Partition build through the stitch step (CI, part-20: one chain of
        2,737 registers behind 105 gates); ``tests/cases/foreign_clock.py``
-       must stop the stitcher; scan shift simulation on the 2.0 final
-       databases (chip-31); shift hold at the fast corner in the partition's
-       sign-off run (part-20, +0.080 ns)
+       must stop the stitcher; scan shift simulation on the 2.0 placed
+       databases (release 2.0 run: 0 mismatches on every chain); shift hold
+       at the fast corner in the sign-off runs (release 2.0 run: partition
+       +0.090 ns, chip +0.054 ns)
    * - 27
      - An early-registered enable checked by a testbench assertion: the
        locked testbench drives and reads only the chip's pins, and an early
@@ -482,8 +484,9 @@ function of revision 3) was reviewed in the same way.
      - Medium
      - The SCK and CLK_WAKE domains stay ungated. Only CLK_CORE groups are
        gated at the top.
-     - ``check_clocks`` on chip-31 finds no gated clock pin on SCK (208
-       pins) or CLK_WAKE (223 pins), and SCK skew of 0.442 ns at slow
+     - ``check_clocks`` on chip-31 and on the release 2.0 chip finds no
+       gated clock pin on SCK (208 pins) or CLK_WAKE (223 pins); SCK skew
+       0.442 ns (chip-31) and 0.385 ns (release 2.0) at slow
 
 Findings from the implementation
 --------------------------------

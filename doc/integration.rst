@@ -16,8 +16,10 @@ Both levels are signed off by release 1.0, one ``make signoff`` from a clean
 checkout of commit 987d0d5 (run record runs/release-1.0.rst), and the ECO'd
 chip of release 1.1 by one ``make signoff`` from a clean checkout of commit
 6b49af9 (runs/release-1.1.rst), and the chip of release 1.2 by one ``make
-signoff`` from a clean checkout of commit 4394723 (runs/release-1.2.rst);
-sections Release 1.2 and Release 1.1 give what changed. Every figure
+signoff`` from a clean checkout of commit 4394723 (runs/release-1.2.rst),
+and release 2.0, built again from RTL, by one ``make signoff`` from a clean
+checkout of commit da8c66f (runs/release-2.0.rst); sections Release 2.0,
+Release 1.2 and Release 1.1 give what changed. Every figure
 below names the run that measured it. Most come from run chip-27 (RTL of
 commit ba12303, scripts of commit 919e622 up to the route, ECO of commit
 dad8602) and part-13, the partition's (partition flow of commit 03f6b55).
@@ -33,24 +35,42 @@ CHIP_ID, and its register map and every behaviour at the ports are those of
 release 1.2, so a host cannot tell 2.0 from 1.2 by register and a driver
 written for 1.2 runs unchanged. Release 2.0 gates the register clocks inside
 both levels to save power and is built again from RTL, so its layout, views
-and timing figures are its own. It is not signed off yet, and the figures
-below come from its first development runs.
+and timing figures are its own. It is signed off by one ``make signoff``
+from a clean checkout of commit da8c66f (run record runs/release-2.0.rst);
+the figures below are that run's.
 
-.. csv-table:: Release 2.0 development figures against release 1.2
+.. csv-table:: Release 2.0 against release 1.2 (run release-2.0)
    :header-rows: 1
 
-   "Figure","Release 1.2","Release 2.0 run","Run"
-   "Chip power, workload at 120 MHz, typical","99.1 mW","31.1 mW","chip-31"
-   "Partition power","19.6 mW","5.05 mW","part-20"
-   "Die","2,928.0 x 2,532.6 um","2,879.04 x 2,506.14 um","chip-31"
-   "CLK_CORE insertion from OSC_IN, slow","4.186 ns","4.665 ns","chip-31"
-   "CLK_CORE skew chip-wide, slow / fast","0.299 / 0.112 ns","0.433 / 0.184 ns","chip-31"
-   "SCK skew, slow","0.450 ns","0.442 ns","chip-31"
+   "Figure","Release 1.2","Release 2.0","Source"
+   "Chip power, workload at 120 MHz, typical","99.1 mW","33.8 mW","Sign-off run"
+   "Partition power","19.6 mW","5.09 mW","Sign-off run"
+   "Pad ring power","3.18 mW","3.18 mW","power_breakdown.py on the sign-off run"
+   "Die","2,928.0 x 2,532.6 um","2,879.04 x 2,506.14 um","Sign-off run"
+   "Setup at slow: func, standby, shift","+0.087, +1.570, +0.799 ns","+0.517, +2.278, +0.581 ns","Sign-off run"
+   "Hold at fast: func, standby, shift","+0.072, +0.112, +0.072 ns","+0.054, +0.121, +0.054 ns","Sign-off run"
+   "CLK_CORE insertion from OSC_IN, slow / fast","4.186 / 1.717 ns","4.332 / 1.768 ns","check_clocks"
+   "CLK_CORE skew chip-wide, slow / fast","0.299 / 0.112 ns","0.375 / 0.155 ns","check_clocks"
+   "SCK skew, slow","0.450 ns","0.385 ns","check_clocks"
+   "TxD/TxEN_N valid after OSC_IN","3.163 to 9.559 ns","3.193 to 10.037 ns","check_output_window"
+   "TxD/TxEN_N spread, slow","1.561 ns","1.931 ns","check_output_window"
+   "Static IR drop over both levels, worst rail","0.473%","0.168%","check_ir_sum"
 
-The pad order and every pad's place are in "Ilvaite-CBG pinout", which is
-written from chip-31's database. The partition's hand-off views keep their
-ports, and its clock insertion at the slow corner grows from 1.86 to 2.00 ns
-with the gate level (part-20), which the chip's tree takes into account.
+What changes for you:
+
+- The supply current falls by about two thirds at the same workload; size
+  the core supply for 33.8 mW at the typical corner instead of 99.1 mW.
+- The die is 2.7% smaller, so the pad positions move; each pad keeps the
+  side that the plan gives it (``check_floorplan_chip``). "Ilvaite-CBG pinout" is written from the release 2.0 run's
+  database.
+- TxD and TxEN_N stay within their 2 to 12 ns window after OSC_IN, but the
+  spread between the branches grows to 1.931 ns at slow (limit 2 ns).
+- The hand-off views (``make chip-views``) are those of the 2.0 chip. The
+  partition's ports are unchanged, and its clock insertion at the slow corner
+  grows from 1.86 to 1.96 ns with the gate level, which the chip's tree takes
+  into account.
+- The top holds 234 spare cells in 18 groups and each partition 104 in 8, for
+  a later metal-only change.
 
 Release 1.2 (revision 3)
 ------------------------

@@ -537,6 +537,33 @@ the 1.2 chip on the CR-2 patched RTL, bench and constraints, from
   ``make bench-trace-netlist-eco2`` on the 1.2 chip's final netlist passed
   with the same figures. ``make bench-trace`` was not run on revision 2.
 
+Release 2.0
+-----------
+
+Release 2.0 (revision 3, register clocks gated) is a new build of both
+levels. The release 2.0 run (runs/release-2.0.rst, commit da8c66f) gave
+these, from the sign-off runs of both levels and the own checks of the same
+run:
+
+- The sign-off bench's figures on the revision 3 RTL and on the synthesized
+  and final netlists (``bench`` and ``gatesim``) are those of release 1.2:
+  no frame lost under load or in the other partitions at a restart, a relay
+  latency of 6 cycles, and the core released 1,005 CLK_WAKE cycles after a
+  wakeup at worst.
+- ``make bench-trace`` on the RTL: restart, resets and standby traced at the
+  pins, no frame lost at a restart, and the core ready 1,004.0 and 1,005.4
+  CLK_WAKE cycles after a wakeup by an RxD pattern and by a host frame.
+  ``make bench-trace-netlist`` on the final netlists of both levels passed
+  with the same figures.
+- ``make reset-slack`` on the 2.0 chip: every release meets recovery and
+  removal at slow and fast. The worst core reset release (from
+  ``u_clkrst.u_core_reset_sync.stage2``, 2,168 ends) keeps +2.623 ns at slow,
+  the CS_N release +3.865 ns and the RST_N release +6.296 ns.
+- ``check_scan_shift`` shifted every chain of the placed databases of both
+  levels through the register gates, whose test enable is the scan enable,
+  with no mismatch (the chip's always_on chain of 5,053 bits and each
+  partition's 2,746).
+
 Own checks
 ----------
 

@@ -92,6 +92,11 @@ chip-31  chip   2.0, sign-off run              +0.386     0.000      -0.029     
 chip-32  chip   2.0, clean build, stopped      --         --         --         --              --   not recorded   commit f158f35 (DPL-0033 in placement)
 rel-2.0a both   make signoff, stopped          --         --         --         --              --   not recorded   commit 2d55891 (GRT-0183 in global route)
 chip-33  chip   2.0, global route, stopped     +0.274     0.000      +0.010     0 (2D)          --   not recorded   commit 0e81062 (stopped in detailed route)
+rel-2.0b both   make signoff, stopped          --         --         --         --              --   not recorded   commit 0e81062 (partition lvs could not run: magic without HOME)
+rel-2.0c both   make signoff, clean build      -1.328     -14.680    +0.043     0 (2D)          0    314,299        commit 6b70e96 (chip FAIL: slack, grid, ir)
+rel-2.0d both   make signoff, stopped          --         --         --         --              --   not recorded   commit 4daefcb (stopped for da8c66f)
+chip-34  chip   trial from global route        +0.470     0.000      +0.057     0 (2D)          --   not recorded   commit 4daefcb on rel-2.0c's build
+rel-2.0  both   make signoff, clean build      +0.517     0.000      +0.054     0 (2D)          0    314,436        commit da8c66f (SIGNOFF PASS both)
 =======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -258,3 +263,12 @@ Records
        timing-driven placement and made again unplaced (DPL-0033), and the
        antenna repair's jumpers end in a heap underflow of the router
        (GRT-0183); dont_touch and diodes only get past both.
+   * - `Release 2.0 candidates <release-2.0-candidates.rst>`_
+     - rel-2.0a to rel-2.0d and chip-34: magic needs a HOME, the lockup
+       delay cell's supplies, the four-state check on the gated RTL, and a
+       1.5 ns setup margin at global route for the rate-correction path that
+       lost 1.3 ns to extraction.
+   * - `Release 2.0 <release-2.0.rst>`_
+     - One ``make signoff`` from a clean clone of commit da8c66f: SIGNOFF
+       PASS for the partition (5.086 mW) and the chip (33.797 mW), every own
+       check passes; before-and-after against release 1.2.

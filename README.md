@@ -25,44 +25,32 @@ run that decided something.
 
 ## Status
 
-Release 1.2 (revision 3) is **signed off** (runs/release-1.2.rst). Every
-figure in the table below is from that run.
+Release 2.0 (revision 3) is **signed off** (runs/release-2.0.rst): one
+`make signoff` from a clean clone of commit da8c66f gave SIGNOFF PASS for
+`cbg_part` and `cbg_chip`, with both power goals met, and every own check
+passed. Every figure in the target table below is from that run.
 
-Release 2.0 is in work. It has exactly the function of revision 3, and a
-host cannot tell it from release 1.2 by register (CHIP_ID stays 0xCB600003).
-It gates register clocks to save power, so both levels are built again from
-RTL with new base layers. CR-1 and CR-2 are folded into rtl/, constraints/,
-model/ and doc/interface.rst, and the testbench in tb/ is the revision 3
-bench. `make signoff` on this commit builds release 2.0. Its targets are a
-partition power of at most 15.0 mW and a chip power of at most 82.0 mW on the
-workload at the typical corner (goals in signoff/cbg_part.toml and
-signoff/cbg_chip.toml).
-
-The first 2.0 builds are development runs, not a release (runs/part-20.rst,
-runs/chip-30-31.rst):
-
-| Figure | Release 1.2 | 2.0 development run |
-|---|---|---|
-| Partition power, workload, typical | 19.633 mW | 5.047 mW (part-20) |
-| Partition setup / hold | +0.275 / +0.059 ns | +0.198 / +0.080 ns (part-20) |
-| Partition die | 1,062.24 x 661.50 um | 1,037.76 x 646.38 um (part-20) |
-| Register bits behind a gate | none | partition 2,299 of 2,737; top 1,475 of 2,208 CLK_CORE flops |
-| Clock gates | 1 a partition, 1 at the top | 108 a partition, 94 at the top (synthesis) |
-| Spare cells | 299 at the top (1.1 ECO) | 221 at the top (1.9%), 104 a partition (0.9%) |
-| Chip die | 2,928.0 x 2,532.6 um (7.415 mm²) | 2,879.04 x 2,506.14 um (7.215 mm², -2.7%, chip-31) |
-| CLK_CORE insertion / skew, slow | 4.186 / 0.299 ns | 4.665 / 0.433 ns (chip-31) |
-| SCK skew, slow | 0.450 ns | 0.442 ns (chip-31) |
+Release 2.0 has exactly the function of revision 3, and a host cannot tell
+it from release 1.2 by register (CHIP_ID stays 0xCB600003). It gates
+register clocks to save power, so both levels were built again from RTL with
+new base layers. The partition takes 5.086 mW against 19.633 mW in release
+1.2 (goal at most 15.0 mW), and the chip 33.797 mW against 99.089 mW (goal at
+most 82.0 mW), on the locked workload at the typical corner. CR-1 and CR-2
+are folded into rtl/, constraints/, model/ and doc/interface.rst, and the
+testbench in tb/ is the locked revision 3 bench.
 
 ## Releases and how to build them
 
-Each earlier release is rebuilt from its own commit. Check the commit out
-into a fresh clone, keep the build folder empty, and run the command below.
+Each release is rebuilt from its own commit. Check the commit out into a
+fresh clone, keep the build folder empty, and run the command below.
+`make signoff` on main builds release 2.0.
 
 | Release | Revision | CHIP_ID | Commit | Record | Command |
 |---|---|---|---|---|---|
 | 1.0 | 1 | 0xCB600001 | fb15f05 (the run built 987d0d5, which differs only in records) | runs/release-1.0.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 | 1.1 | 2 | 0xCB600002 | 6b49af9 (recorded at cdac462) | runs/release-1.1.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 | 1.2 | 3 | 0xCB600003 | 4394723 (recorded at ee6f6bb) | runs/release-1.2.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
+| 2.0 | 3 | 0xCB600003 | da8c66f | runs/release-2.0.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 
 Release 1.1 is CR-1 applied as an ECO to the 1.0 chip, and release 1.2 is
 CR-2 applied in metal only to the 1.1 chip, so each of those runs rebuilds
@@ -72,39 +60,37 @@ and a base equal to the digest of release 1.2 (runs/base-1.2.json).
 
 ## Targets and results
 
-Figures are from the release 1.2 run (runs/release-1.2.rst), built from
-commit 4394723: the partition's sign-off run and the 1.2 chip's.
+Figures are from the release 2.0 run (runs/release-2.0.rst), built from
+commit da8c66f: the partition's sign-off run, the chip's, and the own checks
+of the same run. Release 1.2's figures are in runs/release-1.2.rst.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.275 ns; chip func +0.087 ns, standby +1.570 ns, shift +0.799 ns (outputs included) | sign-off runs, release 1.2 |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.059 ns at fast; chip at fast func +0.072 ns, standby +0.112 ns, shift +0.072 ns | sign-off runs, release 1.2 |
-| MISO in mode func, launched on SCK fall | 20 ns budget | +17.791 ns slow, +23.151 ns fast; core-ready route bounded by 8 ns, met by +7.312 ns | chip sign-off run, release 1.2 |
-| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 1.2 |
-| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 1.2 |
-| Metal-only change: cells added, removed, moved, resized | 0 | 0, 0, 0, 0; base layers, placement, clock tree and TopVia1 to TopMetal2 unchanged | chip sign-off run (frozen, goals), release 1.2 |
-| Metal-only change: nets with changed wires | the stage's count | 16 (6 new, 6 with a new branch, 4 rerouted) | chip sign-off run (goals) and ECO stage report, release 1.2 |
-| Metal-only change: GDS layers changed | Metal1 to Metal5, Via1 to Via4 | 14 of 58 layers, all of them metal, via or their fill | check_gds_layers, release 1.2 |
-| Base of release 1.2 | equal to its digest | equal in tools, kit, both databases and 58 GDS layers | check-base, release 1.2 |
-| Spare cells | about 2% of the top | 299 cells in 23 groups; 6 used, 293 left | ECO stage report, release 1.2 |
-| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.186 ns slow, 1.717 ns fast | check_clocks, release 1.2 |
-| CLK_CORE skew chip-wide | < 0.7 ns | 0.299 ns slow, 0.112 ns fast | check_clocks, release 1.2 |
-| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.163 ns (fast) to 9.559 ns (slow) | check_output_window, release 1.2 |
-| TxD/TxEN_N spread, late against early | <= 2 ns | 1.561 ns slow, 0.913 ns fast | check_output_window, release 1.2 |
-| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | bench run workload, release 1.2 |
-| Frames lost under sustained load | 0 | 0 | bench run workload, release 1.2 |
-| Frames lost in other partitions at a restart | 0 | 0 | bench run restart, release 1.2 |
-| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | bench run standby, release 1.2 |
-| Die area | <= 7,416,000 um² | 7,415,453 um² (2,928.0 x 2,532.6 um) | chip sign-off run, release 1.2 |
-| Partition starting utilization | 56% | 55.8% | check_floorplan_chip, release 1.2 |
-| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 1.2 |
-| Channel track budget per 100 um segment | <= 90% of the tracks | 37 of 37 segments within budget, on the routed wires | check_channels, release 1.2 |
-| Static IR drop, partition share | <= 1.0% | 0.040% | partition sign-off run, release 1.2 |
-| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.502% at worst; sum 0.439% (VDD) and 0.473% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 1.2 |
-| Power, workload at 120 MHz, typical corner | none set | 99.1 mW (each partition 19.6 mW) | sign-off runs, release 1.2 |
-| Cells, first synthesis | about 78,000 in total | 51,999 (4 x 10,150 + 11,399) at FAULT_LOG_DEPTH 8 | sign-off runs, release 1.2 |
-| Line and branch coverage | >= 90% | chip 96.6% and 96.7%, partition 94.9% and 95.1% | sign-off runs, release 1.2 |
-| Mutants caught | >= 85% | partition 26 of 30, chip 26 of 30 | sign-off runs, release 1.2 |
+| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.176 ns; chip func +0.517 ns, standby +2.278 ns, shift +0.581 ns (outputs included) | sign-off runs, release 2.0 |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.090 ns at fast (shift +0.090 ns); chip at fast func +0.054 ns, standby +0.121 ns, shift +0.054 ns | sign-off runs, release 2.0 |
+| Power, workload at 120 MHz, typical corner | partition <= 15.0 mW, chip <= 82.0 mW | partition 5.086 mW, chip 33.797 mW (release 1.2: 19.633 and 99.089 mW) | sign-off runs (power, goals), release 2.0 |
+| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 2.0 |
+| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 2.0 |
+| Register bits behind a clock gate | gate groups of 4 bits and more, per doc/plan.rst | partition 2,299 of 2,737 behind 105 gates; chip-wide 10,683 of 13,172 CLK_CORE clock pins behind 521 register gates; SCK and CLK_WAKE ungated | scan stage log and check_clocks, release 2.0 |
+| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.332 ns slow, 1.768 ns fast | check_clocks, release 2.0 |
+| CLK_CORE skew chip-wide | < 0.7 ns | 0.375 ns slow, 0.155 ns fast | check_clocks, release 2.0 |
+| SCK and CLK_WAKE insertion / skew | < 3.5 ns / < 0.5 ns | SCK 1.985 / 0.385 ns, CLK_WAKE 2.271 / 0.189 ns (slow) | check_clocks, release 2.0 |
+| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.193 ns (fast) to 10.037 ns (slow) | check_output_window, release 2.0 |
+| TxD/TxEN_N spread, late against early | <= 2 ns | 1.931 ns slow, 1.041 ns fast | check_output_window, release 2.0 |
+| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | sign-off bench, release 2.0 |
+| Frames lost under sustained load | 0 | 0 | sign-off bench, release 2.0 |
+| Frames lost in other partitions at a restart | 0 | 0 | sign-off bench and bench_trace, release 2.0 |
+| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | sign-off bench and bench_trace, release 2.0 |
+| Die area | <= 7,416,000 um² | 7,215,277 um² (2,879.04 x 2,506.14 um, 2.7% below release 1.2) | chip sign-off run, release 2.0 |
+| Partition starting utilization | 56% | 55.9% | check_floorplan_chip, release 2.0 |
+| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 2.0 |
+| Channel track budget per 100 um segment | <= 90% of the tracks | 33 of 33 segments within budget, on the routed wires | check_channels, release 2.0 |
+| Static IR drop, partition share | <= 1.0% | 0.044% | partition sign-off run, release 2.0 |
+| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.244% at worst; sum 0.136% (VDD) and 0.168% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 2.0 |
+| Spare cells | about 2% of the top, about 1% of the partition | top 234 in 18 groups (2.0%), partition 104 in 8 groups (0.9%) | spare stage logs, release 2.0 |
+| Cells, first synthesis | about 78,000 in total | 43,909 (4 x 8,514 + 9,853) | sign-off runs, release 2.0 |
+| Line and branch coverage | >= 90% | chip 97.9% and 97.6%, partition 98.1% and 97.3% (own bench beside the locked one) | sign-off runs, release 2.0 |
+| Mutants caught | >= 26 of 30 | partition 27 of 30, chip 27 of 30 with the own bench; the locked bench alone catches 24 and 25 | sign-off runs, release 2.0 |
 
 Chip figures from check_clocks and check_output_window come from one flat
 session per corner with every level's netlist and extracted parasitics. The
@@ -115,7 +101,7 @@ and the testbench's run time are in the release 1.0 record.
 
 The RTL in rtl/ was frozen at commit e85888f. Since then an RTL change needs
 a reason from a report, a review or a failing test, named in its commit. Two
-changes have been made. Commit bc70792, for chip-24's setup misses: the relay
+changes were made before release 2.0. Commit bc70792, for chip-24's setup misses: the relay
 merge takes every control of its multiplexer from a register beside it (a
 start mask loaded at the slot start, its own copies of the partitions'
 active flags, a one-hot source), and the timebase chooses the table entry
@@ -124,8 +110,13 @@ to write a cycle ahead. The ports and the relay pipeline are unchanged, and
 output in every reachable state. Commit ba12303, for chip-25's setup miss at
 the guardian: the QUARANTINE write is requested a cycle after the bits
 change, from a registered copy, and the bridge holds host requests to that
-partition from the change on, as before. CI runs the coverage check from the freeze
-on.
+partition from the change on, as before. For release 2.0 the register
+clock gating changed the RTL of both levels (commits ac1ee90 and b8393ec),
+for the power report of runs/power-1.2.rst; `make check-gating-equiv` proves
+each gated unit equal to its revision 3 version. Commit da8c66f casts the
+decoder's next-state assignment to its state type, for the failing
+`check_fourstate` of a release candidate, with no change of logic. CI runs
+the coverage check from the freeze on.
 
 ## Running
 
@@ -189,24 +180,22 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
 
 ## Open
 
-- Release 2.0 has not been built by a release run or signed off. Its power
-  goals stand in the two sign-off configurations.
-- A clean build of commit f158f35 (chip-32) stopped in placement on the
-  detailed placement check (DPL-0033), likely the new lockup delay cell.
-- Chip-31, the first routed 2.0 chip, misses hold in mode shift by 29 ps at
-  the fast corner on a lockup latch's path into the wake chain, and SCAN_CLK
-  port skew (1.592 ns against 1.2 ns at ``u_wake.settle_count[6]``). The
-  flow repairs mode func only. Its clock net over the fanout limit is split
-  by the CTS stage since commit 179f74b, which has not run through a whole
-  chip build yet.
 - The mutant bars hold only with the project's own bench beside the locked
-  one (tests/bench/, `[[extra_bench]]`, 27 of 30 at both levels). Sign-off
-  with `--release` leaves an extra bench out, and the locked bench alone
-  catches 24 (partition) and 25 (chip) of 30, since the gated RTL moved the
-  draw.
-- `make bench-trace` was not run on revision 2 (release 1.1). It was run on
-  revisions 1 and 3. Bench-trace, reset slack, four-state, flat timing, IR sum
-  and shift capture were not run on a 2.0 chip yet.
+  one (tests/bench/, `[[extra_bench]]`, 27 of 30 at both levels in the
+  release 2.0 run). Sign-off with `--release` leaves an extra bench out, and
+  the locked bench alone catches 24 (partition) and 25 (chip) of 30, since
+  the gated RTL moved the draw. The survivors are listed in
+  runs/release-2.0.rst.
+- The data-transition target of the repair stages (1.0 ns, doc/plan.rst) is
+  exceeded after the last stage on 1 chip pin (1.021 ns) and 25 partition
+  pins (up to 1.312 ns), on the flow's estimate; the sign-off limits hold.
+- Release 2.0's chip takes 2.7 mW more than the development run chip-31,
+  mostly in the top's clock network and the timebase; not analysed.
+- The chip flow's global-route estimates read the deepest paths up to 1.3 ns
+  faster than the routed extraction; a 1.5 ns repair margin covers that
+  (runs/release-2.0-candidates.rst), and no calibration of the estimate was
+  made.
+- `make bench-trace` was not run on revision 2 (release 1.1).
 - The points left open by release 1.2's metal-only stage (its hold report and
   one router entry) are in runs/release-1.2.rst. They concern the 1.2
   database only.
