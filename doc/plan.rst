@@ -1416,6 +1416,19 @@ also falls with the input edge. The limit is set in the flow before
 ``repair_design`` and ``repair_timing``, not in the constraints, so sign-off
 keeps the kit's and the constraints' own limits.
 
+Setup margin before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's repair on the global routes works to a setup margin of 1.5 ns.
+The routed extraction reads each gate of the deepest top paths 20 to 30%
+slower than the global-route estimate: the timebase's rate correction
+(``rate_corr + 2 * midpoint`` and its clamp, 22 gates) was repaired to
++0.274 ns there and read -1.019 ns after routing in a release candidate, and
+the ECO's reroutes of its resized gates then lost another 1.2 ns in the
+crowded band. With the margin it reached +0.831 ns at the global route and
++0.467 ns after routing, so the ECO does not touch it (runs/release-2.0.rst
+and the candidates' record).
+
 Floorplan and spares
 ~~~~~~~~~~~~~~~~~~~~
 
