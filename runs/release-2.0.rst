@@ -185,3 +185,11 @@ chip placed 18 spare groups (234 cells: 9 in the band, 9 in the south channel), 
 their registers, and delayed the gated leaves that ended early at their gates' clock inputs.
 
 ``make pinout PINOUT_RUN=release-2.0`` wrote doc/pinout.rst from the run's final database after the run.
+
+Pictures
+--------
+
+``make chip-record-images IMAGE_RUN=release-2.0`` in the release clone drew the final chip from its DEF:
+runs/images/release-2.0-routed.png (the whole die), release-2.0-small.png and release-2.0-crossing.png (the
+crossing of the centre channels). The top's logic fills the band between the north SRAMs and the partitions, where
+the rate-correction path of the candidates lies.
