@@ -3,7 +3,9 @@
 # Each unit whose registers gain clock gates is proved equal to its revision 3 version at GATING_EQUIV_BASE, at every
 # output in every reachable state. The reference sources are taken from git as ref_*.sv, so no copy is kept. Each
 # unit has a folder tests/gating_equiv/UNIT with UNIT_equiv.sby and its miter, and the gate cell is modelled from its
-# Liberty function (tests/gating_equiv/sg13g2_slgcp_1.sv). GATING_PATCH applies a patch to the current copy first, for
+# Liberty function (tests/gating_equiv/sg13g2_slgcp_1.sv). Where a unit's function was mended after revision 3, its
+# folder holds ref_mend.patch, the same mend written into the revision 3 source, and the proof compares against that.
+# GATING_PATCH applies a patch to the current copy first, for
 # a deliberate fault that must make the proof fail.
 GATING_EQUIV := $(BUILD)/gating_equiv
 GATING_EQUIV_BASE := 1f4d9be
@@ -25,6 +27,8 @@ check-gating-equiv-%:
 	for file in $$(git ls-tree --name-only $(GATING_EQUIV_BASE) rtl/); do \
 	  git show $(GATING_EQUIV_BASE):$$file > $(GATING_EQUIV)/$*/ref_$$(basename $$file); done
 	cp rtl/*.sv tests/gating_equiv/sg13g2_slgcp_1.sv tests/gating_equiv/$*/* $(GATING_EQUIV)/$*/
+	if [ -f tests/gating_equiv/$*/ref_mend.patch ]; then \
+	  patch --no-backup-if-mismatch -d $(GATING_EQUIV)/$* -p0 < tests/gating_equiv/$*/ref_mend.patch; fi
 	ln -s $$(tclsh <<< 'source flow/common/kit.tcl; puts $$cell_lib(slow)') $(GATING_EQUIV)/$*/kit_cells.lib
 	$(if $(GATING_PATCH),patch --no-backup-if-mismatch -d $(GATING_EQUIV)/$* -p1 < $(GATING_PATCH))
 	cd $(GATING_EQUIV)/$* && sby -f --link -j $(GATING_EQUIV_CORES) $*_equiv.sby

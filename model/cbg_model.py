@@ -543,10 +543,12 @@ class Guardian:
         original = origin == 0 or (self.fu_window() and branch in self.openers)
         if not original:
             return False
-        if not self.fu_window():
-            self.openers = set()
-        self.openers.add(branch)
-        self.window_remaining = self.window_cycles
+        # a quarantined branch is not relayed, so its faults open no window
+        if not self.quarantine[branch] and self.window_cycles:
+            if not self.fu_window():
+                self.openers = set()
+            self.openers.add(branch)
+            self.window_remaining = self.window_cycles
         self.counters[branch] = min(self.counters[branch] + 1, 15)
         if self.threshold and self.counters[branch] >= self.threshold:
             self.quarantine[branch] = True

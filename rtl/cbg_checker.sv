@@ -183,30 +183,29 @@ module cbg_checker
   assign length_mismatch = (frame_segment == SEG_STATIC) && (header_length != frame_length);
   assign flags_mismatch = ({header_sync, header_startup} != {frame_sync, frame_startup});
 
+  // Drop the relay at every fault that ends it, whichever fault is reported
+  assign header_failure = (header_valid && !header_crc_ok)
+                        || (scheduled && babbling_now)
+                        || (owner_header && (id_mismatch || length_mismatch || flags_mismatch));
+
   // Pick the first fault of this cycle
   always_comb begin
     detect = 1'b1;
     detect_class = FAULT_CODING;
-    header_failure = 1'b0;
     if (coding_error) begin
       detect_class = FAULT_CODING;
     end else if (header_valid && !header_crc_ok) begin
       detect_class = FAULT_HEADER_CRC;
-      header_failure = 1'b1;
     end else if (scheduled && babbling_now) begin
       detect_class = FAULT_BABBLING;
-      header_failure = 1'b1;
     end else if (owner_header && id_mismatch) begin
       detect_class = FAULT_MASQUERADE;
-      header_failure = 1'b1;
     end else if (owner_header && cycle_mismatch) begin
       detect_class = FAULT_CYCLE;
     end else if (owner_header && length_mismatch) begin
       detect_class = FAULT_LENGTH;
-      header_failure = 1'b1;
     end else if (owner_header && flags_mismatch) begin
       detect_class = FAULT_FLAGS;
-      header_failure = 1'b1;
     end else if (frame_crc_error) begin
       detect_class = FAULT_FRAME_CRC;
     end else begin

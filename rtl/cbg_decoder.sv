@@ -72,6 +72,8 @@ module cbg_decoder (
 
   state_t      state;
   logic [3:0]  recessive_count;
+  logic        blank_credit;
+  logic        blank_low;
   logic [7:0]  low_count;
   logic [2:0]  bit_count;
   logic [8:0]  byte_count;
@@ -332,8 +334,11 @@ module cbg_decoder (
     endcase
   end
 
-  // Blanking drops everything and counts idle afresh afterwards. Bits are taken only at strobes.
+  // Blanking drops everything, but its time counts toward channel idle, up to one bit short of it. A low
+  // sample in the hold-off or before the first strobe after blanking restarts the count. Bits are taken
+  // only at strobes.
   assign bit_enable = bit_strobe && !blank;
+  assign blank_low = (blank || blank_credit) && !bit_value;
   assign state_next = state_t'(blank ? WAIT_IDLE : (bit_strobe ? state_step : state));
   assign bit_count_next = bit_enable ? bit_count_step : bit_count;
   assign byte_count_next = bit_enable ? byte_count_step : byte_count;
@@ -343,6 +348,7 @@ module cbg_decoder (
     if (!rst_n) begin
       state <= WAIT_IDLE;
       recessive_count <= 4'd0;
+      blank_credit <= 1'b0;
       frame_active <= 1'b0;
       tss_seen <= 1'b0;
       transmission_end <= 1'b0;
@@ -366,12 +372,24 @@ module cbg_decoder (
       frame_crc_error <= bit_enable && frame_crc_error_step;
       header_valid <= bit_enable && header_step;
       if (blank) begin
+        blank_credit <= 1'b1;
+      end else if (bit_strobe) begin
+        blank_credit <= 1'b0;
+      end
+      if (blank_low) begin
         recessive_count <= 4'd0;
+      end else if (blank) begin
+        if (bit_strobe) begin
+          recessive_count <= (recessive_count >= IDLE_BITS - 4'd1) ? IDLE_BITS - 4'd1 : recessive_count + 4'd1;
+        end
+      end else if (bit_strobe) begin
+        recessive_count <= recessive_step;
+      end
+      if (blank) begin
         frame_active <= 1'b0;
         frame_abort <= frame_active;
       end else begin
         if (bit_strobe) begin
-          recessive_count <= recessive_step;
           frame_active <= frame_active_step;
         end
         frame_abort <= bit_strobe && frame_abort_step;

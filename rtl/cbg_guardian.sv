@@ -46,6 +46,7 @@ module cbg_guardian
   logic [15:0][3:0] count_next;
   logic [15:0]      quarantine_next;
   logic [15:0]      opener;
+  logic [15:0]      window_hit;
   logic [3:0]       window_remaining;
   logic             open_window;
 
@@ -95,7 +96,9 @@ module cbg_guardian
   logic window_step_clk;
   logic window_change_clk;
 
-  assign open_window = (fault_hit != 16'd0) && (fu_window_cycles != 4'd0);
+  // Only a counted fault of a branch that is not quarantined opens the window.
+  assign window_hit = fault_hit & ~quarantine;
+  assign open_window = (window_hit != 16'd0) && (fu_window_cycles != 4'd0);
   assign window_step = open_window || (cycle_start && (window_remaining != 4'd0));
   assign window_change = open_window || (cycle_start && (window_remaining == 4'd1));
 
@@ -128,7 +131,7 @@ module cbg_guardian
       opener <= 16'd0;
       fu_window <= 1'b0;
     end else if (open_window) begin
-      opener <= (fu_window ? opener : 16'd0) | fault_hit;
+      opener <= (fu_window ? opener : 16'd0) | window_hit;
       fu_window <= 1'b1;
     end else begin
       opener <= 16'd0;

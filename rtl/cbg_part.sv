@@ -150,6 +150,7 @@ module cbg_part
       .rst_n(part_rst_n),
       .rxd(rxd[b]),
       .blank(blank[b]),
+      .echo(!txen_n[b]),
       .resync_enable(resync_enable),
       .rly_stream(rly_stream[b]),
       .stream_falling(stream_falling),

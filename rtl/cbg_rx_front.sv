@@ -4,9 +4,10 @@ module cbg_rx_front (
   input  logic clk,
   input  logic rst_n,
 
-  // pin and blanking
+  // pin, blanking and the star's own drive (TxEN_N low)
   input  logic rxd,
   input  logic blank,
+  input  logic echo,
 
   // resync window from the decoder
   input  logic resync_enable,
@@ -71,7 +72,9 @@ module cbg_rx_front (
   assign ones = 3'(synced) + 3'(history[0]) + 3'(history[1]) + 3'(history[2]) + 3'(history[3]);
   assign majority = (ones >= 3'd3);
 
-  assign value_next = majority | blank;
+  // The decoder's samples are recessive only while the star drives the branch. In the
+  // hold-off after that, the decoder reads the line for channel idle and decodes nothing.
+  assign value_next = majority | echo;
 
   // Restart the sample count on a falling edge inside the resync window
   assign resync = resync_enable & sample_value & ~value_next;

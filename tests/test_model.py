@@ -245,6 +245,12 @@ class ReceiveTest(unittest.TestCase):
             if branch == 3 and expected:
                 header_cycle = [event["cycle"] for event in events if event["kind"] == "header"][0]
                 self.assertEqual(oks[header_cycle], int(expected == [model.FAULT_CYCLE]))
+        # a cycle mismatch reported with a length or flags mismatch still drops the relay
+        for frame in (model.Frame(frame_id=40, cycle=7, payload=bytes(6), sync=True), model.Frame(frame_id=40, cycle=7, payload=bytes(4))):
+            events, _, oks = self.decode(waveform(frame.to_bytes()), descriptor, 3)
+            self.assertEqual(faults(events), [model.FAULT_CYCLE])
+            header_cycle = [event["cycle"] for event in events if event["kind"] == "header"][0]
+            self.assertEqual(oks[header_cycle], 0)
         startup = model.Descriptor(startup_mode=True)
         events, _, _ = self.decode(waveform(cases[2][0].to_bytes()), startup, 3)
         self.assertEqual(faults(events), [])
@@ -507,6 +513,24 @@ class GuardianTest(unittest.TestCase):
         guardian.cycle_start()
         self.assertFalse(guardian.fu_window())
         self.assertFalse(guardian.fault(4, 1))
+
+    def test_quarantined_babbler_opens_no_window(self):
+        guardian = model.Guardian(threshold=3, window_cycles=2)
+        for _ in range(3):
+            self.assertTrue(guardian.fault(4, 0))
+            guardian.cycle_start()
+            guardian.cycle_start()
+        self.assertTrue(guardian.quarantine[4])
+        self.assertFalse(guardian.fu_window())
+        for _ in range(3):
+            self.assertTrue(guardian.fault(4, 0))
+            self.assertFalse(guardian.fu_window())
+            self.assertTrue(guardian.fault(9, 0))
+            guardian.cycle_start()
+            guardian.cycle_start()
+        self.assertEqual(guardian.counters[4], 6)
+        self.assertEqual(guardian.counters[9], 3)
+        self.assertTrue(guardian.quarantine[9])
 
     def test_zero_threshold_never_quarantines(self):
         guardian = model.Guardian(threshold=0)
