@@ -334,9 +334,9 @@ module cbg_decoder (
     endcase
   end
 
-  // Blanking drops everything, but its time counts toward channel idle, up to one bit short of it. A low
-  // sample in the hold-off or before the first strobe after blanking restarts the count. Bits are taken
-  // only at strobes.
+  // Blanking drops everything, but its time counts toward channel idle, up to two bits short of it, so
+  // the second recessive strobe after blanking gives idle. A low sample in the hold-off, or after blanking
+  // before idle, restarts the count. Bits are taken only at strobes.
   assign bit_enable = bit_strobe && !blank;
   assign blank_low = (blank || blank_credit) && !bit_value;
   assign state_next = state_t'(blank ? WAIT_IDLE : (bit_strobe ? state_step : state));
@@ -373,14 +373,14 @@ module cbg_decoder (
       header_valid <= bit_enable && header_step;
       if (blank) begin
         blank_credit <= 1'b1;
-      end else if (bit_strobe) begin
+      end else if (!bit_value || state == IDLE) begin
         blank_credit <= 1'b0;
       end
       if (blank_low) begin
         recessive_count <= 4'd0;
       end else if (blank) begin
         if (bit_strobe) begin
-          recessive_count <= (recessive_count >= IDLE_BITS - 4'd1) ? IDLE_BITS - 4'd1 : recessive_count + 4'd1;
+          recessive_count <= (recessive_count >= IDLE_BITS - 4'd2) ? IDLE_BITS - 4'd2 : recessive_count + 4'd1;
         end
       end else if (bit_strobe) begin
         recessive_count <= recessive_step;

@@ -232,9 +232,10 @@ reason = "part_active and part_open fall only after a CONTROL write that this br
 figure = "power_mw"
 max = 82.0
 
-# Own bench beside the locked one: long schedule with filtered slots, dynamic slots past ID 256 and a full fault log
+# Own bench beside the locked one: long schedule with filtered slots, dynamic slots past ID 256 and a full fault log;
+# channel idle after blanking; header faults that cut a relay; a quarantined babbler
 [[extra_bench]]
 top = "cbg_chip_extra_tb"
 files = ["tb/cbg_tb_pkg.sv", "tb/cbg_node_model.sv", "tb/cbg_spi_host.sv", "tests/bench/cbg_chip_extra_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=long_schedule"]
+plusargs = ["+test=long_schedule", "+test=blank_idle", "+test=header_cut", "+test=quarantined_babbler"]

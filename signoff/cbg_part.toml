@@ -124,4 +124,4 @@ files = [
   "tests/bench/cbg_chip_extra_tb.sv",
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=long_schedule"]
+plusargs = ["+test=long_schedule", "+test=blank_idle", "+test=header_cut", "+test=quarantined_babbler"]

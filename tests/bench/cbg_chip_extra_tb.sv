@@ -1,4 +1,4 @@
-// Ilvaite-CBG long schedule testbench
+// Ilvaite-CBG own testbench: long schedule, blanking and channel idle, header faults that cut a relay, quarantined babbler
 
 module cbg_chip_extra_tb;
 
@@ -228,11 +228,20 @@ module cbg_chip_extra_tb;
   localparam int STATIC_SLOTS = 5;
   localparam int ACTION_POINT_MT = 10;
   localparam int MINISLOT_MT = 5;
-  localparam int MINISLOTS = 280;
+  localparam int LONG_MINISLOTS = 280;
   localparam int SYMBOL_WINDOW_MT = 10;
   localparam int NIT_MT = 150;
-  localparam int CYCLE_MT = STATIC_SLOTS * SLOT_MT + MINISLOTS * MINISLOT_MT + SYMBOL_WINDOW_MT + NIT_MT;
-  localparam int SLOT_IDS = STATIC_SLOTS + MINISLOTS;
+
+  // The long schedule needs slot IDs above 256; the other tests run a shorter dynamic segment.
+  int minislots = LONG_MINISLOTS;
+
+  function automatic int cycle_mt();
+    return STATIC_SLOTS * SLOT_MT + minislots * MINISLOT_MT + SYMBOL_WINDOW_MT + NIT_MT;
+  endfunction
+
+  function automatic int slot_ids();
+    return STATIC_SLOTS + minislots;
+  endfunction
   localparam int CYCLE_BASE = 1;
   localparam int PAYLOAD_WORDS = 1;
 
@@ -246,8 +255,8 @@ module cbg_chip_extra_tb;
   localparam int DYNAMIC_SECOND = 5;
   localparam int HIGH_SENDER = 6;
 
-  // Start each dynamic sender at least 11 bits after its own blanking ends, so that its decoder has seen channel
-  // idle. The first dynamic frame therefore waits two minislots, and three idle slots follow it.
+  // Start each dynamic sender at least 11 bits after the relay to its own branch ends. The first dynamic frame
+  // therefore waits two minislots, and three idle slots follow it.
   localparam int DYNAMIC_FIRST_SLOT = STATIC_SLOTS + 3;
   localparam int DYNAMIC_SECOND_SLOT = DYNAMIC_FIRST_SLOT + 4;
   localparam int HIGH_SLOT = 258;
@@ -274,7 +283,7 @@ module cbg_chip_extra_tb;
   endfunction
 
   function automatic real cycle_ns();
-    return CYCLE_MT * macrotick_ns;
+    return cycle_mt() * macrotick_ns;
   endfunction
 
   function automatic real slot_start_ns(int cycle, int slot);
@@ -491,9 +500,9 @@ module cbg_chip_extra_tb;
     u_host.data[2] = 32'(STATIC_SLOTS);
     u_host.data[3] = 32'(ACTION_POINT_MT);
     u_host.data[4] = 32'(MINISLOT_MT);
-    u_host.data[5] = 32'(MINISLOTS);
+    u_host.data[5] = 32'(minislots);
     u_host.data[6] = 32'(SYMBOL_WINDOW_MT);
-    u_host.data[7] = 32'(CYCLE_MT);
+    u_host.data[7] = 32'(cycle_mt());
     host_frame(SPI_CMD_WRITE, REG_MACROTICK, 8, -1);
 
     // count every fault as original and never quarantine
@@ -502,19 +511,19 @@ module cbg_chip_extra_tb;
     host_frame(SPI_CMD_WRITE, REG_FAULT_THRESHOLD, 2, -1);
 
     // write every reachable schedule entry, in bursts that fit the host buffer
-    for (first = 1; first <= SLOT_IDS; first += words) begin
-      words = (SLOT_IDS - first + 1 > 128) ? 128 : SLOT_IDS - first + 1;
+    for (first = 1; first <= slot_ids(); first += words) begin
+      words = (slot_ids() - first + 1 > 128) ? 128 : slot_ids() - first + 1;
       for (int w = 0; w < words; w++) u_host.data[w] = entry_of(first + w);
       host_frame(SPI_CMD_WRITE, REG_SCHEDULE + 16'(first), words, -1);
     end
 
     // read back the cycle and the highest owned entry
     spi_read(REG_CYCLE_LENGTH, value);
-    if (value[13:0] != 14'(CYCLE_MT)) fail($sformatf("CYCLE_LENGTH reads %0d, expected %0d", value[13:0], CYCLE_MT));
+    if (value[13:0] != 14'(cycle_mt())) fail($sformatf("CYCLE_LENGTH reads %0d, expected %0d", value[13:0], cycle_mt()));
     spi_read(REG_SCHEDULE + 16'(HIGH_SLOT), value);
-    if (value != entry_of(HIGH_SLOT))
+    if (HIGH_SLOT <= slot_ids() && value != entry_of(HIGH_SLOT))
       fail($sformatf("schedule entry %0d reads %08h, expected %08h", HIGH_SLOT, value, entry_of(HIGH_SLOT)));
-    note($sformatf("star configured: %0d static slots, %0d minislots, cycle %0.1f us", STATIC_SLOTS, MINISLOTS,
+    note($sformatf("star configured: %0d static slots, %0d minislots, cycle %0.1f us", STATIC_SLOTS, minislots,
                    cycle_ns() / 1000.0));
   endtask
 
@@ -653,6 +662,394 @@ module cbg_chip_extra_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Shared steps of the shorter tests
+
+  task automatic wait_all_armed();
+    logic [31:0] value;
+    real limit_ns;
+    for (int p = 0; p < 4; p++) begin
+      limit_ns = $realtime + 200000.0;
+      value = 32'h0;
+      while (!value[0] && $realtime < limit_ns) begin
+        host_frame(SPI_CMD_READ, part_address(p, PREG_STATUS), 1, -1);
+        value = u_host.data[0];
+      end
+      if (!value[0]) fail($sformatf("partition %0d not armed", p));
+    end
+    note("every partition armed");
+  endtask
+
+  task automatic write_blank_holdoff(int cycles);
+    for (int p = 0; p < 4; p++) begin
+      u_host.data[0] = 32'(cycles);
+      host_frame(SPI_CMD_WRITE, part_address(p, PREG_BLANK_HOLDOFF), 1, -1);
+    end
+  endtask
+
+  // time of the first rise of TxEN_N on a branch in a window, or -1
+  function automatic real txen_rise(int branch, real from_ns, real to_ns);
+    logic level;
+    logic [15:0] driven;
+    driven = driven_at(from_ns);
+    level = !driven[branch];
+    foreach (pin_log[i]) begin
+      if (pin_log[i].time_ns >= to_ns) break;
+      if (pin_log[i].time_ns > from_ns) begin
+        if (!level && pin_log[i].enable_n[branch]) return pin_log[i].time_ns;
+        level = pin_log[i].enable_n[branch];
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // the sync nodes only, so that the timebase reaches SYNC in cycle SYNC_CYCLE
+  task automatic post_sync_frames(int cycle);
+    send(make_frame(STARTUP_FIRST, 1, cycle, 1'b1, slot_start_ns(cycle, 1) + ACTION_POINT_MT * macrotick_ns,
+                    (cycle >= SYNC_CYCLE) ? EXPECT_FULL : EXPECT_ANY, "startup frame 1"));
+    send(make_frame(STARTUP_SECOND, 2, cycle, 1'b1, slot_start_ns(cycle, 2) + ACTION_POINT_MT * macrotick_ns,
+                    (cycle >= SYNC_CYCLE) ? EXPECT_FULL : EXPECT_ANY, "startup frame 2"));
+  endtask
+
+  task automatic expect_sync();
+    logic [31:0] status;
+    wait_until(slot_start_ns(SYNC_CYCLE, 1) + 1000.0);
+    spi_read(REG_STATUS, status);
+    if (status[5:4] != 2'd2) fail($sformatf("timebase state %0d in cycle %0d, expected synchronized", status[5:4],
+                                            status[13:8]));
+    else note($sformatf("timebase synchronized in cycle %0d", status[13:8]));
+  endtask
+
+  function automatic real nit_ns(int cycle);
+    return slot_start_ns(cycle, 1) + (cycle_mt() - NIT_MT) * macrotick_ns;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // blank_idle: the blanked time counts toward channel idle
+  // Startup mode throughout (no frame has the startup bit). Branch BLANK_SOURCE sends a frame that the star relays to
+  // branch BLANK_NODE, whose TxEN_N rises at T; the node then starts its own frame a number of bits after T. Channel
+  // idle follows the relayed frame's end, so a frame after the hold-off is relayed. A frame begun inside the hold-off
+  // and an echo whose low outlasts a hold-off of 0 or 1 cycle must start no relay.
+
+  localparam int BLANK_SOURCE = 6;
+  localparam int BLANK_NODE = 1;
+  localparam real TRIAL_SPACING_NS = 60000.0;
+
+  real blank_delay_ns;
+
+  // one trial: the source's frame at start_ns, then the node's transmission starting after_bits after T
+  task automatic blank_trial(input real start_ns, input real after_bits, input int words, input int frame_id,
+                             input outcome_t outcome, input string what);
+    cbg_transmission source;
+    cbg_transmission node;
+    real rise_ns;
+    source = make_frame(BLANK_SOURCE, 7, 0, 1'b0, start_ns, EXPECT_FULL, "frame before the node's");
+    send(source);
+    node = make_frame(BLANK_NODE, frame_id, 0, 1'b0, start_ns + blank_delay_ns + after_bits * BIT_NS, outcome,
+                      $sformatf("frame %0.1f bits after TxEN_N rises, %s", after_bits, what));
+    if (words != PAYLOAD_WORDS) begin
+      frame_t frame;
+      frame.preamble = 1'b0;
+      frame.null_frame = 1'b1;
+      frame.sync = 1'b0;
+      frame.startup = 1'b0;
+      frame.frame_id = frame_id;
+      frame.payload_words = words;
+      frame.cycle = 0;
+      frame.corrupt_header_crc = 1'b0;
+      frame.corrupt_frame_crc = 1'b0;
+      fill_payload(frame, BLANK_NODE, serial);
+      serial++;
+      node.bytes.delete();
+      node.runs.delete();
+      frame_bytes(frame, node.bytes);
+      code_frame(node.bytes, TSS_BITS, node.runs);
+    end
+    send(node);
+    wait_until(node.start_ns + total_bits(node.runs) * BIT_NS + 5000.0);
+    rise_ns = txen_rise(BLANK_NODE, start_ns, node.start_ns);
+    if (rise_ns < 0.0) fail($sformatf("TxEN_N[%0d] did not rise before the %s", BLANK_NODE, node.label));
+    else if ((node.start_ns - rise_ns) / BIT_NS < after_bits - 0.2 || (node.start_ns - rise_ns) / BIT_NS > after_bits + 0.2)
+      fail($sformatf("%s started %0.2f bits after TxEN_N rose", node.label, (node.start_ns - rise_ns) / BIT_NS));
+    else note($sformatf("%s: TxEN_N rose at %0.3f us, node started %0.2f bits later", node.label, rise_ns / 1000.0,
+                        (node.start_ns - rise_ns) / BIT_NS));
+  endtask
+
+  // a low phase that the star cuts at 75 bits, so TxEN_N rises on every other branch while TxD is still low
+  task automatic echo_trial(input real start_ns, input int holdoff);
+    cbg_transmission low;
+    real rise_ns;
+    logic [15:0] driven;
+    write_blank_holdoff(holdoff);
+    low = make_low(BLANK_SOURCE, start_ns, 90, EXPECT_ANY, $sformatf("90-bit low phase, hold-off %0d", holdoff));
+    send(low);
+    wait_until(start_ns + 120 * BIT_NS);
+    rise_ns = txen_rise(BLANK_NODE, start_ns, $realtime);
+    if (rise_ns < 0.0) begin
+      fail($sformatf("relay of the %s never cut", low.label));
+      return;
+    end
+    if (pin_log.size() == 0 || driven_at(rise_ns - 1.0) == 16'h0)
+      fail($sformatf("%s: no branch driven before the cut", low.label));
+    wait_until(rise_ns + 20000.0);
+    driven = driven_in(rise_ns + 1.0, rise_ns + 20000.0);
+    if (driven != 16'h0)
+      fail($sformatf("%s: the echo after the cut at %0.3f us starts a relay, TxEN_N low on %04h", low.label,
+                     rise_ns / 1000.0, driven));
+    else note($sformatf("%s: cut at %0.3f us, no branch relayed after it", low.label, rise_ns / 1000.0));
+  endtask
+
+  // a slow echo's tail on the node's branch: low for `first` cycles from one cycle after T (long enough for the 5-sample
+  // vote), one recessive bit, then a 3-bit low phase that a decoder which took the end of blanking as idle would
+  // accept as a TSS
+  task automatic tail_trial(input real start_ns, input int holdoff, input int first);
+    cbg_transmission source;
+    cbg_transmission tail;
+    real rise_ns;
+    logic [15:0] driven;
+    write_blank_holdoff(holdoff);
+    @(posedge OSC_IN);
+    source = make_frame(BLANK_SOURCE, 7, 0, 1'b0, start_ns, EXPECT_FULL, "frame before an echo tail");
+    send(source);
+    tail = make_low(BLANK_NODE, start_ns + blank_delay_ns + 1.5 * period_ns, 0, EXPECT_ANY,
+                    $sformatf("echo tail of %0d cycles, hold-off %0d", first, holdoff));
+    tail.bit_ns = period_ns;
+    tail.runs = '{first, SAMPLES_PER_BIT, 3 * SAMPLES_PER_BIT};
+    send(tail);
+    wait_until(tail.start_ns + 20000.0);
+    rise_ns = txen_rise(BLANK_NODE, start_ns, tail.start_ns + 100.0);
+    if (rise_ns < 0.0 || tail.start_ns < rise_ns) begin
+      fail($sformatf("%s: TxEN_N[%0d] rose at %0.3f us, after the tail began", tail.label, BLANK_NODE, rise_ns / 1000.0));
+      return;
+    end
+    driven = driven_in(tail.start_ns, tail.start_ns + 20000.0);
+    if (driven != 16'h0)
+      fail($sformatf("%s: relayed, TxEN_N low on %04h", tail.label, driven));
+    else note($sformatf("%s: %0.1f ns after TxEN_N rose, not relayed", tail.label, tail.start_ns - rise_ns));
+  endtask
+
+  task automatic test_blank_idle();
+    cbg_transmission probe;
+    real start_ns;
+    real rise_ns;
+
+    minislots = 20;
+    power_up();
+    configure();
+    wait_all_armed();
+
+    // measure T against the source frame's start once
+    @(posedge OSC_IN);
+    start_ns = $realtime + 5000.0 + 2.0;
+    probe = make_frame(BLANK_SOURCE, 7, 0, 1'b0, start_ns, EXPECT_FULL, "probe frame");
+    send(probe);
+    wait_until(start_ns + 30000.0);
+    rise_ns = txen_rise(BLANK_NODE, start_ns, $realtime);
+    if (rise_ns < 0.0) begin
+      fail("probe frame not relayed to the node's branch");
+      return;
+    end
+    blank_delay_ns = rise_ns - start_ns;
+    note($sformatf("TxEN_N[%0d] rises %0.3f us after the source frame starts", BLANK_NODE, blank_delay_ns / 1000.0));
+
+    // hold-off 48 cycles (4 bits): frames 10 to 13 bits after T, as a node starts after the idle delimiter
+    write_blank_holdoff(48);
+    start_ns = $realtime + 10000.0;
+    for (int i = 0; i < 4; i++) begin
+      blank_trial(start_ns, 10.0 + i, PAYLOAD_WORDS, 9, EXPECT_FULL, "hold-off 48");
+      start_ns += TRIAL_SPACING_NS;
+    end
+
+    // hold-off 255 cycles (21.25 bits): a frame begun in it is not relayed, one after it is
+    // Frame ID 2047 puts nine recessive bits (bits 20 to 28) where the hold-off of the frame begun 1 bit after T ends,
+    // so a decoder that took the blanked time as idle without reading the hold-off would see idle there and relay
+    // from the next low.
+    write_blank_holdoff(255);
+    blank_trial(start_ns, 10.0, 4, 9, EXPECT_NONE, "begun in a hold-off of 255");
+    start_ns += TRIAL_SPACING_NS;
+    blank_trial(start_ns, 1.0, 4, 2047, EXPECT_NONE, "begun in a hold-off of 255");
+    start_ns += TRIAL_SPACING_NS;
+    blank_trial(start_ns, 24.0, PAYLOAD_WORDS, 9, EXPECT_FULL, "after a hold-off of 255");
+    start_ns += TRIAL_SPACING_NS;
+
+    // echo lows that outlast a hold-off of 0 and of 1 cycle: the relay cut in a low phase, and the tail of a slow echo
+    echo_trial(start_ns, 0);
+    start_ns += TRIAL_SPACING_NS;
+    echo_trial(start_ns, 1);
+    start_ns += TRIAL_SPACING_NS;
+    for (int first = 5; first <= 8; first += 3) begin
+      tail_trial(start_ns, 0, first);
+      start_ns += TRIAL_SPACING_NS;
+      tail_trial(start_ns, 1, first);
+      start_ns += TRIAL_SPACING_NS;
+    end
+    write_blank_holdoff(48);
+
+    check_relays();
+
+    // no fault but the source's two cut low phases
+    for (int p = 0; p < 4; p++) begin
+      host_frame(SPI_CMD_READ, part_address(p, PREG_FAULT_COUNT), 4, -1);
+      for (int b = 0; b < 4; b++) begin
+        int expected;
+        expected = (4 * p + b == BLANK_SOURCE) ? 2 : 0;
+        if (int'(u_host.data[b][4:0]) != expected)
+          fail($sformatf("FAULT_COUNT of branch %0d is %02h, expected %0d", 4 * p + b, u_host.data[b][4:0], expected));
+      end
+    end
+    note("fault counts checked");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // header_cut: a cycle count mismatch reported with a length or flags mismatch still cuts the relay
+  // In SYNC, the owner of static slot 5 (one payload word, no sync or startup bit) sends in one cycle a frame of 40
+  // words with the next cycle's count, and in the next cycle a frame with the next cycle's count and the sync and
+  // startup bits. Each logs the cycle fault alone, and the relay is cut at the end of the header, as for a length or
+  // flags mismatch alone.
+
+  localparam int CUT_WORDS = 40;
+  localparam int HEADER_END_BITS = TSS_BITS + 1 + 5 * 10;
+
+  task automatic cut_frame(input int cycle, input int words, input bit flags, output cbg_transmission job);
+    frame_t frame;
+    frame.preamble = 1'b0;
+    frame.null_frame = 1'b1;
+    frame.sync = flags;
+    frame.startup = flags;
+    frame.frame_id = 5;
+    frame.payload_words = words;
+    frame.cycle = cycle_count(cycle + 1);
+    frame.corrupt_header_crc = 1'b0;
+    frame.corrupt_frame_crc = 1'b0;
+    fill_payload(frame, GAP_SENDER, serial);
+    serial++;
+    job = new;
+    job.branch = GAP_SENDER;
+    job.label = $sformatf("frame 5 of cycle %0d with count %0d, %0d words%s", cycle_count(cycle),
+                          cycle_count(cycle + 1), words, flags ? ", sync and startup bits" : "");
+    job.start_ns = slot_start_ns(cycle, 5) + ACTION_POINT_MT * macrotick_ns;
+    job.bit_ns = BIT_NS;
+    job.outcome = EXPECT_ANY;
+    job.receivers = 16'hFFFF & ~(1 << GAP_SENDER);
+    job.frame_id = 5;
+    frame_bytes(frame, job.bytes);
+    code_frame(job.bytes, TSS_BITS, job.runs);
+    send(job);
+  endtask
+
+  // The 40-word frame outlasts its cycle, so the window ends where the next cycle's first frame may be relayed.
+  task automatic check_cut(cbg_transmission job, int cycle);
+    logic [15:0] driven;
+    real end_ns;
+    driven = driven_at(job.start_ns + (HEADER_END_BITS - 10) * BIT_NS);
+    if (driven != job.receivers[15:0])
+      fail($sformatf("%s: TxEN_N low on %04h inside the header, expected %04h", job.label, driven, job.receivers[15:0]));
+    end_ns = job.start_ns + total_bits(job.runs) * BIT_NS;
+    if (end_ns > slot_start_ns(cycle + 1, 1)) end_ns = slot_start_ns(cycle + 1, 1);
+    driven = driven_in(job.start_ns + (HEADER_END_BITS + 15) * BIT_NS, end_ns);
+    if (driven != 16'h0)
+      fail($sformatf("%s: relay not cut after the header, TxEN_N low on %04h", job.label, driven));
+    else note($sformatf("%s: relay cut after the header", job.label));
+  endtask
+
+  task automatic test_header_cut();
+    cbg_transmission long_job;
+    cbg_transmission flags_job;
+    logic [31:0] value;
+
+    minislots = 20;
+    power_up();
+    configure();
+    cluster_t0 = $realtime + 20000.0;
+    for (int cycle = 0; cycle <= SYNC_CYCLE + 2; cycle++) post_sync_frames(cycle);
+    cut_frame(SYNC_CYCLE, CUT_WORDS, 1'b0, long_job);
+    cut_frame(SYNC_CYCLE + 1, PAYLOAD_WORDS, 1'b1, flags_job);
+    expect_sync();
+    wait_until(slot_start_ns(SYNC_CYCLE + 3, 1));
+    check_cut(long_job, SYNC_CYCLE);
+    check_cut(flags_job, SYNC_CYCLE + 1);
+    check_relays();
+
+    // one cycle fault for each frame, nothing else
+    host_frame(SPI_CMD_READ, part_address(GAP_SENDER / 4, PREG_FAULT_COUNT), 4, -1);
+    if (u_host.data[GAP_SENDER % 4][4:0] != 5'd2)
+      fail($sformatf("FAULT_COUNT of branch %0d is %02h, expected 2", GAP_SENDER, u_host.data[GAP_SENDER % 4][4:0]));
+    host_frame(SPI_CMD_READ, part_address(GAP_SENDER / 4, PREG_FAULT_ENTRY + 12'(8 * (GAP_SENDER % 4))), 2, -1);
+    for (int i = 0; i < 2; i++) begin
+      value = fault_entry(FAULT_CYCLE, 5, SYNC_CYCLE + i);
+      if (u_host.data[i] != value)
+        fail($sformatf("fault entry %0d of branch %0d is %06h, expected %06h", i, GAP_SENDER, u_host.data[i], value));
+    end
+    note("fault entries checked");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // quarantined_babbler: a quarantined branch that keeps babbling opens no follow-up window
+  // In SYNC, with FAULT_THRESHOLD 3 and FU_WINDOW 2, branch BABBLER_A sends a 20-bit low phase early in every NIT and
+  // is quarantined after its third fault. From cycle BABBLE_B_FIRST, branches BABBLER_B (another partition) and
+  // BABBLER_C (A's partition) send the same low phase later in every NIT. Their faults are original, so both are
+  // quarantined after three cycles.
+
+  localparam int BABBLER_A = 3;
+  localparam int BABBLER_B = 10;
+  localparam int BABBLER_C = 2;
+  localparam int BABBLE_B_FIRST = SYNC_CYCLE + 4;
+  localparam int BABBLE_LAST = BABBLE_B_FIRST + 2;
+
+  task automatic test_quarantined_babbler();
+    logic [31:0] value;
+
+    minislots = 20;
+    power_up();
+    configure();
+    u_host.data[0] = 32'd3;
+    u_host.data[1] = 32'd2;
+    host_frame(SPI_CMD_WRITE, REG_FAULT_THRESHOLD, 2, -1);
+    spi_read(REG_CONTROL, value);
+    if (!value[8]) fail($sformatf("CONTROL reads %08h, guardian not enabled", value));
+    cluster_t0 = $realtime + 20000.0;
+    for (int cycle = 0; cycle <= BABBLE_LAST + 1; cycle++) post_sync_frames(cycle);
+    for (int cycle = SYNC_CYCLE; cycle <= BABBLE_LAST; cycle++) begin
+      send(make_low(BABBLER_A, nit_ns(cycle) + 10 * BIT_NS, 20, EXPECT_NONE,
+                    $sformatf("NIT babble of branch %0d in cycle %0d", BABBLER_A, cycle_count(cycle))));
+      if (cycle >= BABBLE_B_FIRST) begin
+        send(make_low(BABBLER_B, nit_ns(cycle) + 80 * BIT_NS, 20, EXPECT_NONE,
+                      $sformatf("NIT babble of branch %0d in cycle %0d", BABBLER_B, cycle_count(cycle))));
+        send(make_low(BABBLER_C, nit_ns(cycle) + 80 * BIT_NS, 20, EXPECT_NONE,
+                      $sformatf("NIT babble of branch %0d in cycle %0d", BABBLER_C, cycle_count(cycle))));
+      end
+    end
+    expect_sync();
+
+    // A is quarantined after three cycles and stays so
+    wait_until(slot_start_ns(SYNC_CYCLE + 3, 1) + 1000.0);
+    spi_read(REG_QUARANTINE, value);
+    if (value[15:0] != 16'(1 << BABBLER_A))
+      fail($sformatf("QUARANTINE reads %04h after three babbles of branch %0d, expected %04h", value[15:0], BABBLER_A,
+                     16'(1 << BABBLER_A)));
+    else note($sformatf("branch %0d quarantined", BABBLER_A));
+
+    // B and C are quarantined after their own three
+    wait_until(slot_start_ns(BABBLE_LAST + 1, 1) + 1000.0);
+    spi_read(REG_QUARANTINE, value);
+    if (value[15:0] != 16'((1 << BABBLER_A) | (1 << BABBLER_B) | (1 << BABBLER_C)))
+      fail($sformatf("QUARANTINE reads %04h after three babbles of branches %0d and %0d, expected %04h", value[15:0],
+                     BABBLER_B, BABBLER_C, 16'((1 << BABBLER_A) | (1 << BABBLER_B) | (1 << BABBLER_C))));
+    else note($sformatf("branches %0d and %0d quarantined", BABBLER_B, BABBLER_C));
+    host_frame(SPI_CMD_READ, REG_ORIG_FAULTS, BRANCHES, -1);
+    for (int b = 0; b < BRANCHES; b++) begin
+      int expected;
+      expected = (b == BABBLER_B || b == BABBLER_C) ? 3 : 0;
+      if (b == BABBLER_A) begin
+        if (u_host.data[b][3:0] < 4'd3)
+          fail($sformatf("ORIG_FAULTS of branch %0d is %0d, expected at least 3", b, u_host.data[b][3:0]));
+      end else if (u_host.data[b][3:0] != 4'(expected))
+        fail($sformatf("ORIG_FAULTS of branch %0d is %0d, expected %0d", b, u_host.data[b][3:0], expected));
+    end
+    note("original fault counters checked");
+    check_relays();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run control
 
   initial begin
@@ -667,6 +1064,9 @@ module cbg_chip_extra_tb;
 
     case (test_name)
       "long_schedule": test_long_schedule();
+      "blank_idle": test_blank_idle();
+      "header_cut": test_header_cut();
+      "quarantined_babbler": test_quarantined_babbler();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
