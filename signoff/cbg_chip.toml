@@ -64,6 +64,8 @@ reason = "SCAN_CLK reaches the always-on chain through the CLK_WAKE tree, about 
 name = "cbg_part"
 lef = "build/cbg_part/cbg_part.lef"
 gds = "build/cbg_part/final.gds"
+# The partition's own sign-off run, which make signoff writes beside the chip's (levels and lvs read its verdict)
+report = "build/signoff/cbg_part.full/report.json"
 lib = { slow = "build/cbg_part/cbg_part_slow.lib", typical = "build/cbg_part/cbg_part_typ.lib", fast = "build/cbg_part/cbg_part_fast.lib" }
 
 [[macro]]
