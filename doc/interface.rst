@@ -161,7 +161,7 @@ is sent MSB first.
      - 25 to 32
      - MISO is 0
    * - Data
-     - 33 on, 32 per word
+     - 25 on for a write, 33 on for a read, 32 per word
      - Words MSB first while CS_N stays low. The address increments after
        every word.
 
@@ -179,7 +179,9 @@ launched on SCK falls 1 to 7. Read data starts with the fall after rise 32.
      - Core ready (core reset released and not in standby)
    * - 6
      - Previous transfer accepted, because at least one word was completed
-       and none was refused
+       and none was refused. A read word is completed when its data is
+       loaded, at the last turnaround rise or the last rise of the word
+       before, so the extra word that a burst fetches counts too.
    * - 5
      - Previous transfer refused, because some word or the command was
        refused
@@ -219,8 +221,12 @@ An SPI frame in which CS_N falls and SCK rises at least once wakes the chip
 after a standby request. A CS_N pulse without SCK does not. The waking transfer
 itself is refused, because the core is still in standby or reset.
 
-A refusal that only the bridge finds for the last write of a frame arrives
-after CS_N has risen, and it is shown in the status of the frame after next.
+A refusal that only the bridge finds for the last write of a frame (the
+target partition stops, or is not yet open, while the write crosses to the
+core) arrives after CS_N has risen, and it is shown in the status of the
+frame after next. Every other refusal of a last write shows in the next
+status byte; a refused write to a partition's QUARANTINE register sets bit 5
+alone (0xA1).
 The outcome flags are cleared at the first SCK edge of a frame, and only while
 CS_N is low, so SCK traffic to another target does not clear them. A frame
 that carries no word shows bit 6 as 0. A bare status poll with command 0x00 is
@@ -311,7 +317,7 @@ Chip registers
      - W
      -
      - Write 1 in bit b to release branch b and clear its counter. Write 1
-       in bit 16 to clear QEVENT (revision 2).
+       in bit 16 to clear QEVENT (revision 2). Reads 0.
    * - 0x05
      - FAULT_THRESHOLD
      - RW
@@ -440,7 +446,7 @@ Schedule entry
    * - 22
      - Startup frame expected
 
-The other bits are 0. An entry applies in cycle c when c mod 2\ :sup:`r`
+Bits 31:23 have no effect and read back as written. An entry applies in cycle c when c mod 2\ :sup:`r`
 equals the base cycle mod 2\ :sup:`r`. The schedule SRAMs are not cleared
 by a reset, so you must write every entry that the timebase can reach before
 the timebase synchronizes. The guardian enable bit is set at reset, but
@@ -561,7 +567,8 @@ largest frame (262 bytes) takes 66 words.
 The writer fills the slot that is not readable. When a frame ends with header
 and frame CRC good, the writer hands the slot over 1 to 3 cycles after the FES:
 the readable slot becomes the written one and the handover count increments.
-A frame that ends with a fault is not handed over. The readable slot is 0
+A frame with a coding error or a header or frame CRC failure is not handed
+over. A schedule fault (classes 3 to 7) does not stop the handover. The readable slot is 0
 after reset, so the first frame goes to slot 1 and CAPTURE_STATUS then reads
 0xC0000001.
 

@@ -135,7 +135,8 @@ symbol window and any activity in the NIT.
 
 At most one fault is reported per transmission, the first one found. Inside
 one cycle the order is coding, header CRC, babbling, masquerade, cycle,
-length, flags. A frame CRC failure is reported at the FES, and only when
+length, flags. The header CRC, masquerade, cycle, length and flags checks are
+all made when the header is complete, so this order decides among them. A frame CRC failure is reported at the FES, and only when
 nothing was reported before. Each fault is logged in the branch's fault log
 and sent to the guardian as a FAULT message, tagged original or follow-up by
 the level of ``fu_window`` at detection.
@@ -145,9 +146,10 @@ relayed. It rises together with the first low ``rly_stream`` sample of a TSS
 that follows channel idle, provided the partition is armed and the branch is
 neither blanked nor quarantined. It falls at a coding error, a header CRC
 failure, and outside startup mode at babbling or a frame ID, length or flags
-mismatch. It also falls at quarantine, blanking, disarming and the end of the
-transmission. A cycle count mismatch and a frame CRC failure are reported but
-do not drop ``rly_ok``, so such a frame is relayed to its end. The end is
+mismatch, whichever fault is reported. It also falls at quarantine,
+blanking, disarming and the end of the transmission. A cycle count mismatch
+alone and a frame CRC failure are reported but do not drop ``rly_ok``, so
+such a frame is relayed to its end. The end is
 the bit strobe of the second consecutive recessive bit after the frame body,
 so the FES and a whole DTS with its closing high bit are relayed. For a symbol
 the end is the second recessive bit after the low phase. A low glitch that the
@@ -159,10 +161,19 @@ Blanking
 
 A bus driver echoes the star's own transmission on RxD. While a branch's
 TxEN_N is low, and for BLANK_HOLDOFF cycles after it rises (reset value 48),
-the branch's receive side is blanked. The decoder sees idle, the checker,
+the branch's receive side is blanked. The decoder takes no bits, the checker,
 capture and sync measurement are off, ``rly_stream`` is held at 1 and
 ``rly_ok`` at 0. A driven branch is therefore checked for babbling only
 outside the frames relayed to it.
+
+The blanked time counts toward channel idle, as recessive bits up to two
+short of the 11, so the second recessive bit after blanking makes the branch
+idle. While TxEN_N is low the decoder's samples are held recessive; in the
+hold-off it reads the line. A low that the vote sees in the hold-off, or
+after blanking before the branch is idle (an echo that outlasts the
+hold-off, or a transmission begun in it), restarts the count, so the branch
+needs 11 recessive bits after it, and a transmission in progress at the end
+of blanking is not relayed.
 
 Relay
 -----
@@ -256,6 +267,10 @@ The timebase has three states.
        sync frame in two consecutive double cycles the state returns to
        UNSYNC, and RATE_CORR is cleared.
 
+A frame with the startup bit and without the sync bit can load the timebase
+and complete integration, but its deviation is not used for the corrections
+and it does not keep the timebase in SYNC.
+
 Loading sets the cycle count to the frame's cycle and the slot to its frame
 ID, and sets the phase so that the frame's TSS lands exactly on its own
 action point. The arrival time of a sync frame is the cycle in which
@@ -268,8 +283,11 @@ caught up.
 
 In INTEGRATING and SYNC every valid sync frame whose ID and cycle match one of
 the last two static action points gives a deviation, its arrival minus that
-action point, in microticks. At most 15 deviations are kept per double cycle,
-and later ones are dropped. A deviation
+action point, in microticks. The match is made when the SYNC message reaches
+the timebase, after the frame, so a frame whose message arrives before its
+own action point gives no deviation. Deviations are kept for at most 15 sync frame
+IDs per double cycle, one even and one odd value each. The frames of further
+IDs are dropped. A deviation
 outside the acceptance window is not used. In the NIT of
 every odd cycle in INTEGRATING and SYNC the timebase makes both corrections:
 
@@ -297,7 +315,9 @@ microticks. An accumulator adds \|RATE_CORR\| at every macrotick, and whenever
 it reaches 2 x CYCLE_LENGTH it drops by that amount and the next macrotick is
 one microtick longer (shorter for a negative value). The accumulator is
 cleared at loading and at loss of synchronization, so exactly \|RATE_CORR\|
-microticks are added in every double cycle.
+microticks are added in every double cycle. This holds while \|RATE_CORR\| is
+at most 2 x CYCLE_LENGTH. A larger RATE_CORR is not applied in full, and what
+becomes of the rest is free.
 
 The fixed values of the timebase are listed below.
 
@@ -319,7 +339,8 @@ The fixed values of the timebase are listed below.
      - 2 macroticks (2 x MACROTICK microticks) either way, inclusive, in
        INTEGRATING and SYNC
    * - Deviation storage
-     - 12 bits signed, 15 entries per double cycle, later values dropped
+     - 12 bits signed, 15 sync frame IDs per double cycle with an even and an
+       odd value each, frames of further IDs dropped
    * - Midpoint
      - k = 0, 1, 2 for 1 to 2, 3 to 7, 8 to 15 values, (low + high) / 2
        rounded toward zero
@@ -351,11 +372,12 @@ its count reaches FAULT_THRESHOLD (0 never quarantines). It counts only in
 SYNC and while CONTROL[8] is set. A FAULT message tagged original counts. A
 FAULT tagged follow-up counts only when its branch is one of the branches
 whose original faults opened the current follow-up window. Every counted
-fault opens the window again for FU_WINDOW cycle starts, and the window is
-broadcast to every partition as ``fu_window``.
+fault of a branch that is not quarantined opens the window again for
+FU_WINDOW cycle starts, and the window is broadcast to every partition as
+``fu_window``.
 
-The window closes at the FU_WINDOW-th cycle start after the last counted
-fault. Counters saturate at 15, and a release and a fault of the same branch
+The window closes at the FU_WINDOW-th cycle start after the last fault that
+opened it. Counters saturate at 15, and a release and a fault of the same branch
 in one cycle leave a count of 1.
 
 Note that the tag is fixed in the partition at detection. A fault that a
@@ -683,7 +705,8 @@ Two events wake the chip while the detectors are armed:
 
 - a wakeup pattern on any one RxD, sampled at CLK_WAKE: a low phase of at
   least 16 samples (4 us), then a high phase of at least 16 samples, then a
-  low phase of 16 samples, with no upper bound on the high phase;
+  low phase of 16 samples, with no upper bound on the high phase. The low
+  phase that completes a pattern does not start another;
 - an SPI frame from the host, in which CS_N falls and SCK rises at least once.
 
 The host wake is taken from a register in the SPI unit that toggles at the
