@@ -272,3 +272,12 @@ Records
      - One ``make signoff`` from a clean clone of commit da8c66f: SIGNOFF
        PASS for the partition (5.086 mW) and the chip (33.797 mW), every own
        check passes; before-and-after against release 1.2.
+   * - `rel-2.1a <rel-2.1a.rst>`_
+     - Trial of the mended RTL (commit 2f77209) through both levels: the
+       partition signs off (setup +0.253 ns, 5.116 mW); the chip fails drc
+       (4,096 off-grid Metal1 pins), levels and lvs (the partition's report
+       not found), record, and the own checks check_clocks (SCK skew
+       0.501 ns) and check_floorplan_chip (pinout).
+   * - rel-2.1b
+     - Trial from commit 49969fc, with the partition report named; started
+       14:38 UTC, not finished when this table was written.

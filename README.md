@@ -39,11 +39,26 @@ most 82.0 mW), on the locked workload at the typical corner. CR-1 and CR-2
 are folded into rtl/, constraints/, model/ and doc/interface.rst, and the
 testbench in tb/ is the locked revision 3 bench.
 
+Main is ahead of release 2.0 and is **not signed off**. It mends three faults
+of the partition and top RTL (commits 2f77209 and 1e7d3ca): a frame that
+followed the channel idle delimiter was dropped after blanking, a cycle
+count mismatch hid a length or flags mismatch so that the relay ran over the
+next slots, and a quarantined babbler kept the follow-up window open so that
+no other branch was quarantined. The project's own bench has a run for each
+(`blank_idle`, `header_cut`, `quarantined_babbler`), each failing on release
+2.0's RTL and passing on main. The new layout of both levels has not yet
+given SIGNOFF PASS: trial rel-2.1a (runs/rel-2.1a.rst) signed off the
+partition and failed the chip on off-grid Metal1 pins in DRC, on levels and
+LVS (the partition's report, now named in signoff/cbg_chip.toml), on SCK
+skew (0.501 ns against 0.5) and on the pinout. The figures below are release
+2.0's and are not those of main.
+
 ## Releases and how to build them
 
 Each release is rebuilt from its own commit. Check the commit out into a
 fresh clone, keep the build folder empty, and run the command below.
-`make signoff` on main builds release 2.0.
+`make signoff` on main builds the mended design, which is not yet a release;
+release 2.0 is rebuilt from da8c66f.
 
 | Release | Revision | CHIP_ID | Commit | Record | Command |
 |---|---|---|---|---|---|
@@ -115,7 +130,14 @@ clock gating changed the RTL of both levels (commits ac1ee90 and b8393ec),
 for the power report of runs/power-1.2.rst; `make check-gating-equiv` proves
 each gated unit equal to its revision 3 version. Commit da8c66f casts the
 decoder's next-state assignment to its state type, for the failing
-`check_fourstate` of a release candidate, with no change of logic. CI runs
+`check_fourstate` of a release candidate, with no change of logic. After
+release 2.0, commits 2f77209 and 1e7d3ca mend the decoder's idle count after
+blanking (the front end now holds the decoder's samples recessive only while
+TxEN_N is low), the checker's relay drop at a header mismatch and the
+guardian's follow-up window, for three faults that the own bench's
+`blank_idle`, `header_cut` and `quarantined_babbler` runs show; the gating
+proofs compare those three units against their revision 3 sources with the
+same mends (tests/gating_equiv/*/ref_mend.patch). CI runs
 the coverage check from the freeze on.
 
 ## Running
@@ -180,6 +202,16 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
 
 ## Open
 
+- The mended RTL on main has no signed-off layout. Trial rel-2.1a's chip
+  failed DRC with 4,096 `metal1_pin_Offgrid` markers (cause not found),
+  levels and LVS (partition report not found; fixed in 49969fc, levels seen
+  to pass, LVS not rerun), SCK skew (0.501 ns, limit 0.5 ns) and the pinout
+  check; its chip power (12.254 mW) left out the partitions. Trial rel-2.1b
+  from 49969fc was started and had not finished when this was written.
+- The own bench's blanking runs drive the echo on RxD as the node model
+  resolves the bus, with no transceiver loop delay beyond the tail that
+  `blank_idle` adds by hand; a longer echo tail than the hold-off is treated
+  as a transmission in progress and not relayed.
 - The mutant bars hold only with the project's own bench beside the locked
   one (tests/bench/, `[[extra_bench]]`, 27 of 30 at both levels in the
   release 2.0 run). Sign-off with `--release` leaves an extra bench out, and
