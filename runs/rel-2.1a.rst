@@ -37,9 +37,15 @@ sign-off figures).
   ``power.macro_mw`` state; release 2.0's 33.797 mW held the four partitions (4 x 5.086 mW and the top). The
   partitions' power is read from the partition run once ``levels`` finds it; that was not run.
 - ``drc``: 4,096 markers of ``metal1_pin_Offgrid`` (features off the 5 nm drawing grid), the first at
-  (2465.08, 1226.88) um in ``cbg_chip``; 3 of 4 items passed. The cause was not found in this session: the die
-  changed from 2,879.04 x 2,506.14 um to 7,220,089 um2 in area, so the chip floorplan placed the partitions
-  differently from release 2.0, and the markers lie in the east half of the core.
+  (2465.08, 1226.88) um in ``cbg_chip``; 3 of 4 items passed. Reading ``drc/back.lyrdb`` gives 1,024 markers in
+  each partition instance, at coordinates such as x = 2465.079 and 1243.161 um, which are 1 nm off the grid.
+  Taken back through each instance's placement and orientation (partition ``final.odb``, chip ``6_final.odb``),
+  they lie at partition coordinates (856.28, 168.48) and (27.80, 168.48) um, inside the two kit SRAMs
+  ``g_capture[*].u_capture.u_sram.u_macro`` (MX, at x 10.08 and 446.72 um, 191.34 um tall). The chip run lists
+  the SRAM among its black boxes, and the partition's own run passed drc with the SRAM as a black box; inside a
+  partition at the chip the SRAM's shapes were read. Release 2.0's chip passed drc with the same partition
+  floorplan; this machine's ``signoff`` (1.6d) was not compared with that run's version. Not yet settled whether
+  the markers are the kit SRAM's own shapes or a fault of the layout.
 - ``record``: five figures differ from release 2.0's row (cell area, excepted endpoints, power, first-synthesis
   cells 9,653 against 9,853, wire length); a release run with ``--record`` writes the new row.
 
@@ -57,6 +63,6 @@ What it decided
 ---------------
 
 The mended RTL closes timing at both levels with margin, and the partition signs off. The chip needs the partition
-report named (done), the off-grid pins understood and removed, 1 ps more SCK skew margin, and a pinout written from
-its own database before a release run. Trial rel-2.1b, from commit 49969fc, was started at 14:38 UTC and had not
+report named (done), the off-grid markers inside the partitions' SRAMs settled, 1 ps more SCK skew margin, and a
+pinout written from its own database before a release run. Trial rel-2.1b, from commit 49969fc, was started at 14:38 UTC and had not
 finished when this record was written.
