@@ -44,8 +44,11 @@ sign-off figures).
   ``g_capture[*].u_capture.u_sram.u_macro`` (MX, at x 10.08 and 446.72 um, 191.34 um tall). The chip run lists
   the SRAM among its black boxes, and the partition's own run passed drc with the SRAM as a black box; inside a
   partition at the chip the SRAM's shapes were read. Release 2.0's chip passed drc with the same partition
-  floorplan; this machine's ``signoff`` (1.6d) was not compared with that run's version. Not yet settled whether
-  the markers are the kit SRAM's own shapes or a fault of the layout.
+  floorplan; this machine's ``signoff`` (1.6d) was not compared with that run's version. The kit's own
+  ``RM_IHPSG13_1P_512x32_c2_bm_bist.gds``, read with KLayout, has 513 Metal1 pin shapes (8/2) with an edge off the
+  5 nm grid (the first at x = 235.351 um, in its cell ``RM_IHPSG13_1P_BLDRV``), and two such SRAMs sit in each
+  partition: the markers are the kit SRAM's own shapes, read where the SRAM lies inside a partition. That the
+  marker positions match those shapes one by one was not checked.
 - ``record``: five figures differ from release 2.0's row (cell area, excepted endpoints, power, first-synthesis
   cells 9,653 against 9,853, wire length); a release run with ``--record`` writes the new row.
 

@@ -204,8 +204,9 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
 
 - The mended RTL on main has no signed-off layout. Trial rel-2.1a's chip
   failed DRC with 4,096 `metal1_pin_Offgrid` markers, 1,024 in each
-  partition and all inside its two kit SRAMs (not yet settled whether they
-  are the kit's shapes or a layout fault),
+  partition and all inside its two kit SRAMs, whose own GDS has 513 Metal1
+  pin shapes off that grid (the sign-off run reads the SRAM as a black box
+  at the top but not inside a partition; not yet listed as a 'tool:' row),
   levels and LVS (partition report not found; fixed in 49969fc, levels seen
   to pass, LVS not rerun), SCK skew (0.501 ns, limit 0.5 ns) and the pinout
   check; its chip power (12.254 mW) left out the partitions. Trial rel-2.1b
