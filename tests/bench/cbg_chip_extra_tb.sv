@@ -737,15 +737,15 @@ module cbg_chip_extra_tb;
   real blank_delay_ns;
 
   // one trial: the source's frame at start_ns, then the node's transmission starting after_bits after T
-  task automatic blank_trial(input real start_ns, input real after_bits, input int words, input int frame_id,
-                             input outcome_t outcome, input string what);
+  task automatic blank_trial(input int node_branch, input real start_ns, input real after_bits, input int words,
+                             input int frame_id, input outcome_t outcome, input string what);
     cbg_transmission source;
     cbg_transmission node;
     real rise_ns;
     source = make_frame(BLANK_SOURCE, 7, 0, 1'b0, start_ns, EXPECT_FULL, "frame before the node's");
     send(source);
-    node = make_frame(BLANK_NODE, frame_id, 0, 1'b0, start_ns + blank_delay_ns + after_bits * BIT_NS, outcome,
-                      $sformatf("frame %0.1f bits after TxEN_N rises, %s", after_bits, what));
+    node = make_frame(node_branch, frame_id, 0, 1'b0, start_ns + blank_delay_ns + after_bits * BIT_NS, outcome,
+                      $sformatf("frame of branch %0d %0.1f bits after TxEN_N rises, %s", node_branch, after_bits, what));
     if (words != PAYLOAD_WORDS) begin
       frame_t frame;
       frame.preamble = 1'b0;
@@ -757,7 +757,7 @@ module cbg_chip_extra_tb;
       frame.cycle = 0;
       frame.corrupt_header_crc = 1'b0;
       frame.corrupt_frame_crc = 1'b0;
-      fill_payload(frame, BLANK_NODE, serial);
+      fill_payload(frame, node_branch, serial);
       serial++;
       node.bytes.delete();
       node.runs.delete();
@@ -766,8 +766,8 @@ module cbg_chip_extra_tb;
     end
     send(node);
     wait_until(node.start_ns + total_bits(node.runs) * BIT_NS + 5000.0);
-    rise_ns = txen_rise(BLANK_NODE, start_ns, node.start_ns);
-    if (rise_ns < 0.0) fail($sformatf("TxEN_N[%0d] did not rise before the %s", BLANK_NODE, node.label));
+    rise_ns = txen_rise(node_branch, start_ns, node.start_ns);
+    if (rise_ns < 0.0) fail($sformatf("TxEN_N[%0d] did not rise before the %s", node_branch, node.label));
     else if ((node.start_ns - rise_ns) / BIT_NS < after_bits - 0.2 || (node.start_ns - rise_ns) / BIT_NS > after_bits + 0.2)
       fail($sformatf("%s started %0.2f bits after TxEN_N rose", node.label, (node.start_ns - rise_ns) / BIT_NS));
     else note($sformatf("%s: TxEN_N rose at %0.3f us, node started %0.2f bits later", node.label, rise_ns / 1000.0,
@@ -851,11 +851,12 @@ module cbg_chip_extra_tb;
     blank_delay_ns = rise_ns - start_ns;
     note($sformatf("TxEN_N[%0d] rises %0.3f us after the source frame starts", BLANK_NODE, blank_delay_ns / 1000.0));
 
-    // hold-off 48 cycles (4 bits): frames 10 to 13 bits after T, as a node starts after the idle delimiter
+    // hold-off 48 cycles (4 bits): frames 10 to 13 bits after T, as a node starts after the idle delimiter, from
+    // branches 1, 2, 3 and 4, one at each branch index inside a partition
     write_blank_holdoff(48);
     start_ns = $realtime + 10000.0;
     for (int i = 0; i < 4; i++) begin
-      blank_trial(start_ns, 10.0 + i, PAYLOAD_WORDS, 9, EXPECT_FULL, "hold-off 48");
+      blank_trial(BLANK_NODE + i, start_ns, 10.0 + i, PAYLOAD_WORDS, 9, EXPECT_FULL, "hold-off 48");
       start_ns += TRIAL_SPACING_NS;
     end
 
@@ -864,11 +865,11 @@ module cbg_chip_extra_tb;
     // so a decoder that took the blanked time as idle without reading the hold-off would see idle there and relay
     // from the next low.
     write_blank_holdoff(255);
-    blank_trial(start_ns, 10.0, 4, 9, EXPECT_NONE, "begun in a hold-off of 255");
+    blank_trial(BLANK_NODE, start_ns, 10.0, 4, 9, EXPECT_NONE, "begun in a hold-off of 255");
     start_ns += TRIAL_SPACING_NS;
-    blank_trial(start_ns, 1.0, 4, 2047, EXPECT_NONE, "begun in a hold-off of 255");
+    blank_trial(BLANK_NODE, start_ns, 1.0, 4, 2047, EXPECT_NONE, "begun in a hold-off of 255");
     start_ns += TRIAL_SPACING_NS;
-    blank_trial(start_ns, 24.0, PAYLOAD_WORDS, 9, EXPECT_FULL, "after a hold-off of 255");
+    blank_trial(BLANK_NODE, start_ns, 24.0, PAYLOAD_WORDS, 9, EXPECT_FULL, "after a hold-off of 255");
     start_ns += TRIAL_SPACING_NS;
 
     // echo lows that outlast a hold-off of 0 and of 1 cycle: the relay cut in a low phase, and the tail of a slow echo
