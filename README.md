@@ -211,6 +211,12 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
   to pass, LVS not rerun), SCK skew (0.501 ns, limit 0.5 ns) and the pinout
   check; its chip power (12.254 mW) left out the partitions. Trial rel-2.1b
   from 49969fc was started and had not finished when this was written.
+- Partition mutant 21 (bit 0 of the blanked idle count inverted, at branch
+  index 3) survives the own bench (26 of 30 at the partition, 27 of 30 at
+  the chip, on main at 9f696f1). From an idle branch it holds the count at
+  8 and delays idle by about one bit, which no frame at a legal start time
+  shows; a count stuck at 0 needs a branch that was active just before it
+  is driven, which no run has yet.
 - The own bench's blanking runs drive the echo on RxD as the node model
   resolves the bus, with no transceiver loop delay beyond the tail that
   `blank_idle` adds by hand; a longer echo tail than the hold-off is treated
