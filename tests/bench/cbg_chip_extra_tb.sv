@@ -736,14 +736,23 @@ module cbg_chip_extra_tb;
 
   real blank_delay_ns;
 
-  // one trial: the source's frame at start_ns, then the node's transmission starting after_bits after T
+  // one trial: the source's frame at start_ns, then the node's transmission starting after_bits after T; with
+  // tail_cycles above 0, an echo tail low for that many cycles on the node's branch from 1.5 cycles after T
   task automatic blank_trial(input int node_branch, input real start_ns, input real after_bits, input int words,
-                             input int frame_id, input outcome_t outcome, input string what);
+                             input int frame_id, input outcome_t outcome, input string what, input int tail_cycles = 0);
     cbg_transmission source;
     cbg_transmission node;
+    cbg_transmission tail;
     real rise_ns;
     source = make_frame(BLANK_SOURCE, 7, 0, 1'b0, start_ns, EXPECT_FULL, "frame before the node's");
     send(source);
+    if (tail_cycles > 0) begin
+      tail = make_low(node_branch, start_ns + blank_delay_ns + 1.5 * period_ns, 0, EXPECT_ANY,
+                      $sformatf("echo tail of %0d cycles on branch %0d", tail_cycles, node_branch));
+      tail.bit_ns = period_ns;
+      tail.runs = '{tail_cycles};
+      send(tail);
+    end
     node = make_frame(node_branch, frame_id, 0, 1'b0, start_ns + blank_delay_ns + after_bits * BIT_NS, outcome,
                       $sformatf("frame of branch %0d %0.1f bits after TxEN_N rises, %s", node_branch, after_bits, what));
     if (words != PAYLOAD_WORDS) begin
@@ -871,6 +880,14 @@ module cbg_chip_extra_tb;
     start_ns += TRIAL_SPACING_NS;
     blank_trial(BLANK_NODE, start_ns, 24.0, PAYLOAD_WORDS, 9, EXPECT_FULL, "after a hold-off of 255");
     start_ns += TRIAL_SPACING_NS;
+    // A low early in the hold-off restarts the idle count, and the rest of the hold-off still counts: an echo tail
+    // of 8 cycles just after T, then a frame 24 bits after T (2.75 bits after the hold-off), from branches 1 to 4,
+    // one at each branch index inside a partition.
+    for (int i = 0; i < 4; i++) begin
+      blank_trial(BLANK_NODE + i, start_ns, 24.0, PAYLOAD_WORDS, 9, EXPECT_FULL, "after an echo tail in a hold-off of 255",
+                  8);
+      start_ns += TRIAL_SPACING_NS;
+    end
 
     // echo lows that outlast a hold-off of 0 and of 1 cycle: the relay cut in a low phase, and the tail of a slow echo
     echo_trial(start_ns, 0);
