@@ -73,6 +73,76 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Drive the few sinks of an inverted clock straight from its inverter
+# The SPI's falling-edge registers and the lockup latch beside them hang on one inverter at a leaf of the SCK tree.
+# The builder gave that inverter's net a tree of its own, two levels of sg13g2_buf_16 behind an sg13g2_inv_1 for
+# three sinks within 20 um, and those sinks arrived 0.36 ns after the tree's other leaves (SCK skew 0.501 ns against
+# 0.5 ns in trial rel-2.1a). An inverter whose tree has at most 8 sinks drives them itself, sized up to
+# INVERTED_CLOCK_CELL.
+set INVERTED_CLOCK_CELL sg13g2_inv_2
+proc subtree_buffers {net} {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend buffers $inst
+      lassign [subtree_buffers [[$inst getFirstOutput] getNet]] below_buffers below_sinks
+      set buffers [concat $buffers $below_buffers]
+      set sinks [concat $sinks $below_sinks]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+set block [ord::get_db_block]
+set inverted_trees 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]] || [$inst getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set root {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+      set root $iterm
+    }
+  }
+  if {$root eq ""} {
+    continue
+  }
+  lassign [subtree_buffers $net] buffers sinks
+  if {[llength $sinks] > 8} {
+    continue
+  }
+  set net_name [$net getName]
+  set sink_names [lmap iterm $sinks {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  foreach sink $sink_names {
+    lassign $sink inst_name pin_name
+    set pin [get_pins -of_objects [get_cells -quiet [list $inst_name]] -filter "name == $pin_name"]
+    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+    connect_pin $net_name $pin
+  }
+  foreach buffer $buffers {
+    set buffer_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -quiet [list [$buffer getName]]] -filter "direction == output"]]]
+    delete_instance [get_cells -quiet [list [$buffer getName]]]
+    delete_net $buffer_net
+  }
+  replace_cell [get_cells -quiet [list [$inst getName]]] $INVERTED_CLOCK_CELL
+  incr inverted_trees
+  puts "cts: inverter [$inst getName] ($INVERTED_CLOCK_CELL) drives its [llength $sinks] sinks on $net_name, [llength $buffers] tree buffers removed"
+}
+if {$inverted_trees == 0} {
+  puts "cts: no inverted clock with at most 8 sinks"
+}
+
 # Split the clock nets over the fanout limit
 # The builder left the root buffer of the guardian's count subtree driving 16 clock pins, twice the kit's limit
 # (chip-31). The loads of each such driver are shared out among new buffers of the driver's own type, so that its
