@@ -869,6 +869,21 @@ module cbg_chip_extra_tb;
       start_ns += TRIAL_SPACING_NS;
     end
 
+    // The blanked time counts up to two bits short of idle, so the second recessive strobe after the hold-off gives
+    // idle: frames 2 and 2.25 bits after hold-offs of 48 and 49 cycles, from branches 1 to 4, are relayed. The two
+    // hold-offs end at both parities of the cycle count after the last strobe, and the two start times at two phases
+    // of the strobe, so that a count one short at the end of blanking drops some of these frames on every branch index.
+    for (int holdoff = 48; holdoff <= 49; holdoff++) begin
+      write_blank_holdoff(holdoff);
+      for (int quarter = 8; quarter <= 9; quarter++) begin
+        for (int i = 0; i < 4; i++) begin
+          blank_trial(BLANK_NODE + i, start_ns, holdoff / 12.0 + quarter / 4.0, PAYLOAD_WORDS, 9, EXPECT_FULL,
+                      $sformatf("%0.2f bits after a hold-off of %0d", quarter / 4.0, holdoff));
+          start_ns += TRIAL_SPACING_NS;
+        end
+      end
+    end
+
     // hold-off 255 cycles (21.25 bits): a frame begun in it is not relayed, one after it is
     // Frame ID 2047 puts nine recessive bits (bits 20 to 28) where the hold-off of the frame begun 1 bit after T ends,
     // so a decoder that took the blanked time as idle without reading the hold-off would see idle there and relay
