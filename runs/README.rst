@@ -278,6 +278,9 @@ Records
        (4,096 off-grid Metal1 pins), levels and lvs (the partition's report
        not found), record, and the own checks check_clocks (SCK skew
        0.501 ns) and check_floorplan_chip (pinout).
-   * - rel-2.1b
-     - Trial from commit 49969fc, with the partition report named; started
-       14:38 UTC, not finished when this table was written.
+   * - `rel-2.1b <rel-2.1b.rst>`_
+     - Trial from commit 49969fc, stopped at the chip's ECO by the end of
+       the machine's session, with no verdict. Its database, rebuilt from CTS
+       with the inverter step of commit 3afde63, passes check_clocks (SCK skew
+       0.177 ns); on rel-2.1a's layout with the partition report named, drc,
+       lvs and levels pass.
