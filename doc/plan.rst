@@ -1423,7 +1423,12 @@ is built, so the gate is a node of the tree among its group. Both levels
 measure insertion and skew over every register and SRAM clock pin, gated or
 not. The chip's leaf step delays a gated leaf at the gate's clock input, so
 that the gate and its group move together, and gives a group that ends more
-than 0.2 ns after its branch's mean its clock one level up.
+than 0.2 ns after its branch's mean its clock one level up. An inverter that
+turns a clock for at most 8 sinks, such as the one of the SPI's falling-edge
+registers and the always-on chain's lockup latch on SCK, drives its sinks
+itself, with no tree buffers behind it, so that they arrive with the
+leaves around them (SCK skew 0.501 ns before, 0.177 ns after, in the
+trials of runs/rel-2.1a.rst and runs/rel-2.1b.rst).
 
 Data transition
 ~~~~~~~~~~~~~~~
