@@ -277,10 +277,13 @@ include flow/gating.mk
 # ---------------------------------------------------------------- full sign-off
 
 # Rebuild both levels to GDS, run the sign-off command at each, write the hand-off views, then the own checks on the
-# chip. The partition's sign-off runs beside the chip's flow, which needs only its views. Each step is a make of its
-# own, which reads the rules as the step starts. -k shows every failure in one run.
+# chip. The partition's sign-off runs beside the chip's flow, which needs only its views. The chip's sign-off reads
+# the partition's report (drc, lvs, power, ir and levels take the partition as a signed-off macro from it), so it
+# starts once that run has ended: started beside it in run rel-2.1c, it found no report and failed those five checks.
+# Each step is a make of its own, which reads the rules as the step starts. -k shows every failure in one run.
 .PHONY: signoff
 signoff:
-	levels=0; $(MAKE) -k -j 2 signoff-part chip-signoff || levels=$$?; \
+	levels=0; $(MAKE) -k -j 2 signoff-part chip-gds || levels=$$?; \
+	$(MAKE) chip-signoff || levels=$$?; \
 	checks=0; $(MAKE) -k chip-views check-floorplan check-fourstate check-scan own-checks reset-slack bench-trace bench-trace-netlist || checks=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0

@@ -336,7 +336,11 @@ chip-record-images: $(CHIP)/6_final.def flow/chip/image.py
 .PHONY: chip-gds chip-signoff
 chip-gds: $(CHIP)/6_final.gds $(CHIP)/final.png
 
-chip-signoff: $(CHIP)/6_final.gds
+# The chip's sign-off reads the partition's report, which make signoff-part writes.
+$(BUILD)/signoff/cbg_part.full/report.json:
+	@echo "chip-signoff: no partition sign-off report $@; run make signoff-part first"; exit 1
+
+chip-signoff: $(CHIP)/6_final.gds $(BUILD)/signoff/cbg_part.full/report.json
 	signoff run signoff/cbg_chip.toml -j $(CHIP_SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/cbg_chip.full
 
 # ---------------------------------------------------------------- hand-off views

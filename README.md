@@ -181,10 +181,11 @@ mode (func, standby, shift), beside the partition's views from
 `make part-views`. `make pinout PINOUT_RUN=chip-N` writes doc/pinout.rst
 from the chip's final database.
 
-`make signoff` builds both levels from an empty build folder, as two makes in
-turn (Makefile). The first builds the chip to GDS and runs the sign-off
-command on it (`make chip-signoff`) beside the partition's sign-off run
-(`make signoff-part`). The second writes the hand-off views (`make
+`make signoff` builds both levels from an empty build folder, as three makes
+in turn (Makefile). The first builds the chip to GDS beside the partition's
+sign-off run (`make signoff-part`). The second runs the sign-off command on
+the chip (`make chip-signoff`), which reads the partition's report and so
+starts once that run has ended. The third writes the hand-off views (`make
 chip-views`) and runs the project's own checks: `check-floorplan`,
 `check-fourstate`, `check-scan`, `own-checks` (flat timing, clocks, output
 window, IR sum, chip floorplan and pinout, signal layers, shift capture,
