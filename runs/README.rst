@@ -284,3 +284,9 @@ Records
        with the inverter step of commit 3afde63, passes check_clocks (SCK skew
        0.177 ns); on rel-2.1a's layout with the partition report named, drc,
        lvs and levels pass.
+   * - `rel-2.1c <rel-2.1c.rst>`_
+     - ``make signoff`` from a clean clone of commit 640d39c: the partition
+       signs off (27 of 30 mutants, mutant 21 caught); the chip's sign-off
+       ran before the partition's report existed and failed five checks on
+       it; check_channels finds the centre channel's segment west of the
+       crossing at 93 wires for a budget of 90.
