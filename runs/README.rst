@@ -290,3 +290,8 @@ Records
        ran before the partition's report existed and failed five checks on
        it; check_channels finds the centre channel's segment west of the
        crossing at 93 wires for a budget of 90.
+   * - `rel-2.1d <rel-2.1d.rst>`_
+     - ``make signoff`` from a clean clone of commit 8dced5e: SIGNOFF PASS
+       for the partition (5.165 mW) and the chip (33.005 mW); every own
+       check passes but check_channels (the same segment, 93 wires for 90),
+       so it is not a release; figures against release 2.0.

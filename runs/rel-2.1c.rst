@@ -4,9 +4,10 @@ Run rel-2.1c: the chip's sign-off before the partition's report, and a channel s
 One ``make NUM_CORES=6 SIGNOFF_RECORD=--record signoff`` from a clean clone of commit 640d39c, HOME unset, with an
 empty build folder, 16:59 to about 18:20 UTC. A run from commit 3afde63 had been started at 16:35 and was stopped
 at 16:59, while its chip was at the detailed route, to take the own bench's new trials of 640d39c; it gave no
-verdict. The make exited 2.
+verdict. The make ended with an error (its signoff target failed).
 
-Figures are read from the make log of the run.
+Figures are read from the make log of the run and from ``build/signoff/*.full/report.json``. The locked bench alone
+covers 97.9% of lines and 97.1% of branches at the partition, 97.9% and 97.5% at the chip.
 
 Partition
 ---------
@@ -21,7 +22,7 @@ SIGNOFF PASS cbg_part: 29 passed; not applicable: frozen, rebuilt, levels, fault
    "Power, workload, typical (mW)","5.086","5.116","5.165"
    "Cells, first synthesis","8,514","8,554","8,560"
    "Mutants caught","27 of 30","not read","27 of 30 (control 19 of 20)"
-   "Line and branch coverage, own bench with the locked one","98.1%, 97.3%","not read","97.9%, 97.1%"
+   "Line and branch coverage, own bench with the locked one","98.1%, 97.3%","not read","98.6%, 97.7%"
 
 The survivors are 8 (the reset synchronizer's test-mode bypass), 18 and 22 (two checker registers left out of
 reset). Mutant 21, the blanked idle count, is caught, by the own bench's ``blank_idle`` trials of commit 640d39c.
@@ -30,8 +31,8 @@ Chip
 ----
 
 SIGNOFF FAIL cbg_chip: 24 passed; failed: power, ir, drc, lvs, levels, goals; not applicable: frozen, rebuilt,
-faults, record. Setup +0.639 ns, hold +0.057 ns; mutants 27 of 30 (survivors 2, 3 and 4), coverage 97.9% lines and
-97.5% branches.
+faults, record. Setup +0.639 ns, hold +0.057 ns; mutants 27 of 30 (survivors 2, 3 and 4), coverage 98.1% lines and
+97.7% branches.
 
 Every failed check gives the same error: ``macro.report: there is no file build/signoff/cbg_part.full/report.json``,
 and the power goal then had no figure. The make ran the two sign-off runs side by side (``make -k -j 2 signoff-part

@@ -4,19 +4,19 @@ cbg_chip,bench_frames_lost,0
 cbg_chip,bench_relay_latency_cycles,6
 cbg_chip,bench_restart_frames_lost,0
 cbg_chip,bench_wake_release_cycles,1005
-cbg_chip,cell_area_um2,314436
-cbg_chip,core_area_um2,3.83366e+06
-cbg_chip,die_area_um2,7.21528e+06
-cbg_chip,excepted_endpoints,1065
+cbg_chip,cell_area_um2,308123
+cbg_chip,core_area_um2,3.83707e+06
+cbg_chip,die_area_um2,7.22009e+06
+cbg_chip,excepted_endpoints,1056
 cbg_chip,exceptions,20
-cbg_chip,hold_slack_ns,0.054061
+cbg_chip,hold_slack_ns,0.056707
 cbg_chip,max_delays_ns,8
 cbg_chip,period_ns,8.333
-cbg_chip,power_mw,33.7972
-cbg_chip,setup_slack_ns,0.516461
-cbg_chip,synth_cells,9853
-cbg_chip,timed_endpoints,15572
-cbg_chip,wire_length_um,1.42059e+06
+cbg_chip,power_mw,33.0046
+cbg_chip,setup_slack_ns,0.638815
+cbg_chip,synth_cells,9653
+cbg_chip,timed_endpoints,15584
+cbg_chip,wire_length_um,1.34095e+06
 cbg_chip_eco,bench_cycles,285242
 cbg_chip_eco,bench_frames_lost,0
 cbg_chip_eco,bench_relay_latency_cycles,6
@@ -58,16 +58,16 @@ cbg_part,bench_frames_lost,0
 cbg_part,bench_relay_latency_cycles,6
 cbg_part,bench_restart_frames_lost,0
 cbg_part,bench_wake_release_cycles,1005
-cbg_part,cell_area_um2,277371
-cbg_part,core_area_um2,634677
-cbg_part,die_area_um2,670787
+cbg_part,cell_area_um2,278621
+cbg_part,core_area_um2,635276
+cbg_part,die_area_um2,671408
 cbg_part,excepted_endpoints,16
 cbg_part,exceptions,9
-cbg_part,hold_slack_ns,0.090149
+cbg_part,hold_slack_ns,0.078986
 cbg_part,max_delays_ns,8
 cbg_part,period_ns,8.333
-cbg_part,power_mw,5.0863
-cbg_part,setup_slack_ns,0.176449
-cbg_part,synth_cells,8514
-cbg_part,timed_endpoints,14120
-cbg_part,wire_length_um,771437
+cbg_part,power_mw,5.16455
+cbg_part,setup_slack_ns,0.230723
+cbg_part,synth_cells,8560
+cbg_part,timed_endpoints,14140
+cbg_part,wire_length_um,770773
