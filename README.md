@@ -39,19 +39,20 @@ most 82.0 mW), on the locked workload at the typical corner. CR-1 and CR-2
 are folded into rtl/, constraints/, model/ and doc/interface.rst, and the
 testbench in tb/ is the locked revision 3 bench.
 
-Main is ahead of release 2.0 and is **not signed off**. It mends three faults
+Main is ahead of release 2.0 and is **not released**. It mends three faults
 of the partition and top RTL (commits 2f77209 and 1e7d3ca): a frame that
 followed the channel idle delimiter was dropped after blanking, a cycle
 count mismatch hid a length or flags mismatch so that the relay ran over the
 next slots, and a quarantined babbler kept the follow-up window open so that
 no other branch was quarantined. The project's own bench has a run for each
 (`blank_idle`, `header_cut`, `quarantined_babbler`), each failing on release
-2.0's RTL and passing on main. The new layout of both levels has not yet
-given SIGNOFF PASS: trial rel-2.1a (runs/rel-2.1a.rst) signed off the
-partition and failed the chip on off-grid Metal1 pins in DRC, on levels and
-LVS (the partition's report, now named in signoff/cbg_chip.toml), on SCK
-skew (0.501 ns against 0.5) and on the pinout. The figures below are release
-2.0's and are not those of main.
+2.0's RTL and passing on main. Run rel-2.1d (runs/rel-2.1d.rst), one `make
+signoff` from a clean clone of commit 8dced5e, built the mended design at
+both levels and gave SIGNOFF PASS for `cbg_part` and `cbg_chip`. Every own
+check passed but one: `check_channels` finds the horizontal centre channel's
+segment west of the crossing at 93 wires against its budget of 90, so
+rel-2.1d is not a release. The target table below holds release 2.0's
+figures; main's are in the section after it.
 
 ## Releases and how to build them
 
@@ -59,6 +60,12 @@ Each release is rebuilt from its own commit. Check the commit out into a
 fresh clone, keep the build folder empty, and run the command below.
 `make signoff` on main builds the mended design, which is not yet a release;
 release 2.0 is rebuilt from da8c66f.
+
+The ECO scripts and patches of releases 1.1 and 1.2 (flow/eco/, flow/eco2/, eco/) left
+the tree when revision 3 folded CR-1 and CR-2 into the sources (commit
+1f4d9be); they run at the commits of those releases in the table. Main's
+layout is a new run of the whole flow and needs no ECO or metal-change
+script; none was added.
 
 | Release | Revision | CHIP_ID | Commit | Record | Command |
 |---|---|---|---|---|---|
@@ -106,6 +113,21 @@ of the same run. Release 1.2's figures are in runs/release-1.2.rst.
 | Cells, first synthesis | about 78,000 in total | 43,909 (4 x 8,514 + 9,853) | sign-off runs, release 2.0 |
 | Line and branch coverage | >= 90% | chip 97.9% and 97.6%, partition 98.1% and 97.3% (own bench beside the locked one) | sign-off runs, release 2.0 |
 | Mutants caught | >= 26 of 30 | partition 27 of 30, chip 27 of 30 with the own bench; the locked bench alone catches 24 and 25 | sign-off runs, release 2.0 |
+
+### Main, run rel-2.1d
+
+From runs/rel-2.1d.rst (commit 8dced5e), against the same limits:
+partition setup +0.231 ns and hold +0.079 ns, 5.165 mW; chip setup at slow
++0.639 ns (func), +2.590 ns (standby), +0.652 ns (shift), hold at fast
++0.057, +0.106 and +0.057 ns, 33.005 mW; die 2,880.96 x 2,506.14 um
+(7,220,089 um²); CLK_CORE insertion 4.427 ns and skew 0.320 ns at slow; SCK
+1.737 / 0.177 ns and CLK_WAKE 2.301 / 0.213 ns; TxD/TxEN_N valid 3.212 to
+9.730 ns, spread 1.581 ns at slow; IR sum 0.159% at worst; first synthesis
+4 x 8,560 + 9,653 = 43,893 cells; mutants 27 of 30 at both levels;
+coverage 98.6% and 97.7% (partition), 98.1% and 97.7% (chip). Channel
+track budget: 32 of 33 segments, the one west of the crossing at 93 wires
+for 90 (**missed**). The other rows of the table hold as in release 2.0 or
+are in the record.
 
 Chip figures from check_clocks and check_output_window come from one flat
 session per corner with every level's netlist and extracted parasitics. The
@@ -203,34 +225,34 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
 
 ## Open
 
-- The mended RTL on main has no signed-off layout. Trial rel-2.1a's chip
-  failed DRC with 4,096 `metal1_pin_Offgrid` markers, 1,024 in each
-  partition and all inside its two kit SRAMs, whose own GDS has 513 Metal1
-  pin shapes off that grid (the sign-off run reads the SRAM as a black box
-  at the top but not inside a partition; not yet listed as a 'tool:' row),
-  levels and LVS (partition report not found; fixed in 49969fc, levels seen
-  to pass, LVS not rerun), SCK skew (0.501 ns, limit 0.5 ns) and the pinout
-  check; its chip power (12.254 mW) left out the partitions. Trial rel-2.1b
-  from 49969fc was started and had not finished when this was written.
-- Partition mutant 21 (bit 0 of the blanked idle count inverted, at branch
-  index 3) survives the own bench (26 of 30 at the partition, 27 of 30 at
-  the chip, on main at 9f696f1). From an idle branch it holds the count at
-  8 and delays idle by about one bit, which no frame at a legal start time
-  shows; a count stuck at 0 needs a branch that was active just before it
-  is driven, which no run has yet.
+- Main's layout (run rel-2.1d) misses the channel track budget in one
+  segment: the horizontal centre channel west of the crossing carries 93
+  wires on the global routes against 90 (90% of Metal3 and Metal5 tracks).
+  Most of those nets join cells of the merge group, which is spread along
+  that channel on both sides of the crossing, and the `and` gates of the
+  `rly_ok` pins of `u_part0` and `u_part2` sit about 250 um west of their
+  pins (runs/rel-2.1c.rst). No change was made for it yet; a release of the
+  mended design needs one, and a new `make signoff`.
+- The bench's frames 2 bits after the hold-off, which catch partition
+  mutant 21, start close to the earliest time at which the mended decoder
+  takes the channel as idle; a change of the front end's latency by a bit
+  would move that time (tests/bench/cbg_chip_extra_tb.sv, `blank_idle`).
 - The own bench's blanking runs drive the echo on RxD as the node model
   resolves the bus, with no transceiver loop delay beyond the tail that
   `blank_idle` adds by hand; a longer echo tail than the hold-off is treated
   as a transmission in progress and not relayed.
 - The mutant bars hold only with the project's own bench beside the locked
   one (tests/bench/, `[[extra_bench]]`, 27 of 30 at both levels in the
-  release 2.0 run). Sign-off with `--release` leaves an extra bench out, and
-  the locked bench alone catches 24 (partition) and 25 (chip) of 30, since
-  the gated RTL moved the draw. The survivors are listed in
-  runs/release-2.0.rst.
+  release 2.0 run and in run rel-2.1d). Sign-off with `--release` leaves an
+  extra bench out, and the locked bench alone catches 24 (partition) and 25
+  (chip) of 30 in release 2.0, and 76.7% (23) and 83.3% (25) of 30 in
+  rel-2.1d, since the gated RTL moved the draw. The survivors are listed in
+  runs/release-2.0.rst and runs/rel-2.1d.rst.
 - The data-transition target of the repair stages (1.0 ns, doc/plan.rst) is
   exceeded after the last stage on 1 chip pin (1.021 ns) and 25 partition
-  pins (up to 1.312 ns), on the flow's estimate; the sign-off limits hold.
+  pins (up to 1.312 ns) in release 2.0, and on 12 partition pins (up to
+  1.083 ns) and no chip pin in rel-2.1d, on the flow's estimate; the
+  sign-off limits hold.
 - Release 2.0's chip takes 2.7 mW more than the development run chip-31,
   mostly in the top's clock network and the timebase; not analysed.
 - The chip flow's global-route estimates read the deepest paths up to 1.3 ns
