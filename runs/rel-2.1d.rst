@@ -76,3 +76,10 @@ What it decided
 The mended design signs off at both levels with the sign-off command. It is not released, since the channel
 segment beside the crossing is three wires over its track budget; that needs a change of the merge group's placement
 or of the chip's global route, and a new run.
+
+Pictures
+--------
+
+``make chip-record-images IMAGE_RUN=rel-2.1d`` on the run's final database drew ``runs/images/rel-2.1d-routed.png``
+(the routed chip), ``rel-2.1d-small.png`` and ``rel-2.1d-crossing.png``; the last shows the horizontal centre channel
+full of Metal3 and Metal5 wiring on both sides of the crossing.
