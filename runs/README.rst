@@ -295,8 +295,9 @@ Records
        for the partition (5.165 mW) and the chip (33.005 mW); every own
        check passes but check_channels (the same segment, 93 wires for 90),
        so it is not a release; figures against release 2.0.
-   * - `merge-45 and merge-20 <merge-fill.rst>`_
-     - The merge region made shorter (45% fill) or longer (20%) to bring
-       the channel segment west of the crossing under its budget: 94 wires
-       and two more segments over with the shorter, no placement with the
-       longer. Not committed.
+   * - `merge-45, merge-20 and merge-pins <merge-fill.rst>`_
+     - The merge region made shorter (45% fill) or longer (20%), or its
+       cells ordered by their pins, to bring the channel segment west of the
+       crossing under its budget: 94 wires and two more segments over with
+       the shorter, no placement with the longer, four other segments over
+       and -0.388 ns at global route with the pin order. Not committed.

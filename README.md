@@ -231,9 +231,9 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
   Most of those nets join cells of the merge group, which is spread along
   that channel on both sides of the crossing, and the `and` gates of the
   `rly_ok` pins of `u_part0` and `u_part2` sit about 250 um west of their
-  pins (runs/rel-2.1c.rst). A shorter or longer merge region did not help
-  (runs/merge-fill.rst); a release of the mended design needs a change that
-  does, and a new `make signoff`.
+  pins (runs/rel-2.1c.rst). A shorter or longer merge region, or its cells
+  ordered by their pins, did not help (runs/merge-fill.rst); a release of
+  the mended design needs a change that does, and a new `make signoff`.
 - The bench's frames 2 bits after the hold-off, which catch partition
   mutant 21, start close to the earliest time at which the mended decoder
   takes the channel as idle; a change of the front end's latency by a bit
