@@ -172,8 +172,9 @@ idle. While TxEN_N is low the decoder's samples are held recessive; in the
 hold-off it reads the line. A low that the vote sees in the hold-off, or
 after blanking before the branch is idle (an echo that outlasts the
 hold-off, or a transmission begun in it), restarts the count, so the branch
-needs 11 recessive bits after it, and a transmission in progress at the end
-of blanking is not relayed.
+needs 11 recessive bits after it, and a transmission whose low is seen there
+is not relayed. A transmission that began while TxEN_N was low is not seen,
+and its first low after the branch is idle is taken as a TSS.
 
 Relay
 -----
