@@ -508,7 +508,15 @@ the placer left them where their wires cross the narrow channels:
 The CLK_WAKE tree spans three compact groups instead of sixteen pad
 sites. The groups are formed by ``flow/chip/regions.py``, which spreads each
 group over its region in the order the global placer gave it, and the
-detailed placer keeps them inside.
+detailed placer keeps them inside. In the merge group, the gate that takes
+each ``rly_ok`` pin stands at that pin, and the register whose output
+qualifies all of a partition's gates at the middle of that partition's pins,
+so that no ``rly_ok`` net runs along the channel. ``flow/chip/local_trees.py``
+then gives the group's reset and scan-enable pins trees of their own: the
+pins in x order in runs of at most 8, each run on a buffer at its middle, and
+the run buffers on one buffer at the region's middle. The trees that global
+placement buffered before the group moved, and that repair_design would build
+with the band's registers, would each run several nets along the channel.
 
 The partition uses TopMetal1 only for its supply stripes, so its abstract
 leaves that layer unobstructed between the supply pins, and the top may route

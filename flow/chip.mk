@@ -85,7 +85,7 @@ chip-pdn: $(CHIP)/3_pdn.odb
 CHIP_PLACE_DENSITY ?= 0.65
 
 $(CHIP)/global.stamp: $(CHIP)/3_pdn.odb $(CHIP_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/global_place.tcl flow/chip/regions.py flow/chip/views.tcl flow/chip/scan.py \
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/chip/global_place.tcl flow/chip/regions.py flow/chip/local_trees.py flow/chip/views.tcl flow/chip/scan.py \
 	  flow/chip/spares.py $(CHIP_SCRIPTS) $(CHIP_SDC) --value "$(CHIP_PLACE_DENSITY)"
 
 $(CHIP)/4_1_global.odb: $(CHIP)/global.stamp
@@ -96,8 +96,11 @@ $(CHIP)/4_1_global.odb: $(CHIP)/global.stamp
 	@echo "regions: wake and crossing groups"
 	$(CHIP_RUN) ODB_IN=$(CHIP)/4_1_global_unstitched.odb ODB_OUT=$(CHIP)/4_1_global_regions.odb \
 	  $(RUN_PYTHON) flow/chip/regions.py 2>&1 | tee $(CHIP)/logs/4_1_regions.log
+	@echo "local trees: reset and scan enable of the merge group"
+	$(CHIP_RUN) ODB_IN=$(CHIP)/4_1_global_regions.odb ODB_OUT=$(CHIP)/4_1_global_trees.odb \
+	  $(RUN_PYTHON) flow/chip/local_trees.py 2>&1 | tee $(CHIP)/logs/4_1_local_trees.log
 	@echo "scan: stitch chains by location"
-	$(CHIP_RUN) $(RUN_PYTHON) flow/chip/scan.py stitch $(CHIP)/4_1_global_regions.odb $(CHIP)/4_1_global_stitched.odb 2>&1 \
+	$(CHIP_RUN) $(RUN_PYTHON) flow/chip/scan.py stitch $(CHIP)/4_1_global_trees.odb $(CHIP)/4_1_global_stitched.odb 2>&1 \
 	  | tee $(CHIP)/logs/4_1_stitch.log
 	@echo "spares: groups in the band and the south channel"
 	$(CHIP_RUN) ODB_IN=$(CHIP)/4_1_global_stitched.odb ODB_OUT=$@ REPORT_DIR=$(CHIP)/reports \

@@ -183,6 +183,64 @@ channel_north = northwest.yMin()
 merge_half = to_dbu(cell_area(groups["merge"]) / region_fill / um(channel_north - channel_south) / 2) + (channel_east - channel_west) // 2
 create_region("merge", centre_x - merge_half, channel_south, centre_x + merge_half, channel_north)
 
+
+# Put the cells that serve one partition's relay pins at those pins
+# Each rly_ok pin feeds one gate of the merge group, which qualifies it with the partition's active flag. Each such
+# gate stands at its pin, on the pin's side of the channel, and the register whose output qualifies all of a
+# partition's gates at the middle of that partition's pins, so that no rly_ok net runs along the channel. The detailed
+# placer legalizes them where they land.
+def pin_centre(iterm):
+    box = iterm.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def anchor(inst, x, y):
+    width = inst.getMaster().getWidth()
+    height = inst.getMaster().getHeight()
+    x = x - width // 2
+    if x < channel_west:
+        x = min(x, channel_west - width)
+    else:
+        x = max(x, channel_east)
+    y = channel_north - height if y > (channel_south + channel_north) // 2 else channel_south
+    inst.setLocation(x, y)
+
+
+anchored = 0
+for part in parts:
+    gates = []
+    for iterm in part.getITerms():
+        net = iterm.getNet()
+        if not iterm.getMTerm().getName().startswith("rly_ok") or net is None:
+            continue
+        pin_x, pin_y = pin_centre(iterm)
+        for load in net.getITerms():
+            inst = load.getInst()
+            if load.isInputSignal() and inst in groups["merge"] and not is_sequential(inst):
+                anchor(inst, pin_x, pin_y)
+                gates.append((inst, pin_x, pin_y))
+    if not gates:
+        raise SystemExit(f"regions: no merge gate takes the rly_ok pins of {part.getName()}")
+    anchored += len(gates)
+    # The register that drives every one of the partition's gates, through one net
+    gate_set = {inst for inst, _, _ in gates}
+    shared = None
+    for iterm in gates[0][0].getITerms():
+        net = iterm.getNet()
+        if not iterm.isInputSignal() or net is None:
+            continue
+        drivers = [driver.getInst() for driver in net.getITerms() if driver.isOutputSignal()]
+        loads = {load.getInst() for load in net.getITerms() if load.isInputSignal()}
+        if len(drivers) == 1 and is_sequential(drivers[0]) and drivers[0] in groups["merge"] and gate_set <= loads:
+            shared = drivers[0]
+    if shared is None:
+        raise SystemExit(f"regions: no merge register qualifies every rly_ok gate of {part.getName()}")
+    centre_x_pins = sum(x for _, x, _ in gates) // len(gates)
+    anchor(shared, centre_x_pins, gates[0][2])
+    anchored += 1
+    print(f"regions: {len(gates)} rly_ok gates of {part.getName()} at their pins, {shared.getName()} at x = {um(centre_x_pins):.2f} um")
+print(f"regions: {anchored} merge cells put at the relay pins")
+
 # Put the concentrator group in the band above the vertical channel, below the wake group
 # It stands 40 um clear of the band's south edge, where the channel's wires and the north copies' band pins enter.
 concentrator_width = min(gap_east - gap_west - to_dbu(40.0), to_dbu(200.0))
