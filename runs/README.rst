@@ -28,76 +28,86 @@ up to chip-22 was made on an uncommitted working tree, and the commits that
 followed hold its scripts; chip-23 names its commits. Part-1 to part-7 used
 FAULT_LOG_DEPTH 4, and part-8 onwards 8.
 
-=======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
-Run      Level  Stage reached                  WNS (ns)   TNS (ns)   Hold (ns)  Overflow        DRC  Area (um²)     Source
-=======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
-part-1   part   placement                      -1.193     -2.936     -0.260     0.099           --   391,095        uncommitted working tree
-part-2   part   placement                      +0.025     0.000      -0.268     0.099           --   391,137        uncommitted working tree
-part-3   part   placement                      -0.015     -0.015     -0.276     0.099           --   388,782        uncommitted working tree
-part-4   part   placement                      +0.293     0.000      -0.263     0.100           --   393,487        uncommitted working tree
-part-5   part   placement, trial global route  +0.254     0.000      -0.258     0.100, route 0  --   393,428        uncommitted working tree
-part-6   part   placement, clean build         +0.347     0.000      -0.230     0.100           --   393,864        uncommitted working tree
-chip-1   chip   placement                      -10.32     -7,361     -0.38      not routed      --   272,000        uncommitted working tree
-chip-2   chip   placement, setup repair        -4.13      -1,912     -0.38      not routed      --   272,900        uncommitted working tree
-chip-3   chip   placement, global route        -33.75     -2,306     -0.42      5,562           --   275,464        uncommitted working tree
-chip-4   chip   placement, global route        -33.71     -1,599     -0.40      1,829           --   282,192        uncommitted working tree
-chip-5   chip   placement, global route        as chip-4  --         --         163             --   282,192        uncommitted working tree
-chip-6   chip   placement (make chip)          -33.80     -34.28     +0.195     not rerun       --   285,322        uncommitted working tree
-chip-7   chip   placement                      +0.006     0.000      -0.342     not routed      --   about 274,000  uncommitted working tree
-chip-8   chip   placement                      -0.719     -0.719     -0.331     not routed      --   not recorded   uncommitted working tree
-chip-9   chip   placement                      -4.16      -7.04      -0.318     not routed      --   not recorded   uncommitted working tree
-chip-10  chip   placement                      +0.584     0.000      -0.356     not routed      --   273,820        uncommitted working tree
-chip-11  chip   placement                      -1.885     -2.81      -0.287     not routed      --   not recorded   uncommitted working tree
-chip-12  chip   placement                      +0.483     0.000      -0.256     not routed      --   273,964        uncommitted working tree
-part-7   part   final, extracted (depth 4)     +0.361     0.000      -0.053     route 0         0    407,632        uncommitted working tree
-part-8   part   sign-off run                   +0.319     0.000      +0.083     route 0         0    443,508        uncommitted working tree
-part-9   part   sign-off run (OPEN)            +0.335     0.000      +0.082     route 0         0    443,985        uncommitted working tree
-chip-13  chip   placement, partition views     +0.095     0.000      -0.280     not routed      --   not recorded   uncommitted working tree
-chip-14  chip   clock trees, fenced wake regs  +0.031     0.000      +0.052     29,836          --   not recorded   uncommitted working tree
-chip-15  chip   clock trees, global route      -0.842     -0.842     +0.059     930             --   not recorded   uncommitted working tree
-chip-16  chip   clock trees, global route      +0.115     0.000      +0.043     1,191           --   273,238        uncommitted working tree
-part-10  part   sign-off run (OPEN)            +0.335     0.000      +0.082     route 0         0    443,985        uncommitted working tree
-chip-17  chip   clock trees, trial route       -1.183     -1.183     +0.053     5-pass trial    --   not recorded   uncommitted working tree
-chip-18  chip   clock trees, trial route       -0.147     -0.147     +0.042     5-pass trial    --   not recorded   uncommitted working tree
-chip-19  chip   clock trees                    -0.920     -0.920     +0.051     stopped         --   not recorded   uncommitted working tree
-chip-20  chip   clock trees                    +0.114     0.000      +0.051     stopped         --   not recorded   uncommitted working tree
-chip-21  chip   detailed route, stopped        -29.662    -291.902   -1.765     4,668 (3D)      2    not recorded   uncommitted working tree
-chip-22  chip   GDS, sign-off run (FAIL)       -19.453    -1,481     -0.399     2,436 (3D)      0    273,000        uncommitted working tree
-chip-23  chip   GDS, sign-off run (FAIL)       -1.245     -5.012     +0.103     2,147 (3D)      76   292,590        commits f9a61f3, fa12eac
-part-11  part   sign-off run (PASS)            +0.335     0.000      +0.082     route 0         0    443,985        commit 1dfa347
-chip-24  chip   GDS, sign-off run (FAIL)       -0.797     -1.534     +0.036     1,868 (3D)      248  297,253        commits 22faba3, 9c78adf
-part-12  part   sign-off run (PASS)            +0.387     0.000      +0.056     route 0         0    443,853        commits 66eaa4e, cd2b570
-chip-25  chip   GDS, sign-off run (FAIL)       -0.342     -0.908     +0.028     0 (2D)          1    301,430        commits bc70792, 66eaa4e, b19df8e
-part-13  part   sign-off run (PASS)            +0.275     0.000      +0.059     route 0         0    444,094        commit 03f6b55
-chip-26  chip   GDS, sign-off run (FAIL)       -0.119     -0.601     +0.070     0 (2D)          0    301,043        commits ba12303, 919e622, e1e57a5
-chip-27  chip   GDS, sign-off run (FAIL)       +0.211     0.000      +0.069     0 (2D)          0    301,169        commits ba12303, 919e622, dad8602
-rel-1.0  both   make signoff, clean build      +0.185     0.000      +0.071     0 (2D)          0    301,392        commit 987d0d5 (clone made at 3ea9ba2)
-eco-1    chip   ECO, sign-off run stopped      --         --         --         --              --   not recorded   uncommitted working tree
-eco-2    chip   ECO, sign-off run lost         --         --         --         --              --   not recorded   commit 4ac9996
-eco-3    both   make signoff, clean build      not read   not read   not read   --              --   not read       commit 3f0dbda
-eco-4    both   make signoff, clean build      -0.230     -0.929     +0.072     --              0    305,710        commit 9aeedac
-eco-5    chip   ECO and sign-off on eco-4      +0.106     0.000      +0.071     --              0    305,705        commit 6b49af9
-rel-1.1  both   make signoff, clean build      +0.106     0.000      +0.071     --              0    305,705        commit 6b49af9
-eco2-1   chip   metal ECO, stopped             --         --         --         --              --   not recorded   uncommitted working tree
-eco2-2   chip   metal ECO                      not timed  not timed  not timed  --              2    305,705        uncommitted working tree
-eco2-3   chip   metal ECO, routing check       not timed  not timed  not timed  --              0    305,705        uncommitted working tree
-eco2-4   chip   metal ECO, sign-off run        +0.105     0.000      +0.071     --              0    305,705        commit 4e1a9ff
-eco2-5   chip   metal ECO, sign-off run        +0.087     0.000      +0.072     --              0    305,705        commit dc46333
-base-1   both   1.1 base, clean build          --         --         --         --              --   305,705        commit 9966351
-rel-1.2a both   make signoff, stopped          not read   not read   not read   --              2    305,705        commit 9270244
-rel-1.2  both   make signoff, clean build      +0.087     0.000      +0.072     --              0    305,705        commit 4394723
-part-20  part   2.0, sign-off run              +0.198     0.000      +0.080     0               0    437,422        commits ac1ee90 and 31b39f4
-chip-30  chip   2.0, global route              -2.702     not read   +0.050     0 (2D)          --   not read       commit 38731e0, RTL of ac1ee90
-chip-31  chip   2.0, sign-off run              +0.386     0.000      -0.029     0 (2D)          0    302,319        commits 74a4773 and 7a978c5
-chip-32  chip   2.0, clean build, stopped      --         --         --         --              --   not recorded   commit f158f35 (DPL-0033 in placement)
-rel-2.0a both   make signoff, stopped          --         --         --         --              --   not recorded   commit 2d55891 (GRT-0183 in global route)
-chip-33  chip   2.0, global route, stopped     +0.274     0.000      +0.010     0 (2D)          --   not recorded   commit 0e81062 (stopped in detailed route)
-rel-2.0b both   make signoff, stopped          --         --         --         --              --   not recorded   commit 0e81062 (partition lvs could not run: magic without HOME)
-rel-2.0c both   make signoff, clean build      -1.328     -14.680    +0.043     0 (2D)          0    314,299        commit 6b70e96 (chip FAIL: slack, grid, ir)
-rel-2.0d both   make signoff, stopped          --         --         --         --              --   not recorded   commit 4daefcb (stopped for da8c66f)
-chip-34  chip   trial from global route        +0.470     0.000      +0.057     0 (2D)          --   not recorded   commit 4daefcb on rel-2.0c's build
-rel-2.0  both   make signoff, clean build      +0.517     0.000      +0.054     0 (2D)          0    314,436        commit da8c66f (SIGNOFF PASS both)
-=======  =====  =============================  =========  =========  =========  ==============  ===  =============  ========================
+===========  =====  =============================  =========  =========  =========  ==============  =====  =============  ================================================================
+Run          Level  Stage reached                  WNS (ns)   TNS (ns)   Hold (ns)  Overflow        DRC    Area (um²)     Source
+===========  =====  =============================  =========  =========  =========  ==============  =====  =============  ================================================================
+part-1       part   placement                      -1.193     -2.936     -0.260     0.099           --     391,095        uncommitted working tree
+part-2       part   placement                      +0.025     0.000      -0.268     0.099           --     391,137        uncommitted working tree
+part-3       part   placement                      -0.015     -0.015     -0.276     0.099           --     388,782        uncommitted working tree
+part-4       part   placement                      +0.293     0.000      -0.263     0.100           --     393,487        uncommitted working tree
+part-5       part   placement, trial global route  +0.254     0.000      -0.258     0.100, route 0  --     393,428        uncommitted working tree
+part-6       part   placement, clean build         +0.347     0.000      -0.230     0.100           --     393,864        uncommitted working tree
+chip-1       chip   placement                      -10.32     -7,361     -0.38      not routed      --     272,000        uncommitted working tree
+chip-2       chip   placement, setup repair        -4.13      -1,912     -0.38      not routed      --     272,900        uncommitted working tree
+chip-3       chip   placement, global route        -33.75     -2,306     -0.42      5,562           --     275,464        uncommitted working tree
+chip-4       chip   placement, global route        -33.71     -1,599     -0.40      1,829           --     282,192        uncommitted working tree
+chip-5       chip   placement, global route        as chip-4  --         --         163             --     282,192        uncommitted working tree
+chip-6       chip   placement (make chip)          -33.80     -34.28     +0.195     not rerun       --     285,322        uncommitted working tree
+chip-7       chip   placement                      +0.006     0.000      -0.342     not routed      --     about 274,000  uncommitted working tree
+chip-8       chip   placement                      -0.719     -0.719     -0.331     not routed      --     not recorded   uncommitted working tree
+chip-9       chip   placement                      -4.16      -7.04      -0.318     not routed      --     not recorded   uncommitted working tree
+chip-10      chip   placement                      +0.584     0.000      -0.356     not routed      --     273,820        uncommitted working tree
+chip-11      chip   placement                      -1.885     -2.81      -0.287     not routed      --     not recorded   uncommitted working tree
+chip-12      chip   placement                      +0.483     0.000      -0.256     not routed      --     273,964        uncommitted working tree
+part-7       part   final, extracted (depth 4)     +0.361     0.000      -0.053     route 0         0      407,632        uncommitted working tree
+part-8       part   sign-off run                   +0.319     0.000      +0.083     route 0         0      443,508        uncommitted working tree
+part-9       part   sign-off run (OPEN)            +0.335     0.000      +0.082     route 0         0      443,985        uncommitted working tree
+chip-13      chip   placement, partition views     +0.095     0.000      -0.280     not routed      --     not recorded   uncommitted working tree
+chip-14      chip   clock trees, fenced wake regs  +0.031     0.000      +0.052     29,836          --     not recorded   uncommitted working tree
+chip-15      chip   clock trees, global route      -0.842     -0.842     +0.059     930             --     not recorded   uncommitted working tree
+chip-16      chip   clock trees, global route      +0.115     0.000      +0.043     1,191           --     273,238        uncommitted working tree
+part-10      part   sign-off run (OPEN)            +0.335     0.000      +0.082     route 0         0      443,985        uncommitted working tree
+chip-17      chip   clock trees, trial route       -1.183     -1.183     +0.053     5-pass trial    --     not recorded   uncommitted working tree
+chip-18      chip   clock trees, trial route       -0.147     -0.147     +0.042     5-pass trial    --     not recorded   uncommitted working tree
+chip-19      chip   clock trees                    -0.920     -0.920     +0.051     stopped         --     not recorded   uncommitted working tree
+chip-20      chip   clock trees                    +0.114     0.000      +0.051     stopped         --     not recorded   uncommitted working tree
+chip-21      chip   detailed route, stopped        -29.662    -291.902   -1.765     4,668 (3D)      2      not recorded   uncommitted working tree
+chip-22      chip   GDS, sign-off run (FAIL)       -19.453    -1,481     -0.399     2,436 (3D)      0      273,000        uncommitted working tree
+chip-23      chip   GDS, sign-off run (FAIL)       -1.245     -5.012     +0.103     2,147 (3D)      76     292,590        commits f9a61f3, fa12eac
+part-11      part   sign-off run (PASS)            +0.335     0.000      +0.082     route 0         0      443,985        commit 1dfa347
+chip-24      chip   GDS, sign-off run (FAIL)       -0.797     -1.534     +0.036     1,868 (3D)      248    297,253        commits 22faba3, 9c78adf
+part-12      part   sign-off run (PASS)            +0.387     0.000      +0.056     route 0         0      443,853        commits 66eaa4e, cd2b570
+chip-25      chip   GDS, sign-off run (FAIL)       -0.342     -0.908     +0.028     0 (2D)          1      301,430        commits bc70792, 66eaa4e, b19df8e
+part-13      part   sign-off run (PASS)            +0.275     0.000      +0.059     route 0         0      444,094        commit 03f6b55
+chip-26      chip   GDS, sign-off run (FAIL)       -0.119     -0.601     +0.070     0 (2D)          0      301,043        commits ba12303, 919e622, e1e57a5
+chip-27      chip   GDS, sign-off run (FAIL)       +0.211     0.000      +0.069     0 (2D)          0      301,169        commits ba12303, 919e622, dad8602
+rel-1.0      both   make signoff, clean build      +0.185     0.000      +0.071     0 (2D)          0      301,392        commit 987d0d5 (clone made at 3ea9ba2)
+eco-1        chip   ECO, sign-off run stopped      --         --         --         --              --     not recorded   uncommitted working tree
+eco-2        chip   ECO, sign-off run lost         --         --         --         --              --     not recorded   commit 4ac9996
+eco-3        both   make signoff, clean build      not read   not read   not read   --              --     not read       commit 3f0dbda
+eco-4        both   make signoff, clean build      -0.230     -0.929     +0.072     --              0      305,710        commit 9aeedac
+eco-5        chip   ECO and sign-off on eco-4      +0.106     0.000      +0.071     --              0      305,705        commit 6b49af9
+rel-1.1      both   make signoff, clean build      +0.106     0.000      +0.071     --              0      305,705        commit 6b49af9
+eco2-1       chip   metal ECO, stopped             --         --         --         --              --     not recorded   uncommitted working tree
+eco2-2       chip   metal ECO                      not timed  not timed  not timed  --              2      305,705        uncommitted working tree
+eco2-3       chip   metal ECO, routing check       not timed  not timed  not timed  --              0      305,705        uncommitted working tree
+eco2-4       chip   metal ECO, sign-off run        +0.105     0.000      +0.071     --              0      305,705        commit 4e1a9ff
+eco2-5       chip   metal ECO, sign-off run        +0.087     0.000      +0.072     --              0      305,705        commit dc46333
+base-1       both   1.1 base, clean build          --         --         --         --              --     305,705        commit 9966351
+rel-1.2a     both   make signoff, stopped          not read   not read   not read   --              2      305,705        commit 9270244
+rel-1.2      both   make signoff, clean build      +0.087     0.000      +0.072     --              0      305,705        commit 4394723
+part-20      part   2.0, sign-off run              +0.198     0.000      +0.080     0               0      437,422        commits ac1ee90 and 31b39f4
+chip-30      chip   2.0, global route              -2.702     not read   +0.050     0 (2D)          --     not read       commit 38731e0, RTL of ac1ee90
+chip-31      chip   2.0, sign-off run              +0.386     0.000      -0.029     0 (2D)          0      302,319        commits 74a4773 and 7a978c5
+chip-32      chip   2.0, clean build, stopped      --         --         --         --              --     not recorded   commit f158f35 (DPL-0033 in placement)
+rel-2.0a     both   make signoff, stopped          --         --         --         --              --     not recorded   commit 2d55891 (GRT-0183 in global route)
+chip-33      chip   2.0, global route, stopped     +0.274     0.000      +0.010     0 (2D)          --     not recorded   commit 0e81062 (stopped in detailed route)
+rel-2.0b     both   make signoff, stopped          --         --         --         --              --     not recorded   commit 0e81062 (partition lvs could not run: magic without HOME)
+rel-2.0c     both   make signoff, clean build      -1.328     -14.680    +0.043     0 (2D)          0      314,299        commit 6b70e96 (chip FAIL: slack, grid, ir)
+rel-2.0d     both   make signoff, stopped          --         --         --         --              --     not recorded   commit 4daefcb (stopped for da8c66f)
+chip-34      chip   trial from global route        +0.470     0.000      +0.057     0 (2D)          --     not recorded   commit 4daefcb on rel-2.0c's build
+rel-2.0      both   make signoff, clean build      +0.517     0.000      +0.054     0 (2D)          0      314,436        commit da8c66f (SIGNOFF PASS both)
+rel-2.1a     both   make signoff, clean build      +0.656     0.000      +0.055     not read        4,096  not read       commit 2f77209 (chip FAIL: drc, lvs, levels, record)
+rel-2.1b     both   make signoff, stopped          --         --         --         --              --     not recorded   commit 49969fc (session ended in the chip's ECO)
+rel-2.1c     both   make signoff, clean build      +0.639     0.000      +0.057     not read        --     not read       commit 640d39c (chip FAIL: partition report not yet written)
+rel-2.1d     both   make signoff, clean build      +0.639     0.000      +0.057     not read        0      not read       commit 8dced5e (SIGNOFF PASS both; check_channels 93 for 90)
+merge-45     chip   trial to global route          +0.944     0.000      +0.008     not read        --     not read       640d39c and an uncommitted regions.py
+merge-20     chip   trial, stopped in placement    --         --         --         --              --     not recorded   640d39c and an uncommitted regions.py (DPL-0036)
+merge-pins   chip   trial to global route          -0.388     not read   not read   not read        --     not read       640d39c and an uncommitted regions.py
+gates        chip   trial to global route          +0.944     0.000      +0.008     not read        --     not read       8dced5e and an uncommitted regions.py
+trees        chip   trial to global route          +0.944     0.000      +0.002     not read        --     not read       8dced5e and uncommitted local_trees.py
+gates-trees  chip   trial to global route          +0.944     0.000      +0.004     0 (2D)          --     not read       scripts of 36148c3 (check_channels 33 of 33)
+===========  =====  =============================  =========  =========  =========  ==============  =====  =============  ================================================================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
 worst CLK_CORE path was -3.78 ns in chip-3, -4.52 ns in chip-4 and -0.48 ns in
@@ -301,3 +311,9 @@ Records
        crossing under its budget: 94 wires and two more segments over with
        the shorter, no placement with the longer, four other segments over
        and -0.388 ns at global route with the pin order. Not committed.
+   * - `gates, trees and gates-trees <merge-trees.rst>`_
+     - The merge group's ``rly_ok`` gates and the partitions' active
+       registers at the relay pins, and local reset and scan-enable trees for
+       the group: each alone leaves segments over budget, both together pass
+       all 33 at global route (76 wires for 90 west of the crossing); commit
+       36148c3.
