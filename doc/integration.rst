@@ -18,14 +18,45 @@ chip of release 1.1 by one ``make signoff`` from a clean checkout of commit
 6b49af9 (runs/release-1.1.rst), and the chip of release 1.2 by one ``make
 signoff`` from a clean checkout of commit 4394723 (runs/release-1.2.rst),
 and release 2.0, built again from RTL, by one ``make signoff`` from a clean
-checkout of commit da8c66f (runs/release-2.0.rst); sections Release 2.0,
-Release 1.2 and Release 1.1 give what changed. Every figure
+checkout of commit da8c66f (runs/release-2.0.rst), and release 2.1 by one
+``make signoff`` from a clean checkout of commit 36148c3
+(runs/release-2.1.rst); sections Release 2.1, Release 2.0, Release 1.2 and
+Release 1.1 give what changed. Every figure
 below names the run that measured it. Most come from run chip-27 (RTL of
 commit ba12303, scripts of commit 919e622 up to the route, ECO of commit
 dad8602) and part-13, the partition's (partition flow of commit 03f6b55).
 The release rebuilt both from scratch and gave the same partition and the
 same chip up to the ECO, whose antenna rounds then differed. The release's
 own figures are in its record and the README.
+
+Release 2.1
+-----------
+
+Release 2.1 mends three faults of release 2.0 and adds no function. It reads
+0xCB600003 as CHIP_ID, and its register map and pinout are those of release
+2.0. The mends change what a network sees:
+
+- A frame that a node starts right after the channel idle delimiter that
+  follows a frame relayed to its branch is relayed. Release 2.0 dropped every
+  frame that began 2 to 13 bits after TxEN_N rose on the branch (with
+  BLANK_HOLDOFF 48). The blanked time now counts toward channel idle (the
+  plan's Blanking section).
+- A frame in the owner's slot whose cycle count is wrong and whose length or
+  flags are also wrong is cut at the end of its header, as a length or flags
+  mismatch alone is. The fault log still holds the cycle fault only. Release
+  2.0 relayed such a frame over the following slots.
+- Faults of a quarantined branch no longer open the follow-up window, so a
+  quarantined babbler no longer keeps other branches' faults from counting
+  as original ones (the plan's Guardian section). Its own fault count still
+  counts and saturates.
+
+Both levels were built again from RTL. The run's figures against release 2.0
+(runs/release-2.1.rst): chip power 33.0 mW, setup at slow +0.411 ns (func),
+hold at fast +0.057 ns, TxD/TxEN_N valid 3.216 to 9.744 ns after OSC_IN with
+a spread of 1.589 ns at slow, CLK_CORE insertion 4.444 ns at slow. The die is 2,880.96 x 2,506.14 um,
+1.92 um wider than release 2.0's, so most pads on the north, south and
+east sides sit at other positions (the west side's do not); each pad keeps
+its side, and "Ilvaite-CBG pinout" is written from this run's database.
 
 Release 2.0
 -----------

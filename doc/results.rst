@@ -537,6 +537,30 @@ the 1.2 chip on the CR-2 patched RTL, bench and constraints, from
   ``make bench-trace-netlist-eco2`` on the 1.2 chip's final netlist passed
   with the same figures. ``make bench-trace`` was not run on revision 2.
 
+Release 2.1
+-----------
+
+Release 2.1 mends three relay and guardian faults of release 2.0 and is
+built again from RTL at both levels. The release 2.1 run
+(runs/release-2.1.rst, run rel-2.1e, commit 36148c3) gave these, from the
+sign-off runs of both levels and the own checks of the same run:
+
+- The sign-off bench's figures on the mended RTL and on the synthesized and
+  final netlists (``bench`` and ``gatesim``): no frame lost under load or in
+  the other partitions at a restart, a relay latency of 6 cycles, and the
+  core released 1,005 CLK_WAKE cycles after a wakeup at worst.
+- ``make bench-trace`` on the RTL: restart, resets and standby traced at the
+  pins, no frame lost at a restart, and the core ready 1,004.0 and 1,005.4
+  CLK_WAKE cycles after a wakeup by an RxD pattern and by a host frame.
+  ``make bench-trace-netlist`` on the final netlists of both levels passed.
+- ``make reset-slack`` on the 2.1 chip: every release meets recovery and
+  removal at slow and fast. The worst core reset release (from
+  ``u_clkrst.u_core_reset_sync.stage2``, 2,168 ends) keeps +3.331 ns at slow,
+  the CS_N release +4.686 ns and the RST_N release +5.708 ns.
+- ``check_scan_shift`` shifted every chain of the placed databases of both
+  levels through the register gates with no mismatch (the chip's core chain
+  of 2,212 bits, its always_on chain of 430 and each partition's 2,741).
+
 Release 2.0
 -----------
 

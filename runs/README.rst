@@ -100,13 +100,14 @@ rel-2.0      both   make signoff, clean build      +0.517     0.000      +0.054 
 rel-2.1a     both   make signoff, clean build      +0.656     0.000      +0.055     not read        4,096  not read       commit 2f77209 (chip FAIL: drc, lvs, levels, record)
 rel-2.1b     both   make signoff, stopped          --         --         --         --              --     not recorded   commit 49969fc (session ended in the chip's ECO)
 rel-2.1c     both   make signoff, clean build      +0.639     0.000      +0.057     not read        --     not read       commit 640d39c (chip FAIL: partition report not yet written)
-rel-2.1d     both   make signoff, clean build      +0.639     0.000      +0.057     not read        0      not read       commit 8dced5e (SIGNOFF PASS both; check_channels 93 for 90)
+rel-2.1d     both   make signoff, clean build      +0.639     0.000      +0.057     not read        0      308,123        commit 8dced5e (SIGNOFF PASS both; check_channels 93 for 90)
 merge-45     chip   trial to global route          +0.944     0.000      +0.008     not read        --     not read       640d39c and an uncommitted regions.py
 merge-20     chip   trial, stopped in placement    --         --         --         --              --     not recorded   640d39c and an uncommitted regions.py (DPL-0036)
 merge-pins   chip   trial to global route          -0.388     not read   not read   not read        --     not read       640d39c and an uncommitted regions.py
 gates        chip   trial to global route          +0.944     0.000      +0.008     not read        --     not read       8dced5e and an uncommitted regions.py
 trees        chip   trial to global route          +0.944     0.000      +0.002     not read        --     not read       8dced5e and uncommitted local_trees.py
 gates-trees  chip   trial to global route          +0.944     0.000      +0.004     0 (2D)          --     not read       scripts of 36148c3 (check_channels 33 of 33)
+rel-2.1e     both   make signoff, clean build      +0.411     0.000      +0.057     not read        0      307,960        commit 36148c3 (release 2.1: SIGNOFF PASS both, every own check)
 ===========  =====  =============================  =========  =========  =========  ==============  =====  =============  ================================================================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -317,3 +318,8 @@ Records
        the group: each alone leaves segments over budget, both together pass
        all 33 at global route (76 wires for 90 west of the crossing); commit
        36148c3.
+   * - `Release 2.1 <release-2.1.rst>`_
+     - Run rel-2.1e, one ``make signoff`` from a clean clone of commit
+       36148c3: SIGNOFF PASS for the partition (5.165 mW) and the chip
+       (33.001 mW, setup +0.411 ns), every own check passes, check_channels
+       33 of 33; figures against release 2.0 and rel-2.1d.

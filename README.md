@@ -16,6 +16,8 @@ wakeup pattern on any branch or by a host transfer.
 
 ![Release 1.2: spare group spare_01 with the six gates that CR-2 uses (red) and the cells left (blue)](runs/images/release-1.2-eco2-band.png)
 
+![Release 2.1 (run rel-2.1e): the routed chip](runs/images/rel-2.1e-small.png)
+
 The specification is in doc/plan.rst (design, floorplan, clocking) and
 doc/interface.rst (ports, registers, protocols). doc/integration.rst is for
 board and chip integration, doc/pinout.rst lists every pad (generated from
@@ -25,46 +27,42 @@ run that decided something.
 
 ## Status
 
-Release 2.0 (revision 3) is **signed off** (runs/release-2.0.rst): one
-`make signoff` from a clean clone of commit da8c66f gave SIGNOFF PASS for
-`cbg_part` and `cbg_chip`, with both power goals met, and every own check
-passed. Every figure in the target table below is from that run.
+Release 2.1 (revision 3) is **signed off** (runs/release-2.1.rst): run
+rel-2.1e, one `make signoff` from a clean clone of commit 36148c3, gave
+SIGNOFF PASS for `cbg_part` and `cbg_chip`, with both power goals met, and
+every own check passed. Every figure in the target table below is from that
+run.
 
-Release 2.0 has exactly the function of revision 3, and a host cannot tell
-it from release 1.2 by register (CHIP_ID stays 0xCB600003). It gates
-register clocks to save power, so both levels were built again from RTL with
-new base layers. The partition takes 5.086 mW against 19.633 mW in release
-1.2 (goal at most 15.0 mW), and the chip 33.797 mW against 99.089 mW (goal at
-most 82.0 mW), on the locked workload at the typical corner. CR-1 and CR-2
-are folded into rtl/, constraints/, model/ and doc/interface.rst, and the
-testbench in tb/ is the locked revision 3 bench.
+Release 2.1 mends three faults of release 2.0 in the partition and top RTL
+(commits 2f77209 and 1e7d3ca): a frame that followed the channel idle
+delimiter was dropped after blanking, a cycle count mismatch hid a length or
+flags mismatch so that the relay ran over the next slots, and a quarantined
+babbler kept the follow-up window open so that no other branch was
+quarantined. The project's own bench has a run for each (`blank_idle`,
+`header_cut`, `quarantined_babbler`), each failing on release 2.0's RTL and
+passing on release 2.1's. The register map is unchanged, and CHIP_ID stays
+0xCB600003. Both levels were built again from RTL; the chip's placement puts
+the relay merge's `rly_ok` gates at their partition pins and gives the merge
+group local reset and scan-enable trees (commit 36148c3), which keeps every
+centre-channel segment within its track budget (runs/merge-trees.rst).
 
-Main is ahead of release 2.0 and is **not released**. It mends three faults
-of the partition and top RTL (commits 2f77209 and 1e7d3ca): a frame that
-followed the channel idle delimiter was dropped after blanking, a cycle
-count mismatch hid a length or flags mismatch so that the relay ran over the
-next slots, and a quarantined babbler kept the follow-up window open so that
-no other branch was quarantined. The project's own bench has a run for each
-(`blank_idle`, `header_cut`, `quarantined_babbler`), each failing on release
-2.0's RTL and passing on main. Run rel-2.1d (runs/rel-2.1d.rst), one `make
-signoff` from a clean clone of commit 8dced5e, built the mended design at
-both levels and gave SIGNOFF PASS for `cbg_part` and `cbg_chip`. Every own
-check passed but one: `check_channels` finds the horizontal centre channel's
-segment west of the crossing at 93 wires against its budget of 90, so
-rel-2.1d is not a release. The target table below holds release 2.0's
-figures; main's are in the section after it.
+Release 2.0 (revision 3, commit da8c66f, runs/release-2.0.rst) gated
+register clocks to save power: the partition takes 5.086 mW against
+19.633 mW in release 1.2 (goal at most 15.0 mW), and the chip 33.797 mW
+against 99.089 mW (goal at most 82.0 mW), on the locked workload at the
+typical corner. CR-1 and CR-2 are folded into rtl/, constraints/, model/ and
+doc/interface.rst, and the testbench in tb/ is the locked revision 3 bench.
 
 ## Releases and how to build them
 
 Each release is rebuilt from its own commit. Check the commit out into a
 fresh clone, keep the build folder empty, and run the command below.
-`make signoff` on main builds the mended design, which is not yet a release;
-release 2.0 is rebuilt from da8c66f.
+Main is at release 2.1 (commit 36148c3, with records added after it).
 
 The ECO scripts and patches of releases 1.1 and 1.2 (flow/eco/, flow/eco2/, eco/) left
 the tree when revision 3 folded CR-1 and CR-2 into the sources (commit
-1f4d9be); they run at the commits of those releases in the table. Main's
-layout is a new run of the whole flow and needs no ECO or metal-change
+1f4d9be); they run at the commits of those releases in the table. Releases
+2.0 and 2.1 are new runs of the whole flow and need no ECO or metal-change
 script; none was added.
 
 | Release | Revision | CHIP_ID | Commit | Record | Command |
@@ -73,6 +71,7 @@ script; none was added.
 | 1.1 | 2 | 0xCB600002 | 6b49af9 (recorded at cdac462) | runs/release-1.1.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 | 1.2 | 3 | 0xCB600003 | 4394723 (recorded at ee6f6bb) | runs/release-1.2.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 | 2.0 | 3 | 0xCB600003 | da8c66f | runs/release-2.0.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
+| 2.1 | 3 | 0xCB600003 | 36148c3 | runs/release-2.1.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 
 Release 1.1 is CR-1 applied as an ECO to the 1.0 chip, and release 1.2 is
 CR-2 applied in metal only to the 1.1 chip, so each of those runs rebuilds
@@ -82,52 +81,42 @@ and a base equal to the digest of release 1.2 (runs/base-1.2.json).
 
 ## Targets and results
 
-Figures are from the release 2.0 run (runs/release-2.0.rst), built from
-commit da8c66f: the partition's sign-off run, the chip's, and the own checks
-of the same run. Release 1.2's figures are in runs/release-1.2.rst.
+Figures are from the release 2.1 run (rel-2.1e, runs/release-2.1.rst), built
+from commit 36148c3: the partition's sign-off run, the chip's, and the own
+checks of the same run. Release 2.0's figures are in runs/release-2.0.rst and
+release 1.2's in runs/release-1.2.rst.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.176 ns; chip func +0.517 ns, standby +2.278 ns, shift +0.581 ns (outputs included) | sign-off runs, release 2.0 |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.090 ns at fast (shift +0.090 ns); chip at fast func +0.054 ns, standby +0.121 ns, shift +0.054 ns | sign-off runs, release 2.0 |
-| Power, workload at 120 MHz, typical corner | partition <= 15.0 mW, chip <= 82.0 mW | partition 5.086 mW, chip 33.797 mW (release 1.2: 19.633 and 99.089 mW) | sign-off runs (power, goals), release 2.0 |
-| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 2.0 |
-| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 2.0 |
-| Register bits behind a clock gate | gate groups of 4 bits and more, per doc/plan.rst | partition 2,299 of 2,737 behind 105 gates; chip-wide 10,683 of 13,172 CLK_CORE clock pins behind 521 register gates; SCK and CLK_WAKE ungated | scan stage log and check_clocks, release 2.0 |
-| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.332 ns slow, 1.768 ns fast | check_clocks, release 2.0 |
-| CLK_CORE skew chip-wide | < 0.7 ns | 0.375 ns slow, 0.155 ns fast | check_clocks, release 2.0 |
-| SCK and CLK_WAKE insertion / skew | < 3.5 ns / < 0.5 ns | SCK 1.985 / 0.385 ns, CLK_WAKE 2.271 / 0.189 ns (slow) | check_clocks, release 2.0 |
-| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.193 ns (fast) to 10.037 ns (slow) | check_output_window, release 2.0 |
-| TxD/TxEN_N spread, late against early | <= 2 ns | 1.931 ns slow, 1.041 ns fast | check_output_window, release 2.0 |
-| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | sign-off bench, release 2.0 |
-| Frames lost under sustained load | 0 | 0 | sign-off bench, release 2.0 |
-| Frames lost in other partitions at a restart | 0 | 0 | sign-off bench and bench_trace, release 2.0 |
-| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | sign-off bench and bench_trace, release 2.0 |
-| Die area | <= 7,416,000 um² | 7,215,277 um² (2,879.04 x 2,506.14 um, 2.7% below release 1.2) | chip sign-off run, release 2.0 |
-| Partition starting utilization | 56% | 55.9% | check_floorplan_chip, release 2.0 |
-| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 2.0 |
-| Channel track budget per 100 um segment | <= 90% of the tracks | 33 of 33 segments within budget, on the routed wires | check_channels, release 2.0 |
-| Static IR drop, partition share | <= 1.0% | 0.044% | partition sign-off run, release 2.0 |
-| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.244% at worst; sum 0.136% (VDD) and 0.168% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 2.0 |
-| Spare cells | about 2% of the top, about 1% of the partition | top 234 in 18 groups (2.0%), partition 104 in 8 groups (0.9%) | spare stage logs, release 2.0 |
-| Cells, first synthesis | about 78,000 in total | 43,909 (4 x 8,514 + 9,853) | sign-off runs, release 2.0 |
-| Line and branch coverage | >= 90% | chip 97.9% and 97.6%, partition 98.1% and 97.3% (own bench beside the locked one) | sign-off runs, release 2.0 |
-| Mutants caught | >= 26 of 30 | partition 27 of 30, chip 27 of 30 with the own bench; the locked bench alone catches 24 and 25 | sign-off runs, release 2.0 |
+| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.231 ns; chip func +0.411 ns, standby +2.518 ns, shift +0.640 ns (outputs included) | sign-off runs, release 2.1 |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.079 ns at fast (shift +0.079 ns); chip at fast func +0.057 ns, standby +0.099 ns, shift +0.057 ns | sign-off runs, release 2.1 |
+| Power, workload at 120 MHz, typical corner | partition <= 15.0 mW, chip <= 82.0 mW | partition 5.165 mW, chip 33.001 mW (release 1.2: 19.633 and 99.089 mW) | sign-off runs (power, goals), release 2.1 |
+| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 2.1 |
+| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 2.1 |
+| Register bits behind a clock gate | gate groups of 4 bits and more, per doc/plan.rst | partition 2,299 of 2,741 behind 105 gates; chip-wide 10,683 of 13,188 CLK_CORE clock pins behind 521 register gates; SCK and CLK_WAKE ungated | scan stage log and check_clocks, release 2.1 |
+| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.444 ns slow, 1.844 ns fast | check_clocks, release 2.1 |
+| CLK_CORE skew chip-wide | < 0.7 ns | 0.325 ns slow, 0.173 ns fast | check_clocks, release 2.1 |
+| SCK and CLK_WAKE insertion / skew | < 3.5 ns / < 0.5 ns | SCK 1.694 / 0.141 ns, CLK_WAKE 2.322 / 0.265 ns (slow) | check_clocks, release 2.1 |
+| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.216 ns (fast) to 9.744 ns (slow) | check_output_window, release 2.1 |
+| TxD/TxEN_N spread, late against early | <= 2 ns | 1.589 ns slow, 0.940 ns fast | check_output_window, release 2.1 |
+| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | sign-off bench, release 2.1 |
+| Frames lost under sustained load | 0 | 0 | sign-off bench, release 2.1 |
+| Frames lost in other partitions at a restart | 0 | 0 | sign-off bench and bench_trace, release 2.1 |
+| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | sign-off bench and bench_trace, release 2.1 |
+| Die area | <= 7,416,000 um² | 7,220,089 um² (2,880.96 x 2,506.14 um; release 2.0 7,215,277 um²) | chip sign-off run, release 2.1 |
+| Partition starting utilization | 56% | 55.9% | check_floorplan_chip, release 2.1 |
+| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 2.1 |
+| Channel track budget per 100 um segment | <= 90% of the tracks | 33 of 33 segments within budget on the global routes (west of the crossing 76 wires for 90); 33 of 33 on the routed wires, run by hand | check_channels, release 2.1 |
+| Static IR drop, partition share | <= 1.0% | 0.035% | partition sign-off run, release 2.1 |
+| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.229% at worst; sum 0.140% (VDD) and 0.159% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 2.1 |
+| Spare cells | about 2% of the top, about 1% of the partition | top 234 in 18 groups (2.1%), partition 104 in 8 groups (0.9%) | spare stage logs, release 2.1 |
+| Cells, first synthesis | about 78,000 in total | 43,893 (4 x 8,560 + 9,653) | sign-off runs, release 2.1 |
+| Line and branch coverage | >= 90% | chip 98.1% and 97.7%, partition 98.6% and 97.7% (own bench beside the locked one) | sign-off runs, release 2.1 |
+| Mutants caught | >= 26 of 30 | partition 27 of 30, chip 27 of 30 with the own bench; the locked bench alone catches 23 and 25 | sign-off runs, release 2.1 |
 
-### Main, run rel-2.1d
-
-From runs/rel-2.1d.rst (commit 8dced5e), against the same limits:
-partition setup +0.231 ns and hold +0.079 ns, 5.165 mW; chip setup at slow
-+0.639 ns (func), +2.590 ns (standby), +0.652 ns (shift), hold at fast
-+0.057, +0.106 and +0.057 ns, 33.005 mW; die 2,880.96 x 2,506.14 um
-(7,220,089 um²); CLK_CORE insertion 4.427 ns and skew 0.320 ns at slow; SCK
-1.737 / 0.177 ns and CLK_WAKE 2.301 / 0.213 ns; TxD/TxEN_N valid 3.212 to
-9.730 ns, spread 1.581 ns at slow; IR sum 0.159% at worst; first synthesis
-4 x 8,560 + 9,653 = 43,893 cells; mutants 27 of 30 at both levels;
-coverage 98.6% and 97.7% (partition), 98.1% and 97.7% (chip). Channel
-track budget: 32 of 33 segments, the one west of the crossing at 93 wires
-for 90 (**missed**). The other rows of the table hold as in release 2.0 or
-are in the record.
+The chip's worst setup path runs inside the timebase
+(`u_timebase.offset_owed`); the partition's figures equal rel-2.1d's, whose
+partition was built from the same inputs.
 
 Chip figures from check_clocks and check_output_window come from one flat
 session per corner with every level's netlist and extracted parasitics. The
@@ -225,15 +214,6 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
 
 ## Open
 
-- Main's layout (run rel-2.1d) misses the channel track budget in one
-  segment: the horizontal centre channel west of the crossing carries 93
-  wires on the global routes against 90 (90% of Metal3 and Metal5 tracks).
-  Most of those nets join cells of the merge group, which is spread along
-  that channel on both sides of the crossing, and the `and` gates of the
-  `rly_ok` pins of `u_part0` and `u_part2` sit about 250 um west of their
-  pins (runs/rel-2.1c.rst). A shorter or longer merge region, or its cells
-  ordered by their pins, did not help (runs/merge-fill.rst); a release of
-  the mended design needs a change that does, and a new `make signoff`.
 - The bench's frames 2 bits after the hold-off, which catch partition
   mutant 21, start close to the earliest time at which the mended decoder
   takes the channel as idle; a change of the front end's latency by a bit
@@ -244,15 +224,15 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
   as a transmission in progress and not relayed.
 - The mutant bars hold only with the project's own bench beside the locked
   one (tests/bench/, `[[extra_bench]]`, 27 of 30 at both levels in the
-  release 2.0 run and in run rel-2.1d). Sign-off with `--release` leaves an
+  release 2.0 and 2.1 runs). Sign-off with `--release` leaves an
   extra bench out, and the locked bench alone catches 24 (partition) and 25
   (chip) of 30 in release 2.0, and 76.7% (23) and 83.3% (25) of 30 in
-  rel-2.1d, since the gated RTL moved the draw. The survivors are listed in
-  runs/release-2.0.rst and runs/rel-2.1d.rst.
+  release 2.1, since the gated RTL moved the draw. The survivors are listed in
+  runs/release-2.0.rst and runs/release-2.1.rst.
 - The data-transition target of the repair stages (1.0 ns, doc/plan.rst) is
   exceeded after the last stage on 1 chip pin (1.021 ns) and 25 partition
   pins (up to 1.312 ns) in release 2.0, and on 12 partition pins (up to
-  1.083 ns) and no chip pin in rel-2.1d, on the flow's estimate; the
+  1.083 ns) and no chip pin in release 2.1, on the flow's estimate; the
   sign-off limits hold.
 - Release 2.0's chip takes 2.7 mW more than the development run chip-31,
   mostly in the top's clock network and the timebase; not analysed.
