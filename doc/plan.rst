@@ -314,7 +314,9 @@ midpoint has run, at most about 650 cycles into the NIT, so the NIT must be
 longer than that plus two macroticks. The rate correction is spread as single
 microticks. An accumulator adds \|RATE_CORR\| at every macrotick, and whenever
 it reaches 2 x CYCLE_LENGTH it drops by that amount and the next macrotick is
-one microtick longer (shorter for a negative value). The accumulator is
+one microtick longer (shorter for a negative value). Such a spread event
+takes the sign of the RATE_CORR whose magnitude was added, also in the clock
+cycle in which the midpoint loads a new RATE_CORR. The accumulator is
 cleared at loading and at loss of synchronization, so exactly \|RATE_CORR\|
 microticks are added in every double cycle. This holds while \|RATE_CORR\| is
 at most 2 x CYCLE_LENGTH. A larger RATE_CORR is not applied in full, and what

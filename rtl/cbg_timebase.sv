@@ -385,7 +385,9 @@ module cbg_timebase
   logic [16:0]        rate_sum;
   logic [15:0]        rate_accumulator;
   logic               rate_event;
+  logic               rate_negative;
   logic               rate_event_late;
+  logic               rate_event_negative;
   logic signed [7:0]  rate_owed_step;
   logic               midpoint_offset_done;
   logic signed [12:0] midpoint;
@@ -403,13 +405,19 @@ module cbg_timebase
   assign rate_event = tick && spreading && (rate_sum >= {1'b0, double_cycle});
 
   // Register the magnitude and each spread event to shorten the path into rate_owed. The adjustment follows one cycle later.
+  // The sign is registered with the magnitude and travels with the event, so an event takes the direction of the
+  // RATE_CORR whose magnitude reached it, even when RATE_CORR is loaded in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_magnitude <= 16'd0;
+      rate_negative <= 1'b0;
       rate_event_late <= 1'b0;
+      rate_event_negative <= 1'b0;
     end else begin
       rate_magnitude <= rate_corr[15] ? 16'd0 - rate_corr : rate_corr;
+      rate_negative <= rate_corr[15];
       rate_event_late <= rate_event;
+      rate_event_negative <= rate_negative;
     end
   end
 
@@ -419,7 +427,7 @@ module cbg_timebase
       rate_owed_step = rate_owed[7] ? 8'sd1 : -8'sd1;
     end
     if (rate_event_late) begin
-      rate_owed_step = rate_owed_step + (rate_corr[15] ? 8'sd1 : -8'sd1);
+      rate_owed_step = rate_owed_step + (rate_event_negative ? 8'sd1 : -8'sd1);
     end
   end
 

@@ -235,9 +235,10 @@ figure = "power_mw"
 max = 82.0
 
 # Own bench beside the locked one: long schedule with filtered slots, dynamic slots past ID 256 and a full fault log;
-# channel idle after blanking; header faults that cut a relay; a quarantined babbler
+# channel idle after blanking; header faults that cut a relay; a quarantined babbler; the direction of a rate spread
+# event in the clock cycle of a RATE_CORR load
 [[extra_bench]]
 top = "cbg_chip_extra_tb"
 files = ["tb/cbg_tb_pkg.sv", "tb/cbg_node_model.sv", "tb/cbg_spi_host.sv", "tests/bench/cbg_chip_extra_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=long_schedule", "+test=blank_idle", "+test=header_cut", "+test=quarantined_babbler"]
+plusargs = ["+test=long_schedule", "+test=blank_idle", "+test=header_cut", "+test=quarantined_babbler", "+test=rate_sign"]

@@ -1,4 +1,5 @@
-// Ilvaite-CBG own testbench: long schedule, blanking and channel idle, header faults that cut a relay, quarantined babbler
+// Ilvaite-CBG own testbench: long schedule, blanking and channel idle, header faults that cut a relay, quarantined babbler,
+// direction of a rate spread event at a RATE_CORR load
 
 module cbg_chip_extra_tb;
 
@@ -1083,6 +1084,103 @@ module cbg_chip_extra_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // rate_sign: a spread event in the clock cycle that loads a RATE_CORR of the other sign keeps its own direction
+  // No dynamic segment, so a cycle is CYCLE_LENGTH = 810 macroticks. The two sync nodes (slots 1 and 2) send at their
+  // action points shifted by rate_shift(count) microticks, by cycle count; the loading cycle has count 1. Each
+  // deviation below is that of both nodes, in microticks.
+  // In this RTL the midpoint of two sync frame IDs finishes 36 clock cycles (3 macroticks) after the tick that starts
+  // the NIT, plus the microticks of offset correction applied before it, so it finishes in the clock cycle that ends
+  // a macrotick when that correction is a multiple of 12 (S = RATE_SHIFT - 1 = 12, or 0).
+  //   Counts 1 to 3: shift 0. The offset corrections of cycles 1 and 3 take up the phase of the load, so the
+  //   deviations of cycle 4 equal its shift, and cycle 3 gives a rate step of 0.
+  //   Counts 4 and 5: deviations S + 1 and S. The midpoint in the NIT of cycle 5 gives offset S and step -2, so
+  //   RATE_CORR reads -2 from a clock cycle that ends a macrotick. The accumulator, cleared at loading and idle while
+  //   RATE_CORR is 0, adds 2 at every macrotick from there and reaches 2 x CYCLE_LENGTH every 810 macroticks, at the
+  //   macrotick of that load: one macrotick in the NIT of each cycle is shortened.
+  //   Counts 6 to 9: shift B = 2S - 1. The deviations are S - 1 in cycle 6 and, after its shortened macrotick, S in
+  //   cycle 7. The midpoint of cycle 7 gives offset S, as in cycle 5, and step +2, so RATE_CORR reads 0. It finishes
+  //   in the clock cycle of the macrotick that takes the accumulator to 2 x CYCLE_LENGTH for the second time. That
+  //   event was reached by adding |-2|, so it shortens a macrotick, and the deviations of cycles 8 and 9 are +1:
+  //   OFFSET_CORR reads 1 after cycle 9, and RATE_CORR 0. An event that took the sign of the new RATE_CORR would
+  //   lengthen the macrotick and give deviations and an OFFSET_CORR of -1.
+  //   Counts 10 and 11: shifts B - 1 and B, deviations -1 and 0: offset 0 and step +2, so RATE_CORR reads 2, again
+  //   loaded in a clock cycle that ends a macrotick, with the accumulator at 0. A macrotick in the NIT of cycle 12 is
+  //   lengthened.
+  //   Counts 12 and 13: shifts B + 2 and B + 1, deviations 2 and 0: offset 0 and step -4, so RATE_CORR reads -2,
+  //   loaded in the clock cycle of the second event of RATE_CORR = 2, which lengthens a macrotick.
+  //   Counts 14 and 15: shift B + 1. The deviations are -1 in cycle 14 and, after its shortened macrotick, 0 in cycle
+  //   15: OFFSET_CORR 0 and RATE_CORR 0. An event of cycle 13 that took the sign of the new RATE_CORR would shorten
+  //   the macrotick and give deviations of 1 and 2 and an OFFSET_CORR of 2.
+
+  localparam int RATE_SHIFT = 13;
+  localparam int RATE_BASE = 2 * RATE_SHIFT - 3;
+  localparam int RATE_LAST_CYCLE = 14;  // count 15
+
+  function automatic int rate_shift(int count);
+    case (count)
+      1, 2, 3: return 0;
+      4: return RATE_SHIFT;
+      5: return RATE_SHIFT - 1;
+      10: return RATE_BASE - 1;
+      11: return RATE_BASE;
+      12: return RATE_BASE + 2;
+      13, 14, 15: return RATE_BASE + 1;
+      default: return RATE_BASE;
+    endcase
+  endfunction
+
+  // read OFFSET_CORR, RATE_CORR and SYNC_VALUES after the NIT of an odd cycle, given by its index from the loading
+  // cycle (count - 1)
+  task automatic check_corrections(int cycle, int offset_expected, int rate_expected);
+    logic [31:0] value;
+    int offset_correction;
+    int rate_correction;
+    wait_until(slot_start_ns(cycle + 1, 1) + 2000.0);
+    spi_read(REG_OFFSET_CORR, value);
+    offset_correction = $signed(value[15:0]);
+    spi_read(REG_RATE_CORR, value);
+    rate_correction = $signed(value[15:0]);
+    spi_read(REG_SYNC_VALUES, value);
+    note($sformatf("after the NIT of cycle %0d: OFFSET_CORR %0d, RATE_CORR %0d, SYNC_VALUES %03h",
+                   cycle_count(cycle), offset_correction, rate_correction, value[11:0]));
+    if (offset_correction != offset_expected || rate_correction != rate_expected)
+      fail($sformatf("after the NIT of cycle %0d: OFFSET_CORR %0d and RATE_CORR %0d, expected %0d and %0d",
+                     cycle_count(cycle), offset_correction, rate_correction, offset_expected, rate_expected));
+    if (value[11:0] != 12'h202)
+      fail($sformatf("SYNC_VALUES %03h after the NIT of cycle %0d, expected 2 offset and 2 rate values", value[11:0],
+                     cycle_count(cycle)));
+  endtask
+
+  task automatic test_rate_sign();
+    real phase_ns;
+
+    minislots = 0;
+    power_up();
+    configure();
+
+    // start the cluster a whole number of clock periods after a rising edge, so that every frame meets the same
+    // phase of the clock
+    @(posedge OSC_IN);
+    cluster_t0 = $realtime + $ceil(20000.0 / period_ns) * period_ns;
+    phase_ns = 0.3 * period_ns;
+    for (int cycle = 0; cycle <= RATE_LAST_CYCLE; cycle++) begin
+      real shift_ns;
+      shift_ns = phase_ns + rate_shift(cycle_count(cycle)) * period_ns;
+      send(make_frame(STARTUP_FIRST, 1, cycle, 1'b1, slot_start_ns(cycle, 1) + ACTION_POINT_MT * macrotick_ns + shift_ns,
+                      EXPECT_ANY, "startup frame 1"));
+      send(make_frame(STARTUP_SECOND, 2, cycle, 1'b1, slot_start_ns(cycle, 2) + ACTION_POINT_MT * macrotick_ns + shift_ns,
+                      EXPECT_ANY, "startup frame 2"));
+    end
+    expect_sync();
+    check_corrections(4, RATE_SHIFT - 1, -2);
+    check_corrections(6, RATE_SHIFT - 1, 0);
+    check_corrections(8, 1, 0);
+    check_corrections(10, 0, 2);
+    check_corrections(12, 0, -2);
+    check_corrections(14, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run control
 
   initial begin
@@ -1100,6 +1198,7 @@ module cbg_chip_extra_tb;
       "blank_idle": test_blank_idle();
       "header_cut": test_header_cut();
       "quarantined_babbler": test_quarantined_babbler();
+      "rate_sign": test_rate_sign();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
