@@ -139,8 +139,12 @@ connect -set ref_rate_accumulator u_ref.rate_accumulator
 connect -set new_rate_accumulator u_new.rate_accumulator
 connect -set ref_rate_event_late u_ref.rate_event_late
 connect -set new_rate_event_late u_new.rate_event_late
+connect -set ref_rate_event_negative u_ref.rate_event_negative
+connect -set new_rate_event_negative u_new.rate_event_negative
 connect -set ref_rate_magnitude u_ref.rate_magnitude
 connect -set new_rate_magnitude u_new.rate_magnitude
+connect -set ref_rate_negative u_ref.rate_negative
+connect -set new_rate_negative u_new.rate_negative
 connect -set ref_rate_owed u_ref.rate_owed
 connect -set new_rate_owed u_new.rate_owed
 connect -set ref_read_even u_ref.read_even

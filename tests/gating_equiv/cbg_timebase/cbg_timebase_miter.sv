@@ -208,7 +208,9 @@ module cbg_timebase_miter (
   logic [3:0]   ref_rank;
   logic [15:0]  ref_rate_accumulator;
   logic         ref_rate_event_late;
+  logic         ref_rate_event_negative;
   logic [15:0]  ref_rate_magnitude;
+  logic         ref_rate_negative;
   logic [7:0]   ref_rate_owed;
   logic [11:0]  ref_read_even;
   logic         ref_read_has_even;
@@ -303,7 +305,9 @@ module cbg_timebase_miter (
   logic [3:0]   new_rank;
   logic [15:0]  new_rate_accumulator;
   logic         new_rate_event_late;
+  logic         new_rate_event_negative;
   logic [15:0]  new_rate_magnitude;
+  logic         new_rate_negative;
   logic [7:0]   new_rate_owed;
   logic [11:0]  new_read_even;
   logic         new_read_has_even;
@@ -400,7 +404,9 @@ module cbg_timebase_miter (
     assert (new_rank == ref_rank);
     assert (new_rate_accumulator == ref_rate_accumulator);
     assert (new_rate_event_late == ref_rate_event_late);
+    assert (new_rate_event_negative == ref_rate_event_negative);
     assert (new_rate_magnitude == ref_rate_magnitude);
+    assert (new_rate_negative == ref_rate_negative);
     assert (new_rate_owed == ref_rate_owed);
     assert (new_read_even == ref_read_even);
     assert (new_read_has_even == ref_read_has_even);
