@@ -20,14 +20,38 @@ signoff`` from a clean checkout of commit 4394723 (runs/release-1.2.rst),
 and release 2.0, built again from RTL, by one ``make signoff`` from a clean
 checkout of commit da8c66f (runs/release-2.0.rst), and release 2.1 by one
 ``make signoff`` from a clean checkout of commit 36148c3
-(runs/release-2.1.rst); sections Release 2.1, Release 2.0, Release 1.2 and
-Release 1.1 give what changed. Every figure
+(runs/release-2.1.rst), and release 2.2 by one ``make signoff`` from a clean
+checkout of commit 62428f7 (runs/release-2.2.rst); sections Release 2.2,
+Release 2.1, Release 2.0, Release 1.2 and Release 1.1 give what changed. Every figure
 below names the run that measured it. Most come from run chip-27 (RTL of
 commit ba12303, scripts of commit 919e622 up to the route, ECO of commit
 dad8602) and part-13, the partition's (partition flow of commit 03f6b55).
 The release rebuilt both from scratch and gave the same partition and the
 same chip up to the ECO, whose antenna rounds then differed. The release's
 own figures are in its record and the README.
+
+Release 2.2
+-----------
+
+Release 2.2 mends one fault of release 2.1 in the timebase and adds no
+function. It reads 0xCB600003 as CHIP_ID, and its register map and pinout
+are those of release 2.1.
+
+- Each rate spread event now shortens or lengthens a macrotick by the sign
+  of the RATE_CORR whose magnitude reached it, also when the rate midpoint
+  loads a RATE_CORR of the other sign in the same clock cycle (the plan's
+  Timebase and clock synchronization section). Release 2.1 moved that one
+  microtick the wrong way, so its timebase ran 2 microticks off until the
+  next offset correction, and the deviations and OFFSET_CORR of the next
+  double cycle were off by 2.
+
+The partition is unchanged, and the chip was built again from RTL. The run's
+figures (runs/release-2.2.rst, run rel-2.2c): chip power 34.1 mW, 1.1 mW more
+than release 2.1 in the clock network; setup at slow +0.580 ns (shift) and
++0.881 ns (func); hold at fast +0.062 ns; TxD/TxEN_N valid 3.197 to 9.760 ns
+after OSC_IN with a spread of 1.647 ns at slow; CLK_CORE insertion 4.396 ns
+at slow. The die and the pad positions are those of release 2.1, and
+"Ilvaite-CBG pinout" is written from this run's database.
 
 Release 2.1
 -----------

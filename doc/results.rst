@@ -537,6 +537,29 @@ the 1.2 chip on the CR-2 patched RTL, bench and constraints, from
   ``make bench-trace-netlist-eco2`` on the 1.2 chip's final netlist passed
   with the same figures. ``make bench-trace`` was not run on revision 2.
 
+Release 2.2
+-----------
+
+Release 2.2 mends the timebase's rate spreading and builds the chip again
+from RTL; the partition is that of release 2.1. The release 2.2 run
+(runs/release-2.2.rst, run rel-2.2c, commit 62428f7) gave these, from the
+sign-off runs of both levels and the own checks of the same run:
+
+- The sign-off bench's figures on the mended RTL and on the synthesized and
+  final netlists (``bench`` and ``gatesim``) are those of release 2.1: no
+  frame lost under load or in the other partitions at a restart, a relay
+  latency of 6 cycles, and the core released 1,005 CLK_WAKE cycles after a
+  wakeup at worst.
+- ``make bench-trace`` on the RTL and ``make bench-trace-netlist`` on the
+  final netlists of both levels passed.
+- ``make reset-slack`` on the 2.2 chip: every release meets recovery and
+  removal at slow and fast. The worst core reset release (from
+  ``u_clkrst.u_core_reset_sync.stage2``, 2,170 ends) keeps +3.520 ns at slow,
+  the CS_N release +4.966 ns and the RST_N release +5.177 ns.
+- ``check_scan_shift`` shifted every chain of the placed databases of both
+  levels through the register gates with no mismatch (the chip's core chain
+  of 2,214 bits, its always_on chain of 430 and each partition's 2,741).
+
 Release 2.1
 -----------
 

@@ -108,6 +108,9 @@ gates        chip   trial to global route          +0.944     0.000      +0.008 
 trees        chip   trial to global route          +0.944     0.000      +0.002     not read        --     not read       8dced5e and uncommitted local_trees.py
 gates-trees  chip   trial to global route          +0.944     0.000      +0.004     0 (2D)          --     not read       scripts of 36148c3 (check_channels 33 of 33)
 rel-2.1e     both   make signoff, clean build      +0.411     0.000      +0.057     not read        0      307,960        commit 36148c3 (release 2.1: SIGNOFF PASS both, every own check)
+rel-2.2a     both   make signoff, trial            +0.580     0.000      +0.062     0 (2D)          0      310,277        RTL of 5612bab on rel-2.1e's build (record only fails)
+rel-2.2b     both   make signoff, clean build      +0.580     0.000      +0.062     0 (2D)          0      310,277        commit 5612bab (SIGNOFF PASS both, every own check; gating proof fails)
+rel-2.2c     both   make signoff, clean build      +0.580     0.000      +0.062     0 (2D)          0      310,277        commit 62428f7 (release 2.2: SIGNOFF PASS both, every own check)
 ===========  =====  =============================  =========  =========  =========  ==============  =====  =============  ================================================================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -323,3 +326,12 @@ Records
        36148c3: SIGNOFF PASS for the partition (5.165 mW) and the chip
        (33.001 mW, setup +0.411 ns), every own check passes, check_channels
        33 of 33; figures against release 2.0 and rel-2.1d.
+   * - `Release 2.2 <release-2.2.rst>`_
+     - Run rel-2.2c, one ``make signoff`` from a clean clone of commit
+       62428f7 (commit 5612bab: a rate spread event keeps the sign of the
+       RATE_CORR that reached it): SIGNOFF PASS for the partition (5.165 mW)
+       and the chip (34.141 mW, setup +0.580 ns), every own check passes,
+       check_channels 33 of 33; the own bench's ``rate_sign`` fails on
+       release 2.1's RTL and passes. Also trial rel-2.2a on rel-2.1e's build,
+       and rel-2.2b of commit 5612bab, whose gating proof fails; figures
+       against release 2.1.

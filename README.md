@@ -16,7 +16,7 @@ wakeup pattern on any branch or by a host transfer.
 
 ![Release 1.2: spare group spare_01 with the six gates that CR-2 uses (red) and the cells left (blue)](runs/images/release-1.2-eco2-band.png)
 
-![Release 2.1 (run rel-2.1e): the routed chip](runs/images/rel-2.1e-small.png)
+![Release 2.2 (run rel-2.2c): the routed chip](runs/images/rel-2.2c-small.png)
 
 The specification is in doc/plan.rst (design, floorplan, clocking) and
 doc/interface.rst (ports, registers, protocols). doc/integration.rst is for
@@ -27,11 +27,19 @@ run that decided something.
 
 ## Status
 
-Release 2.1 (revision 3) is **signed off** (runs/release-2.1.rst): run
-rel-2.1e, one `make signoff` from a clean clone of commit 36148c3, gave
+Release 2.2 (revision 3) is **signed off** (runs/release-2.2.rst): run
+rel-2.2c, one `make signoff` from a clean clone of commit 62428f7, gave
 SIGNOFF PASS for `cbg_part` and `cbg_chip`, with both power goals met, and
 every own check passed. Every figure in the target table below is from that
 run.
+
+Release 2.2 mends the timebase's rate spreading (commit 5612bab): a spread
+event takes the sign of the RATE_CORR whose magnitude the accumulator added,
+also in the clock cycle in which the midpoint loads a RATE_CORR of the other
+sign. The own bench's
+`rate_sign` run fails on release 2.1's RTL and passes on release 2.2's. The
+register map is unchanged, and CHIP_ID stays 0xCB600003. The partition is
+unchanged; the chip was built again from RTL.
 
 Release 2.1 mends three faults of release 2.0 in the partition and top RTL
 (commits 2f77209 and 1e7d3ca): a frame that followed the channel idle
@@ -41,7 +49,8 @@ babbler kept the follow-up window open so that no other branch was
 quarantined. The project's own bench has a run for each (`blank_idle`,
 `header_cut`, `quarantined_babbler`), each failing on release 2.0's RTL and
 passing on release 2.1's. The register map is unchanged, and CHIP_ID stays
-0xCB600003. Both levels were built again from RTL; the chip's placement puts
+0xCB600003 (commit 36148c3, runs/release-2.1.rst). Both levels were built
+again from RTL; the chip's placement puts
 the relay merge's `rly_ok` gates at their partition pins and gives the merge
 group local reset and scan-enable trees (commit 36148c3), which keeps every
 centre-channel segment within its track budget (runs/merge-trees.rst).
@@ -57,13 +66,13 @@ doc/interface.rst, and the testbench in tb/ is the locked revision 3 bench.
 
 Each release is rebuilt from its own commit. Check the commit out into a
 fresh clone, keep the build folder empty, and run the command below.
-Main is at release 2.1 (commit 36148c3, with records added after it).
+Main is at release 2.2 (commit 62428f7, with records added after it).
 
 The ECO scripts and patches of releases 1.1 and 1.2 (flow/eco/, flow/eco2/, eco/) left
 the tree when revision 3 folded CR-1 and CR-2 into the sources (commit
 1f4d9be); they run at the commits of those releases in the table. Releases
-2.0 and 2.1 are new runs of the whole flow and need no ECO or metal-change
-script; none was added.
+2.0, 2.1 and 2.2 are new runs of the whole flow and need no ECO or
+metal-change script; none was added.
 
 | Release | Revision | CHIP_ID | Commit | Record | Command |
 |---|---|---|---|---|---|
@@ -72,6 +81,7 @@ script; none was added.
 | 1.2 | 3 | 0xCB600003 | 4394723 (recorded at ee6f6bb) | runs/release-1.2.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 | 2.0 | 3 | 0xCB600003 | da8c66f | runs/release-2.0.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 | 2.1 | 3 | 0xCB600003 | 36148c3 | runs/release-2.1.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
+| 2.2 | 3 | 0xCB600003 | 62428f7 | runs/release-2.2.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 
 Release 1.1 is CR-1 applied as an ECO to the 1.0 chip, and release 1.2 is
 CR-2 applied in metal only to the 1.1 chip, so each of those runs rebuilds
@@ -81,42 +91,45 @@ and a base equal to the digest of release 1.2 (runs/base-1.2.json).
 
 ## Targets and results
 
-Figures are from the release 2.1 run (rel-2.1e, runs/release-2.1.rst), built
-from commit 36148c3: the partition's sign-off run, the chip's, and the own
-checks of the same run. Release 2.0's figures are in runs/release-2.0.rst and
-release 1.2's in runs/release-1.2.rst.
+Figures are from the release 2.2 run (rel-2.2c, runs/release-2.2.rst), built
+from commit 62428f7: the partition's sign-off run, the chip's, and the own
+checks of the same run. Release 2.1's figures are in runs/release-2.1.rst,
+release 2.0's in runs/release-2.0.rst and release 1.2's in
+runs/release-1.2.rst.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.231 ns; chip func +0.411 ns, standby +2.518 ns, shift +0.640 ns (outputs included) | sign-off runs, release 2.1 |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.079 ns at fast (shift +0.079 ns); chip at fast func +0.057 ns, standby +0.099 ns, shift +0.057 ns | sign-off runs, release 2.1 |
-| Power, workload at 120 MHz, typical corner | partition <= 15.0 mW, chip <= 82.0 mW | partition 5.165 mW, chip 33.001 mW (release 1.2: 19.633 and 99.089 mW) | sign-off runs (power, goals), release 2.1 |
-| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 2.1 |
-| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 2.1 |
-| Register bits behind a clock gate | gate groups of 4 bits and more, per doc/plan.rst | partition 2,299 of 2,741 behind 105 gates; chip-wide 10,683 of 13,188 CLK_CORE clock pins behind 521 register gates; SCK and CLK_WAKE ungated | scan stage log and check_clocks, release 2.1 |
-| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.444 ns slow, 1.844 ns fast | check_clocks, release 2.1 |
-| CLK_CORE skew chip-wide | < 0.7 ns | 0.325 ns slow, 0.173 ns fast | check_clocks, release 2.1 |
-| SCK and CLK_WAKE insertion / skew | < 3.5 ns / < 0.5 ns | SCK 1.694 / 0.141 ns, CLK_WAKE 2.322 / 0.265 ns (slow) | check_clocks, release 2.1 |
-| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.216 ns (fast) to 9.744 ns (slow) | check_output_window, release 2.1 |
-| TxD/TxEN_N spread, late against early | <= 2 ns | 1.589 ns slow, 0.940 ns fast | check_output_window, release 2.1 |
-| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | sign-off bench, release 2.1 |
-| Frames lost under sustained load | 0 | 0 | sign-off bench, release 2.1 |
-| Frames lost in other partitions at a restart | 0 | 0 | sign-off bench and bench_trace, release 2.1 |
-| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | sign-off bench and bench_trace, release 2.1 |
-| Die area | <= 7,416,000 um² | 7,220,089 um² (2,880.96 x 2,506.14 um; release 2.0 7,215,277 um²) | chip sign-off run, release 2.1 |
-| Partition starting utilization | 56% | 55.9% | check_floorplan_chip, release 2.1 |
-| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 2.1 |
-| Channel track budget per 100 um segment | <= 90% of the tracks | 33 of 33 segments within budget on the global routes (west of the crossing 76 wires for 90); 33 of 33 on the routed wires, run by hand | check_channels, release 2.1 |
-| Static IR drop, partition share | <= 1.0% | 0.035% | partition sign-off run, release 2.1 |
-| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.229% at worst; sum 0.140% (VDD) and 0.159% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 2.1 |
-| Spare cells | about 2% of the top, about 1% of the partition | top 234 in 18 groups (2.1%), partition 104 in 8 groups (0.9%) | spare stage logs, release 2.1 |
-| Cells, first synthesis | about 78,000 in total | 43,893 (4 x 8,560 + 9,653) | sign-off runs, release 2.1 |
-| Line and branch coverage | >= 90% | chip 98.1% and 97.7%, partition 98.6% and 97.7% (own bench beside the locked one) | sign-off runs, release 2.1 |
-| Mutants caught | >= 26 of 30 | partition 27 of 30, chip 27 of 30 with the own bench; the locked bench alone catches 23 and 25 | sign-off runs, release 2.1 |
+| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.231 ns; chip func +0.881 ns, standby +2.405 ns, shift +0.580 ns (outputs included) | sign-off runs, release 2.2 |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.079 ns at fast (shift +0.079 ns); chip at fast func +0.062 ns, standby +0.127 ns, shift +0.062 ns | sign-off runs, release 2.2 |
+| Power, workload at 120 MHz, typical corner | partition <= 15.0 mW, chip <= 82.0 mW | partition 5.165 mW, chip 34.141 mW (release 1.2: 19.633 and 99.089 mW) | sign-off runs (power, goals), release 2.2 |
+| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 2.2 |
+| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 2.2 |
+| Register bits behind a clock gate | gate groups of 4 bits and more, per doc/plan.rst | partition 2,299 of 2,741 behind 105 gates; chip-wide 10,683 of 13,190 CLK_CORE clock pins behind 521 register gates; SCK and CLK_WAKE ungated | scan stage log and check_clocks, release 2.2 |
+| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.396 ns slow, 1.818 ns fast | check_clocks, release 2.2 |
+| CLK_CORE skew chip-wide | < 0.7 ns | 0.315 ns slow, 0.142 ns fast | check_clocks, release 2.2 |
+| SCK and CLK_WAKE insertion / skew | < 3.5 ns / < 0.5 ns | SCK 1.637 / 0.087 ns, CLK_WAKE 2.245 / 0.181 ns (slow) | check_clocks, release 2.2 |
+| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.197 ns (fast) to 9.760 ns (slow) | check_output_window, release 2.2 |
+| TxD/TxEN_N spread, late against early | <= 2 ns | 1.647 ns slow, 0.941 ns fast | check_output_window, release 2.2 |
+| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | sign-off bench, release 2.2 |
+| Frames lost under sustained load | 0 | 0 | sign-off bench, release 2.2 |
+| Frames lost in other partitions at a restart | 0 | 0 | sign-off bench and bench_trace, release 2.2 |
+| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | sign-off bench and bench_trace, release 2.2 |
+| Die area | <= 7,416,000 um² | 7,220,089 um² (2,880.96 x 2,506.14 um; release 2.0 7,215,277 um²) | chip sign-off run, release 2.2 |
+| Partition starting utilization | 56% | 55.9% | check_floorplan_chip, release 2.2 |
+| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 2.2 |
+| Channel track budget per 100 um segment | <= 90% of the tracks | 33 of 33 segments within budget on the global routes (75 wires for 90 west of the crossing, 87 for 90 east of it); 33 of 33 on the routed wires, run by hand | check_channels, release 2.2 |
+| Static IR drop, partition share | <= 1.0% | 0.035% | partition sign-off run, release 2.2 |
+| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.225% at worst; sum 0.141% (VDD) and 0.162% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 2.2 |
+| Spare cells | about 2% of the top, about 1% of the partition | top 221 in 17 groups (1.9%), partition 104 in 8 groups (0.9%) | spare stage logs, release 2.2 |
+| Cells, first synthesis | about 78,000 in total | 43,869 (4 x 8,560 + 9,629) | sign-off runs, release 2.2 |
+| Line and branch coverage | >= 90% | chip 98.1% and 97.7%, partition 98.6% and 97.7% (own bench beside the locked one) | sign-off runs, release 2.2 |
+| Mutants caught | >= 26 of 30 | partition 27 of 30, chip 27 of 30 with the own bench; the locked bench alone catches 23 and 25 | sign-off runs, release 2.2 |
 
-The chip's worst setup path runs inside the timebase
-(`u_timebase.offset_owed`); the partition's figures equal rel-2.1d's, whose
-partition was built from the same inputs.
+The chip's worst setup path runs in mode shift from a partition to the
+output TxEN_N[6]; in mode func it is the band's SRAM read into
+`u_schedule.capture`. The partition's figures equal release 2.1's, whose
+partition was built from the same inputs. The chip takes 1.14 mW more than
+in release 2.1, in its clock network (runs/release-2.2.rst).
 
 Chip figures from check_clocks and check_output_window come from one flat
 session per corner with every level's netlist and extracted parasitics. The
@@ -148,8 +161,12 @@ TxEN_N is low), the checker's relay drop at a header mismatch and the
 guardian's follow-up window, for three faults that the own bench's
 `blank_idle`, `header_cut` and `quarantined_babbler` runs show; the gating
 proofs compare those three units against their revision 3 sources with the
-same mends (tests/gating_equiv/*/ref_mend.patch). CI runs
-the coverage check from the freeze on.
+same mends (tests/gating_equiv/*/ref_mend.patch). After release 2.1, commit
+5612bab registers the sign of RATE_CORR beside its magnitude in the
+timebase, so that a rate spread event keeps the sign of the RATE_CORR that
+reached it, for the fault that the own bench's `rate_sign` run shows; the
+timebase's gating proof compares against its revision 3 source with the same
+mend (commit 62428f7). CI runs the coverage check from the freeze on.
 
 ## Running
 
@@ -224,16 +241,28 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
   as a transmission in progress and not relayed.
 - The mutant bars hold only with the project's own bench beside the locked
   one (tests/bench/, `[[extra_bench]]`, 27 of 30 at both levels in the
-  release 2.0 and 2.1 runs). Sign-off with `--release` leaves an
+  release 2.0, 2.1 and 2.2 runs). Sign-off with `--release` leaves an
   extra bench out, and the locked bench alone catches 24 (partition) and 25
   (chip) of 30 in release 2.0, and 76.7% (23) and 83.3% (25) of 30 in
-  release 2.1, since the gated RTL moved the draw. The survivors are listed in
-  runs/release-2.0.rst and runs/release-2.1.rst.
+  releases 2.1 and 2.2, since the gated RTL moved the draw. The survivors
+  are listed in runs/release-2.0.rst, runs/release-2.1.rst and
+  runs/release-2.2.rst.
 - The data-transition target of the repair stages (1.0 ns, doc/plan.rst) is
   exceeded after the last stage on 1 chip pin (1.021 ns) and 25 partition
-  pins (up to 1.312 ns) in release 2.0, and on 12 partition pins (up to
-  1.083 ns) and no chip pin in release 2.1, on the flow's estimate; the
-  sign-off limits hold.
+  pins (up to 1.312 ns) in release 2.0, on 12 partition pins (up to
+  1.083 ns) and no chip pin in release 2.1, and on the same 12 partition
+  pins and 3 chip pins (up to 1.050 ns) in release 2.2, on the flow's
+  estimate; the sign-off limits hold.
+- Release 2.2's chip takes 1.14 mW more than release 2.1's, in its clock
+  network: the clock tree stage placed 438 delay buffers for the gated
+  leaves against 247; why the new placement needs them was not analysed
+  (runs/release-2.2.rst).
+- The own bench's `rate_sign` run meets the clock cycle of a spread event
+  with the rate midpoint's finish by timing: it relies on the midpoint of two
+  sync frame IDs finishing 36 clock cycles after the NIT starts. A change of
+  the midpoint engine's run time would move the finish off that clock cycle,
+  and the run would then no longer test the mend
+  (tests/bench/cbg_chip_extra_tb.sv).
 - Release 2.0's chip takes 2.7 mW more than the development run chip-31,
   mostly in the top's clock network and the timebase; not analysed.
 - The chip flow's global-route estimates read the deepest paths up to 1.3 ns
