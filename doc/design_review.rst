@@ -324,7 +324,8 @@ on the release 1.1 database was reviewed in the same way. The ECO is ``make
 eco2`` (``flow/eco2/cr2.py``), its sign-off configuration
 ``signoff/cbg_chip_eco2.toml``, and the base that it keeps is compared with
 its committed digest by ``make check-base`` (``flow/base.mk``). These
-stages left main with release 2.0 and stand in commit 4394723.
+stages run at commit 4394723; unchanged copies stand in eco/, outside the
+build and CI.
 
 .. list-table::
    :header-rows: 1

@@ -1181,8 +1181,9 @@ Release 1.1: change request CR-1 as an ECO
 ------------------------------------------
 
 Releases 1.1 and 1.2 were built by the ECO stages described here and in the
-next section. Those stages left main with release 2.0 and stand in commit
-4394723, which rebuilds both releases.
+next section. They run at commit 4394723, which rebuilds both releases, at
+the paths named here; unchanged copies stand in eco/ (listed in
+eco/README.md), outside the build and CI.
 
 Release 1.1 makes interface revision 2 (QEVENT in STATUS and CHIP_ID
 0xCB600002, see "Ilvaite-CBG ports and registers") as an ECO on the routed

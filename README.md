@@ -66,13 +66,15 @@ doc/interface.rst, and the testbench in tb/ is the locked revision 3 bench.
 
 Each release is rebuilt from its own commit. Check the commit out into a
 fresh clone, keep the build folder empty, and run the command below.
-Main is at release 2.2 (commit 62428f7, with records added after it).
+Main is at release 2.2 (commit 62428f7, with records and the eco/ copies added after it).
 
-The ECO scripts and patches of releases 1.1 and 1.2 (flow/eco/, flow/eco2/, eco/) left
-the tree when revision 3 folded CR-1 and CR-2 into the sources (commit
-1f4d9be); they run at the commits of those releases in the table. Releases
-2.0, 2.1 and 2.2 are new runs of the whole flow and need no ECO or
-metal-change script; none was added.
+The ECO and metal-change scripts, patches and checks of releases 1.1 and 1.2
+stay in the tree under eco/ (their test inputs under tests/cases/eco/), as
+unchanged copies of their last versions; eco/README.md lists them. The current
+layout needs none of them, and neither the build nor CI uses them. They run at
+the commits of those releases in the table, 6b49af9 and 4394723, at the paths
+they had there. Releases 2.0, 2.1 and 2.2 are new runs of the whole flow and
+need no ECO or metal-change script; none was added.
 
 | Release | Revision | CHIP_ID | Commit | Record | Command |
 |---|---|---|---|---|---|
