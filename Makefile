@@ -262,7 +262,7 @@ early: early-part early-chip
 test-model:
 	$(PYTHON) tests/test_model.py
 
-ci: bench test-model part-place check-floorplan early check-relay-equiv check-gating-equiv check-gating-faults
+ci: bench test-model part-place check-floorplan early check-relay-equiv check-gating-equiv check-gating-faults check-topmetal2-cases
 
 clean-part:
 	rm -rf $(PART)

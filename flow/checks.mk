@@ -56,3 +56,36 @@ check-relay-equiv:
 	cd $(RELAY_EQUIV) && sby -f --link -j $(NUM_CORES) cbg_relay_equiv.sby
 	@grep -q "^PASS" $(RELAY_EQUIV)/cbg_relay_equiv/status || { echo "relay equivalence: FAIL (no proof)"; exit 1; }
 	@echo "relay equivalence: PASS (every output equal in every reachable state)"
+
+# TopMetal2 wide-line spacing (the kit's rule TM2.bR) on the chip's GDS
+# The sign-off command's layout check passed release 2.2's GDS with 37 such gaps, and the kit's deck (run_drc.py
+# --table topmetal2, recommended rules on) reports none on the case wide_pair_4um, so the rule is measured here.
+# check-topmetal2-cases runs the check on the layouts of tests/cases/topmetal2_wide_space.py, and fails unless each
+# one gives the number of markers that the case names: the check must fail on the four bad ones and pass the rest.
+CHECK_CHIP_GDS ?= $(CHIP)/6_final.gds
+TOPMETAL2_CASES := $(BUILD)/topmetal2_cases
+
+.PHONY: check-topmetal2 check-topmetal2-cases
+
+check-topmetal2:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/check_topmetal2_wide_space.py $(CHECK_CHIP_GDS) --report $(BUILD)/checks/topmetal2_wide_space.rpt
+
+check-topmetal2-cases:
+	@rm -rf $(TOPMETAL2_CASES)
+	$(PYTHON) tests/cases/topmetal2_wide_space.py $(TOPMETAL2_CASES)
+	@test -s $(TOPMETAL2_CASES)/cases.txt || { echo "topmetal2 cases: FAIL (no cases written)"; exit 1; }
+	@misses=0; count=0; while read name expected; do \
+	  count=$$((count + 1)); status=0; \
+	  $(PYTHON) scripts/check_topmetal2_wide_space.py $(TOPMETAL2_CASES)/$$name.gds > $(TOPMETAL2_CASES)/$$name.log 2>&1 || status=$$?; \
+	  found=$$(sed -n 's/^check_topmetal2_wide_space: [0-9]* wide parts, \([0-9]*\) markers$$/\1/p' $(TOPMETAL2_CASES)/$$name.log); \
+	  want_status=$$([ $$expected -eq 0 ] && echo 0 || echo 1); \
+	  if [ -n "$$found" ] && [ "$$found" -eq $$expected ] && [ $$status -eq $$want_status ]; then \
+	    echo "topmetal2 case $$name: $$found markers, exit $$status, as expected"; \
+	  else \
+	    echo "topmetal2 case $$name: MISS (markers '$$found', exit $$status; expected $$expected markers, exit $$want_status)"; \
+	    misses=$$((misses + 1)); \
+	  fi; \
+	done < $(TOPMETAL2_CASES)/cases.txt; \
+	if [ $$misses -ne 0 ]; then echo "topmetal2 cases: FAIL ($$misses of $$count)"; exit 1; fi; \
+	echo "topmetal2 cases: PASS ($$count cases)"

@@ -63,4 +63,5 @@ check-channels:
 
 # Use make -k to see every check when one fails
 own-checks: check-flat-timing check-clocks check-output-window check-ir-sum check-floorplan-chip check-signal-layers check-shift-capture \
+  check-topmetal2 \
   check-channels

@@ -32,8 +32,10 @@ set channel_centre [expr {($part_west + $part_east) / 2.0}]
 puts "pdn: vertical channel from $part_west to $part_east um, band above $band_south um"
 
 # Core ring and rails
+# TopMetal2 lines wider than 5 um that run side by side for more than 50 um stand 5 um apart (the kit's TM2.bR), so
+# the ring's two nets and each pair of TopMetal2 straps are 5 um apart.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 4.0 -core_offsets 4.0
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
 # Run TopMetal1 stripe pairs down the three vertical channels
@@ -48,7 +50,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -spacing $stripe
   -extend_to_core_ring
 
 # Lay TopMetal2 straps over the whole core
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -308,13 +310,14 @@ proc topvia2 {block swire box} {
 
 # Split a strap into fingers
 # TopMetal1 and TopMetal2 wider than 30 um need slits (Slt.c), so a pad strap is drawn as fingers of 20 um at most.
-proc fingers {box side} {
-  global um
+# Fingers run over 50 um from the pad to the ring, so on TopMetal2 they stand 5 um apart (TM2.bR); on TopMetal1 3 um.
+proc fingers {box side layer} {
+  global um tm2
   lassign $box x1 y1 x2 y2
   set vertical [expr {$side in {north south}}]
   set low [expr {$vertical ? $x1 : $y1}]
   set high [expr {$vertical ? $x2 : $y2}]
-  set gap [expr {round(3.0 * $um)}]
+  set gap [expr {round(($layer eq $tm2 ? 5.0 : 3.0) * $um)}]
   set most [expr {round(20.0 * $um)}]
   set count [expr {int(ceil(($high - $low + $gap) / double($most + $gap)))}]
   # An odd count keeps a finger on the strap's centre line, where the sign-off feed points sit.
@@ -355,7 +358,7 @@ foreach pad [$block getInsts] {
   if {$net eq $vdd} {
     # VDD leaves the pad's TopMetal2 pin and meets the outer ring
     set strap [reach [pad_box $pad $side $strap_low $strap_high [expr {round(141.5 * $um)}] [expr {round(156.5 * $um)}]] $ring $side]
-    foreach finger [fingers $strap $side] {
+    foreach finger [fingers $strap $side $tm2] {
       sbox $swire $tm2 $finger
       if {$ring_layer eq $tm1} {
         topvia2 $block $swire [overlap $finger $ring]
@@ -365,7 +368,7 @@ foreach pad [$block getInsts] {
     # VSS crosses the VDD ring on TopMetal1 and drops onto its own ring
     set strap [reach [pad_box $pad $side $strap_low $strap_high [expr {round(160.0 * $um)}] [expr {round(178.0 * $um)}]] $ring $side]
     set strap [clear_span $strap $tm1 $other $side [expr {round(2.0 * $um)}]]
-    foreach finger [fingers $strap $side] {
+    foreach finger [fingers $strap $side $tm1] {
       sbox $swire $tm1 $finger
       topvia2 $block $swire [overlap $finger $ring]
     }
@@ -373,7 +376,7 @@ foreach pad [$block getInsts] {
     # VSS rises to TopMetal2 over the pad's bar and crosses the VDD ring there
     set bar [pad_box $pad $side $strap_low $strap_high [expr {round(160.0 * $um)}] [expr {round(178.0 * $um)}]]
     set strap [clear_span [reach $bar $ring $side] $tm2 $other $side [expr {round(2.0 * $um)}]]
-    foreach finger [fingers $strap $side] {
+    foreach finger [fingers $strap $side $tm2] {
       sbox $swire $tm2 $finger
       topvia2 $block $swire [overlap $finger $bar]
       topvia2 $block $swire [overlap $finger $ring]
