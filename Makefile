@@ -262,7 +262,8 @@ early: early-part early-chip
 test-model:
 	$(PYTHON) tests/test_model.py
 
-ci: bench test-model part-place check-floorplan early check-relay-equiv check-gating-equiv check-gating-faults check-topmetal2-cases
+ci: bench test-model part-place check-floorplan early check-relay-equiv check-gating-equiv check-gating-faults check-topmetal2-cases \
+  check-topmetal2-early
 
 clean-part:
 	rm -rf $(PART)

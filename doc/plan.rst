@@ -531,6 +531,13 @@ partitions' TopMetal1 pins. TopMetal2 runs horizontally like the Metal1
 rails, so the band and every channel also get vertical TopMetal1 stripes to
 reach their rows.
 
+The grid's TopMetal2 lines are 8 um wide and run far beyond 50 um, so they
+stand 5 um apart, the kit's TM2.bR space beside lines wider than 5 um over a
+parallel run of more than 50 um: the core ring's two nets, each pair of
+straps (8 um, 5 um apart, 60 um pitch) and the fingers of the supply pads'
+TopMetal2 straps (flow/chip/pdn.tcl). ``make check-topmetal2`` measures the
+rule on the chip's GDS.
+
 Clocking
 --------
 

@@ -62,14 +62,27 @@ check-relay-equiv:
 # --table topmetal2, recommended rules on) reports none on the case wide_pair_4um, so the rule is measured here.
 # check-topmetal2-cases runs the check on the layouts of tests/cases/topmetal2_wide_space.py, and fails unless each
 # one gives the number of markers that the case names: the check must fail on the four bad ones and pass the rest.
+# check-topmetal2-grid measures the rule on the power grid stage's database, streamed with the kit's pad layouts.
 CHECK_CHIP_GDS ?= $(CHIP)/6_final.gds
 TOPMETAL2_CASES := $(BUILD)/topmetal2_cases
 
-.PHONY: check-topmetal2 check-topmetal2-cases
+.PHONY: check-topmetal2 check-topmetal2-grid check-topmetal2-early check-topmetal2-cases
 
 check-topmetal2:
 	@mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/check_topmetal2_wide_space.py $(CHECK_CHIP_GDS) --report $(BUILD)/checks/topmetal2_wide_space.rpt
+
+check-topmetal2-grid: $(CHIP)/3_pdn.odb
+	@mkdir -p $(BUILD)/checks
+	echo "read_db $<; write_def $(CHIP)/3_pdn.def" | $(OPENROAD) -no_init -no_splash -exit
+	GDS_LEFS="$(CHIP_LEFS)" klayout -zz -r flow/chip/grid_gds.py -rd def_file=$(CHIP)/3_pdn.def -rd out_file=$(CHIP)/3_pdn_grid.gds
+	$(PYTHON) scripts/check_topmetal2_wide_space.py $(CHIP)/3_pdn_grid.gds --report $(BUILD)/checks/topmetal2_wide_space_grid.rpt
+
+# The grid check for CI, which routes no partition: the chip is built to its power grid around abstracts of the placed
+# partition, whose size and supply pins are the routed one's. Around the stand-in partition (make chip-standin), whose
+# size and supply pins differ, the grid stage draws a TopMetal2 bar over the stand-in's pins, 4.12 um from a strap.
+check-topmetal2-early: $(PART)/4_place.odb
+	$(MAKE) check-topmetal2-grid CHIP_PART_ODB=$(PART)/4_place.odb CHIP_PART_VIEWS=$(CHIP)/part
 
 check-topmetal2-cases:
 	@rm -rf $(TOPMETAL2_CASES)

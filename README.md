@@ -180,7 +180,19 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the model's tests (`make test-model`), the flow through global
 placement and detailed placement of `cbg_part`, the floorplan and scan check,
 `signoff run --early` at both levels, the merge's equivalence proof
-(`make check-relay-equiv`) and the clock-gating proofs.
+(`make check-relay-equiv`), the clock-gating proofs, and the TopMetal2
+spacing check on its seven cases (`make check-topmetal2-cases`) and on the
+power grid of a chip built around abstracts of the placed partition
+(`make check-topmetal2-early`).
+
+The kit's rule TM2.bR (TopMetal2 lines 5.0 um apart where one is wider than
+5.0 um and they run side by side for more than 50.0 um) is measured by the
+project's own check, `scripts/check_topmetal2_wide_space.py`: the sign-off
+command's layout check does not report it (release 2.2's GDS passed with 37
+such gaps), and the kit's deck (`run_drc.py --table topmetal2`, recommended
+rules on) reports no marker on two 8 um lines 4 um apart over 100 um
+(runs/grid-tm2.rst). `make check-topmetal2` runs it on the chip's GDS,
+`make check-topmetal2-grid` on the power grid stage's database.
 
 `make check-gating-equiv` proves each of the ten units whose registers gain
 clock gates equal to its revision 3 version at commit 1f4d9be, at every
@@ -219,7 +231,7 @@ starts once that run has ended. The third writes the hand-off views (`make
 chip-views`) and runs the project's own checks: `check-floorplan`,
 `check-fourstate`, `check-scan`, `own-checks` (flat timing, clocks, output
 window, IR sum, chip floorplan and pinout, signal layers, shift capture,
-channels), `reset-slack`, `bench-trace` and `bench-trace-netlist`. The
+TopMetal2 spacing on the GDS, channels), `reset-slack`, `bench-trace` and `bench-trace-netlist`. The
 partition's stages run on PART_CORES threads (8) and the chip's on NUM_CORES,
 its detailed route and ECO on CHIP_ROUTE_CORES (8). `SIGNOFF_RECORD=--record`
 writes the runs' figures to runs/signoff.csv. The run is outside CI.
