@@ -61,7 +61,7 @@ check-relay-equiv:
 # The sign-off command's layout check passed release 2.2's GDS with 37 such gaps, and the kit's deck (run_drc.py
 # --table topmetal2, recommended rules on) reports none on the case wide_pair_4um, so the rule is measured here.
 # check-topmetal2-cases runs the check on the layouts of tests/cases/topmetal2_wide_space.py, and fails unless each
-# one gives the number of markers that the case names: the check must fail on the four bad ones and pass the rest.
+# one gives the number of markers that the case names: the check must fail on the five bad ones and pass the rest.
 # check-topmetal2-grid measures the rule on the power grid stage's database, streamed with the kit's pad layouts.
 CHECK_CHIP_GDS ?= $(CHIP)/6_final.gds
 TOPMETAL2_CASES := $(BUILD)/topmetal2_cases

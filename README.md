@@ -181,7 +181,7 @@ levels, the model's tests (`make test-model`), the flow through global
 placement and detailed placement of `cbg_part`, the floorplan and scan check,
 `signoff run --early` at both levels, the merge's equivalence proof
 (`make check-relay-equiv`), the clock-gating proofs, and the TopMetal2
-spacing check on its seven cases (`make check-topmetal2-cases`) and on the
+spacing check on its nine cases (`make check-topmetal2-cases`) and on the
 power grid of a chip built around abstracts of the placed partition
 (`make check-topmetal2-early`).
 
