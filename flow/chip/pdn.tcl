@@ -340,6 +340,42 @@ proc sbox {swire layer box} {
   odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
 }
 
+# Close the gaps between fingers where another shape of the net crosses them
+# A core strap that crosses the gap between two fingers only in part leaves a slit between its edge and a finger's,
+# narrower than the layer's space (TM2.b, 2.0 um: 1.045 um beside the west and east VDD pads' fingers). Over the
+# stretch where such a shape lies across the fingers, the gap is filled whole.
+proc bridge {swire layer fingers side} {
+  set vertical [expr {$side in {north south}}]
+  set crossing {}
+  foreach other [[$swire getNet] getSWires] {
+    foreach shape [$other getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
+        lappend crossing [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set patches 0
+  for {set index 1} {$index < [llength $fingers]} {incr index} {
+    lassign [lindex $fingers [expr {$index - 1}]] ax1 ay1 ax2 ay2
+    lassign [lindex $fingers $index] bx1 by1 bx2 by2
+    set gap [expr {$vertical ? [list $ax2 $ay1 $bx1 $ay2] : [list $ax1 $ay2 $ax2 $by1]}]
+    lassign $gap gx1 gy1 gx2 gy2
+    foreach shape $crossing {
+      lassign $shape sx1 sy1 sx2 sy2
+      if {$sx1 >= $gx2 || $sx2 <= $gx1 || $sy1 >= $gy2 || $sy2 <= $gy1} {
+        continue
+      }
+      if {$vertical} {
+        sbox $swire $layer [list $gx1 [expr {max($sy1, $gy1)}] $gx2 [expr {min($sy2, $gy2)}]]
+      } else {
+        sbox $swire $layer [list [expr {max($sx1, $gx1)}] $gy1 [expr {min($sx2, $gx2)}] $gy2]
+      }
+      incr patches
+    }
+  }
+  return $patches
+}
+
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set strap_low [expr {round(7.5 * $um)}]
@@ -358,14 +394,17 @@ foreach pad [$block getInsts] {
   if {$net eq $vdd} {
     # VDD leaves the pad's TopMetal2 pin and meets the outer ring
     set strap [reach [pad_box $pad $side $strap_low $strap_high [expr {round(141.5 * $um)}] [expr {round(156.5 * $um)}]] $ring $side]
-    foreach finger [fingers $strap $side $tm2] {
+    set strap_fingers [fingers $strap $side $tm2]
+    foreach finger $strap_fingers {
       sbox $swire $tm2 $finger
       if {$ring_layer eq $tm1} {
         topvia2 $block $swire [overlap $finger $ring]
       }
     }
+    set bridged [bridge $swire $tm2 $strap_fingers $side]
   } elseif {$side in {north south}} {
     # VSS crosses the VDD ring on TopMetal1 and drops onto its own ring
+    set bridged 0
     set strap [reach [pad_box $pad $side $strap_low $strap_high [expr {round(160.0 * $um)}] [expr {round(178.0 * $um)}]] $ring $side]
     set strap [clear_span $strap $tm1 $other $side [expr {round(2.0 * $um)}]]
     foreach finger [fingers $strap $side $tm1] {
@@ -376,14 +415,17 @@ foreach pad [$block getInsts] {
     # VSS rises to TopMetal2 over the pad's bar and crosses the VDD ring there
     set bar [pad_box $pad $side $strap_low $strap_high [expr {round(160.0 * $um)}] [expr {round(178.0 * $um)}]]
     set strap [clear_span [reach $bar $ring $side] $tm2 $other $side [expr {round(2.0 * $um)}]]
-    foreach finger [fingers $strap $side $tm2] {
+    set strap_fingers [fingers $strap $side $tm2]
+    foreach finger $strap_fingers {
       sbox $swire $tm2 $finger
       topvia2 $block $swire [overlap $finger $bar]
       topvia2 $block $swire [overlap $finger $ring]
     }
+    set bridged [bridge $swire $tm2 $strap_fingers $side]
   }
   lassign $strap x1 y1 x2 y2
-  puts [format "pdn: %s strap on the %s side, %.1f um wide" [$pad getName] $side [expr {($side in {north south} ? $x2 - $x1 : $y2 - $y1) / $um}]]
+  puts [format "pdn: %s strap on the %s side, %.1f um wide, %d finger gaps closed where the net crosses them" [$pad getName] $side \
+    [expr {($side in {north south} ? $x2 - $x1 : $y2 - $y1) / $um}] $bridged]
 }
 
 # Check every supply net
