@@ -111,6 +111,10 @@ rel-2.1e     both   make signoff, clean build      +0.411     0.000      +0.057 
 rel-2.2a     both   make signoff, trial            +0.580     0.000      +0.062     0 (2D)          0      310,277        RTL of 5612bab on rel-2.1e's build (record only fails)
 rel-2.2b     both   make signoff, clean build      +0.580     0.000      +0.062     0 (2D)          0      310,277        commit 5612bab (SIGNOFF PASS both, every own check; gating proof fails)
 rel-2.2c     both   make signoff, clean build      +0.580     0.000      +0.062     0 (2D)          0      310,277        commit 62428f7 (release 2.2: SIGNOFF PASS both, every own check)
+grid-tm2a    chip   power grid, trial              --         --         --         --              --     --             a843992's grid: 37 TM2.bR markers (check-topmetal2-early)
+grid-tm2b    chip   power grid, trial              --         --         --         --              --     --             commit 2d6469b: 0 TM2.bR markers; 2 TM2.b slits, seen later
+rel-2.3a     both   make signoff, clean build      +0.579     0.000      +0.051     0 (2D)          2      310,228        commit 2d6469b (chip FAIL: drc, 2 TM2.b slits)
+grid-tm2c    chip   power grid, trial              --         --         --         --              --     --             commit 779a56b: 0 TM2.bR markers, kit's TopMetal2 table clean
 ===========  =====  =============================  =========  =========  =========  ==============  =====  =============  ================================================================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -335,3 +339,13 @@ Records
        release 2.1's RTL and passes. Also trial rel-2.2a on rel-2.1e's build,
        and rel-2.2b of commit 5612bab, whose gating proof fails; figures
        against release 2.1.
+   * - `grid-tm2a to grid-tm2c <grid-tm2.rst>`_
+     - The chip's power grid against the kit's TM2.bR: 37 gaps on release
+       2.2's grid (ring and strap pairs 4 um apart, pad fingers 3 um), none
+       with 5 um (commit 2d6469b), and none with the finger gaps closed
+       where a strap crosses them (commit 779a56b), whose TopMetal2 table
+       is also clean.
+   * - `rel-2.3a <rel-2.3a.rst>`_
+     - ``make signoff`` from a clean clone of commit 2d6469b: SIGNOFF PASS
+       for the partition, FAIL for the chip on two TM2.b slits of 1.045 um
+       between a VDD pad finger and a VDD strap; every own check passed.

@@ -1,7 +1,7 @@
-grid-tm2a and grid-tm2b: the chip's TopMetal2 grid against the kit's TM2.bR
+grid-tm2a to grid-tm2c: the chip's TopMetal2 grid against the kit's TM2.bR
 ===========================================================================
 
-Two trials of the chip's power grid stage, each ``make chip-synth part-place`` and then ``make
+Three trials of the chip's power grid stage, each ``make chip-synth part-place`` and then ``make
 check-topmetal2-early`` on an empty build folder, 2026-12-26: the chip is built to its power grid around abstracts
 of the placed partition, whose size and supply pins are those of the routed partition, and the grid stage's database
 is streamed to GDS with the kit's pad and bond pad layouts (``flow/chip/grid_gds.py``); standard cells, SRAMs and
@@ -20,6 +20,7 @@ recommended rules on) reports no marker on the case ``wide_pair_4um`` of tests/c
 
    "grid-tm2a","a843992 (the grid of releases 2.1 and 2.2)","ring and strap pairs 4 um apart, TopMetal2 pad fingers 3 um","37: FAIL"
    "grid-tm2b","2d6469b","ring and strap pairs 5 um apart, TopMetal2 pad fingers 5 um","0: PASS"
+   "grid-tm2c","779a56b","as grid-tm2b, with finger gaps closed where a strap of the net crosses them","0: PASS"
 
 grid-tm2a's 37 markers (``build/checks/topmetal2_wide_space_grid.rpt``), first and last lines::
 
@@ -42,10 +43,18 @@ of 3 um between TopMetal2 fingers of the west and east supply pads' straps, with
 without the pad layouts, the same grid gives 44 markers: the pads' own TopMetal2 shortens seven of the finger gaps
 to 50 um or less.
 
-grid-tm2b (``flow/chip/pdn.tcl`` of commit 2d6469b): the ring and every strap pair stand 5 um apart, and the
+grid-tm2b and grid-tm2c (``flow/chip/pdn.tcl`` of commits 2d6469b and 779a56b): the ring and every strap pair stand 5 um apart, and the
 supply pads' TopMetal2 fingers 5 um apart (TopMetal1 fingers keep 3 um, since TopMetal1 has no such rule). The
 eight sign-off feed points of signoff/cbg_chip.toml each still lie on a shape of their own net and layer, read by
 hand from grid-tm2b's database.
+
+grid-tm2b was judged on TM2.bR alone, and the kit's TopMetal2 table was not run on it until the sign-off command's drc
+failed the whole run rel-2.3a (rel-2.3a.rst) on two TM2.b slits of 1.045 um: the west and east VDD pads' first
+finger gap was crossed in part by a VDD strap. Run by hand on grid-tm2b's grid GDS, ``run_drc.py --table topmetal2
+--no_feol`` reports the same two slits. grid-tm2c closes such a gap over the stretch where a shape of the net lies
+across it (``bridge`` in ``flow/chip/pdn.tcl``; the grid stage's log names 1 gap at each west and east VDD pad, and
+2 at each north and south VDD pad, where the ring crosses them); the kit's TopMetal2 table, run by hand on its grid
+GDS, reports nothing.
 
 A third trial, around the stand-in partition (``make chip-standin``, then the grid check with the stand-in's views)
 on commit 2d6469b's grid, gave 2 markers: the grid stage drew a 4 um TopMetal2 bar over each stand-in's supply pins,
