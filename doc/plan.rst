@@ -535,8 +535,10 @@ The grid's TopMetal2 lines are 8 um wide and run far beyond 50 um, so they
 stand 5 um apart, the kit's TM2.bR space beside lines wider than 5 um over a
 parallel run of more than 50 um: the core ring's two nets, each pair of
 straps (8 um, 5 um apart, 60 um pitch) and the fingers of the supply pads'
-TopMetal2 straps (flow/chip/pdn.tcl). ``make check-topmetal2`` measures the
-rule on the chip's GDS.
+TopMetal2 straps (flow/chip/pdn.tcl). Where a core strap or the ring of the
+same net crosses the gap between two fingers, the gap is filled over that
+stretch, so that no slit under the 2 um TopMetal2 space (TM2.b) is left.
+``make check-topmetal2`` measures TM2.bR on the chip's GDS.
 
 Clocking
 --------
