@@ -115,6 +115,7 @@ grid-tm2a    chip   power grid, trial              --         --         --     
 grid-tm2b    chip   power grid, trial              --         --         --         --              --     --             commit 2d6469b: 0 TM2.bR markers; 2 TM2.b slits, seen later
 rel-2.3a     both   make signoff, clean build      +0.579     0.000      +0.051     0 (2D)          2      310,228        commit 2d6469b (chip FAIL: drc, 2 TM2.b slits)
 grid-tm2c    chip   power grid, trial              --         --         --         --              --     --             commit 779a56b: 0 TM2.bR markers, kit's TopMetal2 table clean
+rel-2.3b     both   make signoff, clean build      +0.579     0.000      +0.051     0 (2D)          0      310,228        commit 779a56b (release 2.3: SIGNOFF PASS both, every own check)
 ===========  =====  =============================  =========  =========  =========  ==============  =====  =============  ================================================================
 
 The WNS of chip-3 to chip-6 is set by the CS_N path into the wake domain. The
@@ -349,3 +350,10 @@ Records
      - ``make signoff`` from a clean clone of commit 2d6469b: SIGNOFF PASS
        for the partition, FAIL for the chip on two TM2.b slits of 1.045 um
        between a VDD pad finger and a VDD strap; every own check passed.
+   * - `Release 2.3 <release-2.3.rst>`_
+     - Run rel-2.3b, one ``make signoff`` from a clean clone of commit
+       779a56b (the chip's TopMetal2 ring, strap pairs and pad fingers 5 um
+       apart, finger gaps closed where a strap crosses them): SIGNOFF PASS
+       for the partition (5.165 mW) and the chip (34.143 mW, setup
+       +0.579 ns), every own check passes, check_topmetal2 0 markers
+       (release 2.2's grid: 37); figures against release 2.2.

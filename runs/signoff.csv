@@ -4,19 +4,19 @@ cbg_chip,bench_frames_lost,0
 cbg_chip,bench_relay_latency_cycles,6
 cbg_chip,bench_restart_frames_lost,0
 cbg_chip,bench_wake_release_cycles,1005
-cbg_chip,cell_area_um2,310277
+cbg_chip,cell_area_um2,310228
 cbg_chip,core_area_um2,3.83707e+06
 cbg_chip,die_area_um2,7.22009e+06
 cbg_chip,excepted_endpoints,966
 cbg_chip,exceptions,20
-cbg_chip,hold_slack_ns,0.061946
+cbg_chip,hold_slack_ns,0.051318
 cbg_chip,max_delays_ns,8
 cbg_chip,period_ns,8.333
-cbg_chip,power_mw,34.1406
-cbg_chip,setup_slack_ns,0.580046
+cbg_chip,power_mw,34.1433
+cbg_chip,setup_slack_ns,0.579241
 cbg_chip,synth_cells,9629
 cbg_chip,timed_endpoints,15532
-cbg_chip,wire_length_um,1.27856e+06
+cbg_chip,wire_length_um,1.27851e+06
 cbg_chip_eco,bench_cycles,285242
 cbg_chip_eco,bench_frames_lost,0
 cbg_chip_eco,bench_relay_latency_cycles,6

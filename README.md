@@ -16,7 +16,7 @@ wakeup pattern on any branch or by a host transfer.
 
 ![Release 1.2: spare group spare_01 with the six gates that CR-2 uses (red) and the cells left (blue)](runs/images/release-1.2-eco2-band.png)
 
-![Release 2.2 (run rel-2.2c): the routed chip](runs/images/rel-2.2c-small.png)
+![Release 2.3 (run rel-2.3b): the routed chip](runs/images/rel-2.3b-small.png)
 
 The specification is in doc/plan.rst (design, floorplan, clocking) and
 doc/interface.rst (ports, registers, protocols). doc/integration.rst is for
@@ -27,13 +27,26 @@ run that decided something.
 
 ## Status
 
-Release 2.2 (revision 3) is **signed off** (runs/release-2.2.rst): run
-rel-2.2c, one `make signoff` from a clean clone of commit 62428f7, gave
+Release 2.3 (revision 3) is **signed off** (runs/release-2.3.rst): run
+rel-2.3b, one `make signoff` from a clean clone of commit 779a56b, gave
 SIGNOFF PASS for `cbg_part` and `cbg_chip`, with both power goals met, and
 every own check passed. Every figure in the target table below is from that
 run.
 
-Release 2.2 mends the timebase's rate spreading (commit 5612bab): a spread
+Release 2.3 changes only the chip's power grid (commits 2d6469b and
+779a56b), for the kit's rule TM2.bR: TopMetal2 lines stand 5 um apart where
+one of them is wider than 5 um and they run side by side for more than
+50 um. Release 2.2's grid broke it at 37 places: its core ring's two nets and
+each pair of 8 um TopMetal2 straps stood 4 um apart over the core's width,
+and five gaps between the supply pads' TopMetal2 fingers were 3 um over 50 to
+59 um. The ring, the strap pairs and the TopMetal2 fingers now stand 5 um
+apart, and a finger gap that a strap of the same net crosses is filled over
+that stretch, so that no slit under TopMetal2's 2 um space (TM2.b) is left. `make check-topmetal2` counts 0 markers on the chip's
+GDS. The RTL, constraints and the partition are release 2.2's, and CHIP_ID
+stays 0xCB600003.
+
+Release 2.2 (commit 62428f7, runs/release-2.2.rst) mends the timebase's
+rate spreading (commit 5612bab): a spread
 event takes the sign of the RATE_CORR whose magnitude the accumulator added,
 also in the clock cycle in which the midpoint loads a RATE_CORR of the other
 sign. The own bench's
@@ -66,15 +79,15 @@ doc/interface.rst, and the testbench in tb/ is the locked revision 3 bench.
 
 Each release is rebuilt from its own commit. Check the commit out into a
 fresh clone, keep the build folder empty, and run the command below.
-Main is at release 2.2 (commit 62428f7, with records and the eco/ copies added after it).
+Main is at release 2.3 (commit 779a56b, with records and documents added after it).
 
 The ECO and metal-change scripts, patches and checks of releases 1.1 and 1.2
 stay in the tree under eco/ (their test inputs under tests/cases/eco/), as
 unchanged copies of their last versions; eco/README.md lists them. The current
 layout needs none of them, and neither the build nor CI uses them. They run at
 the commits of those releases in the table, 6b49af9 and 4394723, at the paths
-they had there. Releases 2.0, 2.1 and 2.2 are new runs of the whole flow and
-need no ECO or metal-change script; none was added.
+they had there. Releases 2.0, 2.1, 2.2 and 2.3 are new runs of the whole
+flow and need no ECO or metal-change script; none was added.
 
 | Release | Revision | CHIP_ID | Commit | Record | Command |
 |---|---|---|---|---|---|
@@ -84,6 +97,7 @@ need no ECO or metal-change script; none was added.
 | 2.0 | 3 | 0xCB600003 | da8c66f | runs/release-2.0.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 | 2.1 | 3 | 0xCB600003 | 36148c3 | runs/release-2.1.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 | 2.2 | 3 | 0xCB600003 | 62428f7 | runs/release-2.2.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
+| 2.3 | 3 | 0xCB600003 | 779a56b | runs/release-2.3.rst | `make NUM_CORES=6 SIGNOFF_RECORD=--record signoff` |
 
 Release 1.1 is CR-1 applied as an ECO to the 1.0 chip, and release 1.2 is
 CR-2 applied in metal only to the 1.1 chip, so each of those runs rebuilds
@@ -93,45 +107,46 @@ and a base equal to the digest of release 1.2 (runs/base-1.2.json).
 
 ## Targets and results
 
-Figures are from the release 2.2 run (rel-2.2c, runs/release-2.2.rst), built
-from commit 62428f7: the partition's sign-off run, the chip's, and the own
-checks of the same run. Release 2.1's figures are in runs/release-2.1.rst,
-release 2.0's in runs/release-2.0.rst and release 1.2's in
-runs/release-1.2.rst.
+Figures are from the release 2.3 run (rel-2.3b, runs/release-2.3.rst), built
+from commit 779a56b: the partition's sign-off run, the chip's, and the own
+checks of the same run. Release 2.2's figures are in runs/release-2.2.rst,
+release 2.1's in runs/release-2.1.rst, release 2.0's in
+runs/release-2.0.rst and release 1.2's in runs/release-1.2.rst.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.231 ns; chip func +0.881 ns, standby +2.405 ns, shift +0.580 ns (outputs included) | sign-off runs, release 2.2 |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.079 ns at fast (shift +0.079 ns); chip at fast func +0.062 ns, standby +0.127 ns, shift +0.062 ns | sign-off runs, release 2.2 |
-| Power, workload at 120 MHz, typical corner | partition <= 15.0 mW, chip <= 82.0 mW | partition 5.165 mW, chip 34.141 mW (release 1.2: 19.633 and 99.089 mW) | sign-off runs (power, goals), release 2.2 |
-| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 2.2 |
-| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 2.2 |
-| Register bits behind a clock gate | gate groups of 4 bits and more, per doc/plan.rst | partition 2,299 of 2,741 behind 105 gates; chip-wide 10,683 of 13,190 CLK_CORE clock pins behind 521 register gates; SCK and CLK_WAKE ungated | scan stage log and check_clocks, release 2.2 |
-| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.396 ns slow, 1.818 ns fast | check_clocks, release 2.2 |
-| CLK_CORE skew chip-wide | < 0.7 ns | 0.315 ns slow, 0.142 ns fast | check_clocks, release 2.2 |
-| SCK and CLK_WAKE insertion / skew | < 3.5 ns / < 0.5 ns | SCK 1.637 / 0.087 ns, CLK_WAKE 2.245 / 0.181 ns (slow) | check_clocks, release 2.2 |
-| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.197 ns (fast) to 9.760 ns (slow) | check_output_window, release 2.2 |
-| TxD/TxEN_N spread, late against early | <= 2 ns | 1.647 ns slow, 0.941 ns fast | check_output_window, release 2.2 |
-| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | sign-off bench, release 2.2 |
-| Frames lost under sustained load | 0 | 0 | sign-off bench, release 2.2 |
-| Frames lost in other partitions at a restart | 0 | 0 | sign-off bench and bench_trace, release 2.2 |
-| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | sign-off bench and bench_trace, release 2.2 |
-| Die area | <= 7,416,000 um² | 7,220,089 um² (2,880.96 x 2,506.14 um; release 2.0 7,215,277 um²) | chip sign-off run, release 2.2 |
-| Partition starting utilization | 56% | 55.9% | check_floorplan_chip, release 2.2 |
-| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 2.2 |
-| Channel track budget per 100 um segment | <= 90% of the tracks | 33 of 33 segments within budget on the global routes (75 wires for 90 west of the crossing, 87 for 90 east of it); 33 of 33 on the routed wires, run by hand | check_channels, release 2.2 |
-| Static IR drop, partition share | <= 1.0% | 0.035% | partition sign-off run, release 2.2 |
-| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.225% at worst; sum 0.141% (VDD) and 0.162% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 2.2 |
-| Spare cells | about 2% of the top, about 1% of the partition | top 221 in 17 groups (1.9%), partition 104 in 8 groups (0.9%) | spare stage logs, release 2.2 |
-| Cells, first synthesis | about 78,000 in total | 43,869 (4 x 8,560 + 9,629) | sign-off runs, release 2.2 |
-| Line and branch coverage | >= 90% | chip 98.1% and 97.7%, partition 98.6% and 97.7% (own bench beside the locked one) | sign-off runs, release 2.2 |
-| Mutants caught | >= 26 of 30 | partition 27 of 30, chip 27 of 30 with the own bench; the locked bench alone catches 23 and 25 | sign-off runs, release 2.2 |
+| Setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns | partition +0.231 ns; chip func +0.735 ns, standby +2.359 ns, shift +0.579 ns (outputs included) | sign-off runs, release 2.3 |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 ns | partition +0.079 ns at fast (shift +0.079 ns); chip at fast func +0.051 ns, standby +0.128 ns, shift +0.051 ns | sign-off runs, release 2.3 |
+| Power, workload at 120 MHz, typical corner | partition <= 15.0 mW, chip <= 82.0 mW | partition 5.165 mW, chip 34.143 mW (release 1.2: 19.633 and 99.089 mW) | sign-off runs (power, goals), release 2.3 |
+| Slew, capacitance, fanout and antenna limits | none over | none over at either level | sign-off runs, release 2.3 |
+| Routing, LVS and DRC | clean | clean at both levels | sign-off runs, release 2.3 |
+| TopMetal2 wide-line space (the kit's TM2.bR) | >= 5.0 um beside lines wider than 5.0 um over runs of more than 50.0 um | 0 markers on the chip's GDS (release 2.2's grid: 37) | check_topmetal2, release 2.3; runs/grid-tm2.rst |
+| Register bits behind a clock gate | gate groups of 4 bits and more, per doc/plan.rst | partition 2,299 of 2,741 behind 105 gates; chip-wide 10,683 of 13,190 CLK_CORE clock pins behind 521 register gates; SCK and CLK_WAKE ungated | scan stage log and check_clocks, release 2.3 |
+| CLK_CORE insertion from OSC_IN | < 6.0 ns | 4.425 ns slow, 1.806 ns fast | check_clocks, release 2.3 |
+| CLK_CORE skew chip-wide | < 0.7 ns | 0.344 ns slow, 0.128 ns fast | check_clocks, release 2.3 |
+| SCK and CLK_WAKE insertion / skew | < 3.5 ns / < 0.5 ns | SCK 1.643 / 0.084 ns, CLK_WAKE 2.226 / 0.174 ns (slow) | check_clocks, release 2.3 |
+| TxD/TxEN_N valid after OSC_IN | 2 to 12 ns | 3.198 ns (fast) to 9.762 ns (slow) | check_output_window, release 2.3 |
+| TxD/TxEN_N spread, late against early | <= 2 ns | 1.649 ns slow, 0.942 ns fast | check_output_window, release 2.3 |
+| RxD-to-TxD relay latency in RTL | <= 6.5 cycles | 6 cycles | sign-off bench, release 2.3 |
+| Frames lost under sustained load | 0 | 0 | sign-off bench, release 2.3 |
+| Frames lost in other partitions at a restart | 0 | 0 | sign-off bench and bench_trace, release 2.3 |
+| Core release after wakeup detection | <= 1,100 CLK_WAKE cycles | 1,005 | sign-off bench and bench_trace, release 2.3 |
+| Die area | <= 7,416,000 um² | 7,220,089 um² (2,880.96 x 2,506.14 um; release 2.0 7,215,277 um²) | chip sign-off run, release 2.3 |
+| Partition starting utilization | 56% | 55.9% | check_floorplan_chip, release 2.3 |
+| Top channel width | <= 30 um | 29.76 um at most | check_floorplan_chip, release 2.3 |
+| Channel track budget per 100 um segment | <= 90% of the tracks | 33 of 33 segments within budget on the global routes (75 wires for 90 west of the crossing, 87 for 90 east of it) | check_channels, release 2.3 |
+| Static IR drop, partition share | <= 1.0% | 0.035% | partition sign-off run, release 2.3 |
+| Static IR drop, chip share and sum | <= 1.8%, < 3% | chip 0.232% at worst; sum 0.143% (VDD) and 0.168% (VSS) | chip sign-off run with the pads as feed points, check_ir_sum, release 2.3 |
+| Spare cells | about 2% of the top, about 1% of the partition | top 221 in 17 groups (1.9%), partition 104 in 8 groups (0.9%) | spare stage logs, release 2.3 |
+| Cells, first synthesis | about 78,000 in total | 43,869 (4 x 8,560 + 9,629) | sign-off runs, release 2.3 |
+| Line and branch coverage | >= 90% | chip 98.1% and 97.7%, partition 98.6% and 97.7% (own bench beside the locked one) | sign-off runs, release 2.3 |
+| Mutants caught | >= 26 of 30 | partition 27 of 30, chip 27 of 30 with the own bench; the locked bench alone catches 23 and 25 | sign-off runs, release 2.3 |
 
-The chip's worst setup path runs in mode shift from a partition to the
-output TxEN_N[6]; in mode func it is the band's SRAM read into
-`u_schedule.capture`. The partition's figures equal release 2.1's, whose
-partition was built from the same inputs. The chip takes 1.14 mW more than
-in release 2.1, in its clock network (runs/release-2.2.rst).
+The chip's worst setup slack is in mode shift (+0.579 ns). The partition's
+figures equal release 2.2's, whose partition was built from the same inputs.
+Release 2.2's chip took 1.14 mW more than release 2.1's, in its clock
+network (runs/release-2.2.rst); release 2.3's takes 0.002 mW more than
+release 2.2's.
 
 Chip figures from check_clocks and check_output_window come from one flat
 session per corner with every level's netlist and extracted parasitics. The
@@ -255,18 +270,19 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
   as a transmission in progress and not relayed.
 - The mutant bars hold only with the project's own bench beside the locked
   one (tests/bench/, `[[extra_bench]]`, 27 of 30 at both levels in the
-  release 2.0, 2.1 and 2.2 runs). Sign-off with `--release` leaves an
+  release 2.0, 2.1, 2.2 and 2.3 runs). Sign-off with `--release` leaves an
   extra bench out, and the locked bench alone catches 24 (partition) and 25
   (chip) of 30 in release 2.0, and 76.7% (23) and 83.3% (25) of 30 in
-  releases 2.1 and 2.2, since the gated RTL moved the draw. The survivors
-  are listed in runs/release-2.0.rst, runs/release-2.1.rst and
-  runs/release-2.2.rst.
+  releases 2.1, 2.2 and 2.3, since the gated RTL moved the draw. The
+  survivors are listed in runs/release-2.0.rst, runs/release-2.1.rst,
+  runs/release-2.2.rst and runs/release-2.3.rst.
 - The data-transition target of the repair stages (1.0 ns, doc/plan.rst) is
   exceeded after the last stage on 1 chip pin (1.021 ns) and 25 partition
   pins (up to 1.312 ns) in release 2.0, on 12 partition pins (up to
   1.083 ns) and no chip pin in release 2.1, and on the same 12 partition
-  pins and 3 chip pins (up to 1.050 ns) in release 2.2, on the flow's
-  estimate; the sign-off limits hold.
+  pins and 3 chip pins (up to 1.050 ns) in release 2.2, and on the same 12
+  partition pins and no chip pin (0.982 ns at worst) in release 2.3, on the
+  flow's estimate; the sign-off limits hold.
 - Release 2.2's chip takes 1.14 mW more than release 2.1's, in its clock
   network: the clock tree stage placed 438 delay buffers for the gated
   leaves against 247; why the new placement needs them was not analysed
@@ -277,6 +293,17 @@ PDK at $PDK_ROOT with the OpenROAD flow platform at $FLOW_HOME.
   the midpoint engine's run time would move the finish off that clock cycle,
   and the run would then no longer test the mend
   (tests/bench/cbg_chip_extra_tb.sv).
+- The TopMetal2 spacing check (`scripts/check_topmetal2_wide_space.py`)
+  measures the run of each pair of facing edges on its own: a run of more
+  than 50 um that is made of several edge pieces of 50 um or less, as beside
+  a line with jogs or notches, is not summed and so not flagged. The chip's
+  TopMetal2 lines are straight, but no case covers such a run.
+- The kit's deck reports no TM2.bR marker on plain violating layouts (the
+  case `wide_pair_4um`, and release 2.2's grid in run grid-tm2a), and the
+  sign-off command's layout check passed release 2.2's GDS; only the
+  project's own check judges that rule. CI judges it on the power grid stage
+  of a chip around the placed partition's abstracts, without the fill; the
+  full `make signoff` judges the final GDS.
 - Release 2.0's chip takes 2.7 mW more than the development run chip-31,
   mostly in the top's clock network and the timebase; not analysed.
 - The chip flow's global-route estimates read the deepest paths up to 1.3 ns
