@@ -58,8 +58,8 @@ check-relay-equiv:
 	@echo "relay equivalence: PASS (every output equal in every reachable state)"
 
 # TopMetal2 wide-line spacing (the kit's rule TM2.bR) on the chip's GDS
-# The sign-off command's layout check passed release 2.2's GDS with 37 such gaps, and the kit's deck (run_drc.py
-# --table topmetal2, recommended rules on) reports none on the case wide_pair_4um, so the rule is measured here.
+# The sign-off command's layout check does not report the rule, and the kit's deck (run_drc.py --table topmetal2,
+# recommended rules on) reports no marker on the case wide_pair_4um, so the rule is measured here.
 # check-topmetal2-cases runs the check on the layouts of tests/cases/topmetal2_wide_space.py, and fails unless each
 # one gives the number of markers that the case names: the check must fail on the five bad ones and pass the rest.
 # check-topmetal2-grid measures the rule on the power grid stage's database, streamed with the kit's pad layouts.

@@ -341,9 +341,9 @@ proc sbox {swire layer box} {
 }
 
 # Close the gaps between fingers where another shape of the net crosses them
-# A core strap that crosses the gap between two fingers only in part leaves a slit between its edge and a finger's,
-# narrower than the layer's space (TM2.b, 2.0 um: 1.045 um beside the west and east VDD pads' fingers). Over the
-# stretch where such a shape lies across the fingers, the gap is filled whole.
+# A core strap or ring that covers the gap between two fingers only in part would leave a slit between its edge and a
+# finger's, narrower than the layer's 2.0 um space (TM2.b). Over the stretch where such a shape lies across the
+# fingers, the gap is filled whole.
 proc bridge {swire layer fingers side} {
   set vertical [expr {$side in {north south}}]
   set crossing {}

@@ -36,14 +36,13 @@ run.
 Release 2.3 changes only the chip's power grid (commits 2d6469b and
 779a56b), for the kit's rule TM2.bR: TopMetal2 lines stand 5 um apart where
 one of them is wider than 5 um and they run side by side for more than
-50 um. Release 2.2's grid broke it at 37 places: its core ring's two nets and
-each pair of 8 um TopMetal2 straps stood 4 um apart over the core's width,
-and five gaps between the supply pads' TopMetal2 fingers were 3 um over 50 to
-59 um. The ring, the strap pairs and the TopMetal2 fingers now stand 5 um
-apart, and a finger gap that a strap of the same net crosses is filled over
-that stretch, so that no slit under TopMetal2's 2 um space (TM2.b) is left. `make check-topmetal2` counts 0 markers on the chip's
-GDS. The RTL, constraints and the partition are release 2.2's, and CHIP_ID
-stays 0xCB600003.
+50 um. The core ring's two nets, each pair of 8 um TopMetal2 straps and the
+supply pads' TopMetal2 fingers stand 5 um apart, and a finger gap that a
+strap of the same net crosses is filled over that stretch, so that no slit
+under TopMetal2's 2 um space (TM2.b) is left. `make check-topmetal2` counts
+0 markers on the chip's GDS. Release 2.2's chip has 37 such gaps of 3 and
+4 um (runs/grid-tm2.rst). The RTL, constraints and the partition are
+release 2.2's, and CHIP_ID stays 0xCB600003.
 
 Release 2.2 (commit 62428f7, runs/release-2.2.rst) mends the timebase's
 rate spreading (commit 5612bab): a spread
@@ -79,7 +78,7 @@ doc/interface.rst, and the testbench in tb/ is the locked revision 3 bench.
 
 Each release is rebuilt from its own commit. Check the commit out into a
 fresh clone, keep the build folder empty, and run the command below.
-Main is at release 2.3 (commit 779a56b, with records and documents added after it).
+Main is at release 2.3 (commit 779a56b; the commits after it add records and documents, and change comments only in flow/chip/pdn.tcl and flow/checks.mk).
 
 The ECO and metal-change scripts, patches and checks of releases 1.1 and 1.2
 stay in the tree under eco/ (their test inputs under tests/cases/eco/), as
